@@ -1,0 +1,82 @@
+=======================
+fec_slice design review
+=======================
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row
+gives the failing case, its severity, the change made or the reason for none, and the test or run
+that covers it. Rows R1 to R12 come from that review, and rows S1 to S4 from cases read later from
+the plan. Test names are those of the testbench.
+
+.. csv-table::
+   :header: "Row", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 4, 40, 8, 30, 18
+
+   R1, "Codeword k leaves with frame k + 32 because its lane 3 waits eight frames in bank 3, so a
+   latency counted from its last symbol depends on the frame spacing and has no bound when
+   traffic pauses.", medium, "Frame m releases codeword m - 32, and the latency is counted from
+   the last beat of frame m.", "+test=workload, +test=spacing68, +test=spacing72"
+   R2, "One threshold copy read at slicing and again at reslicing lets a write in between (T_lsb
+   from 24 to 20, y = 22) flip an LSB after the BCH check while the status stays clean. A capture
+   at frame boundaries never completes without traffic.", high, "A handshake loads a core register
+   at any time, and each codeword reads only its entry of a three-entry set copied at its
+   first deinterleaved beat.", "+test=registers, with the model checking each bit"
+   R3, "With four LSB errors a degree-3 locator can have a root at symbol 10, resliced long before
+   the root count is known at the end of the search, so a failed frame cannot pass
+   uncorrected.", medium, "Corrections are applied as found. A failed frame is flagged, its LSB
+   information bits are restored to the sliced values and its LLRs stand, in the model
+   too.", "+test=bch_limits"
+   R4, "An end-of-decode compare needing the single LLR read port and the old posteriors collides
+   with a later codeword's staging fill at 72-cycle spacing, and the next copy overwrites the
+   posteriors.", high, "Each phase keeps its 256 channel sign bits, the decisions are taken from
+   the phase, and the staging fill is the only reader of the LLR buffer.", "+test=workload,
+   +test=spacing68, +test=spacing72, LDPC_CORRECTED against the model"
+   R5, "At three LDPC units a codeword holds its phase for longer than two input frames, so at the
+   67-cycle spacing the wait grows each frame, payloads leave before their decode ends and slots are
+   overwritten.", medium, "LDPC_UNITS is fixed at 4 (see S4).", "synthesis cell count in the run
+   records, +test=workload"
+   R6, "A reset of one domain breaks the toggle handshakes. After two writes a core reset leaves
+   the core on defaults while the registers read back the written values, a register reset leaves
+   the core on old values, and a core reset during a snapshot returns mixed bits.", high, "Each
+   reset is synchronized into the other domain and idles both handshakes, the thresholds are
+   resent when both domains are out of reset, and counter reads return 0 during a core reset.
+   Minimum reset lengths are specified.", "+test=reset_core, +test=reset_reg"
+   R7, "A clock gate keeps gated state through a synchronous reset. An output-buffer occupancy
+   of two at power-up survives and garbage frames leave. A zero-initialized simulation hides
+   it.", medium, "clock_gate opens while its local reset is asserted, and each reset lasts two
+   cycles more than the deepest reset tree.", "+test=reset_both from a random start, gate-level
+   simulation from random and all-ones starts, four-state reset simulation"
+   R8, "Reads in cycles 0 to 2 with the first write-back due in cycle 8 leave a round trip of six
+   cycles, not eight. Eight would stretch the loop to 13 cycles and the interval to 78.", medium, "The
+   round trip is six cycles with named stages, and eight bounds the last read to the last
+   write-back.", "placed timing of the LDPC loop at the slow corner, +test=workload (frame_cycles
+   at most 67)"
+   R9, "The frame latency was left to the build, so one more cycle in any stage changes the figure
+   that the testbench must match.", medium, "L = 280 is fixed and allocated to the stages before
+   the RTL, with the payload release as the balancing term.", "+test=workload, +test=spacing68,
+   +test=spacing72, for each frame"
+   R10, "16 mW of 128x64 macros in the 62 x 110 um strip (about 2.3 W/mm2) fed at one point per
+   bump concentrates the current enough to exceed the 2.5% IR limit.", medium, "The bumps are fed
+   over their pad footprint on the M9 straps, the M8 and M9 straps over the macro columns are
+   sized for the strip, and the 2.5% is split between feed and grid.", "signoff ir at the
+   workload power"
+   R11, "A stock tree from the west pin is estimated at 370 ps against the 350 ps cap, and an SLVT
+   tree would break the 28% SLVT cap because flops are about 30% of the cells.", medium, "LVT
+   flops and tree, the clock wire RC of the trunk layers, and clock gates as the leaf
+   level.", "trial clock tree on the placed trial netlist, project insertion check at each flop
+   and SRAM clock pin"
+   R12, "The locked cell count of 100,000, with the sign-off allowance of 1.5 times, lets synthesis
+   reach three times the plan, and the insertion delay is not a locked limit.", low, "None. The
+   ceiling allows for synthesis settings that move the count by half, the 50,000-cell plan is
+   held by the sizing rule and reported, and the project's check fails above 350 ps at SRAM
+   clock pins.", "synthesis cell count in the run records, insertion check in make signoff"
+   S1, "With only an upper limit on insertion, the payload hold into the deframer is not checked,
+   because the deframer may capture later than our launch.", high, "The port-register insertion
+   window and the -40 ps minimum output delay on pay_*.", "clock-insertion script, signoff timing"
+   S2, "A dropped output frame leaves no mark, so the lane loses its frame order.", medium, "seq in
+   pay_status, which advances for dropped codewords too.", "+test=backpressure"
+   S3, "After a core reset, frames built partly from unwritten deinterleaver words leave marked as
+   good.", high, "The startup bit in pay_status, and the deframer discards such
+   frames.", "+test=reset_core"
+   S4, "LDPC_UNITS of 2 or 3 puts the last write-back 11 or 10 cycles after the last read, beyond
+   the 8-cycle layer limit, and misses the stated frame intervals.", medium, "LDPC_UNITS is fixed
+   at 4 and the smaller settings are not built.", "LDPC layer schedule, +test=workload"

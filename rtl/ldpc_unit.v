@@ -1,0 +1,190 @@
+module ldpc_unit (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+  input          pipeline_enable,
+  input  [1:0]   copy_enable,
+  input  [1:0]   copy_select,
+  input  [255:0] channel_llr,
+  input  [2:0]   read_select_next,
+  input  [3:0]   rotate_amount_next,
+  input  [79:0]  old_message,
+  input  [79:0]  new_message,
+  input          write_enable,
+  input          write_phase,
+  input  [1:0]   write_column,
+  output [63:0]  partial_min1,
+  output [63:0]  partial_min2,
+  output [31:0]  partial_index,
+  output [47:0]  partial_signs,
+  output [127:0] posterior_signs
+);
+
+  genvar g;
+  genvar i;
+
+  wire pipeline_clk;
+
+  clock_gate pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .reset_n     (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  // posteriors, column g % 4 of phase g / 4
+  wire [767:0] posterior;
+  wire [95:0]  writeback;
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : column
+      localparam [2:0] SELECT = g;
+      localparam INDEX = g % 4;
+
+      wire write_here = write_enable & (write_phase == SELECT[2]) & (write_column == SELECT[1:0]);
+      wire load = copy_enable[SELECT[2]] | write_here;
+      wire column_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (load),
+        .reset_n     (rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+      );
+
+      wire [95:0] channel_value;
+
+      for (i = 0; i < 16; i = i + 1) begin : extend
+        wire [3:0] llr = channel_llr[64 * INDEX + 4 * i +: 4];
+        assign channel_value[6 * i +: 6] = {{2{llr[3]}}, llr};
+      end
+
+      reg [95:0] value;
+
+      always @(posedge column_clk)
+        value <= copy_select[SELECT[2]] ? channel_value : writeback;
+
+      assign posterior[96 * g +: 96] = value;
+
+      for (i = 0; i < 16; i = i + 1) begin : sign
+        assign posterior_signs[16 * g + i] = value[6 * i + 5];
+      end
+    end
+  endgenerate
+
+  // read mux and rotator
+  // the selects are registered in every unit, to keep their fanout inside the unit
+  reg [2:0] read_select;
+  reg [3:0] rotate_amount;
+
+  always @(posedge pipeline_clk) begin
+    read_select <= read_select_next;
+    rotate_amount <= rotate_amount_next;
+  end
+
+  wire [95:0] selected = posterior[96 * read_select +: 96];
+  wire [95:0] rotate_stage [0:4];
+
+  assign rotate_stage[0] = selected;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : rotate
+      localparam WIDTH = 6 << g;
+      wire [95:0] shifted = {rotate_stage[g][WIDTH - 1:0], rotate_stage[g][95:WIDTH]};
+      assign rotate_stage[g + 1] = rotate_amount[g] ? shifted : rotate_stage[g];
+    end
+  endgenerate
+
+  reg [95:0] rotated;
+  reg [79:0] old_value;
+
+  always @(posedge pipeline_clk) begin
+    rotated <= rotate_stage[4];
+    old_value <= old_message;
+  end
+
+  // subtract and clamp to -15..15
+  wire [79:0] q_new;
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : subtract
+      wire [5:0] posterior_value = rotated[6 * i +: 6];
+      wire [3:0] magnitude = old_value[5 * i +: 4];
+      wire       negative = old_value[5 * i + 4];
+      wire [6:0] operand = negative ? {3'b000, magnitude} : -{3'b000, magnitude};
+      wire [6:0] difference = {posterior_value[5], posterior_value} + operand;
+      wire       too_high = ~difference[6] & (difference[5:4] != 2'b00);
+      wire       too_low = difference[6] & ((difference[5:4] != 2'b11) | (difference[3:0] == 4'b0000));
+      assign q_new[5 * i +: 5] = too_high ? 5'b01111 : too_low ? 5'b10001 : difference[4:0];
+    end
+  endgenerate
+
+  // q delay line, stage k + 1 in bits 80k+79..80k
+  // each stage holds the complement of the one before (stages 2, 4 and 6 inverted), because
+  // the kit's flops have inverting outputs and the shift then needs no inverter
+  reg [479:0] q_line;
+
+  always @(posedge pipeline_clk)
+    q_line <= {~q_line[399:0], q_new};
+
+  // unit partial minimum over slots 0..2
+  reg [63:0] min1_value;
+  reg [63:0] min2_value;
+  reg [31:0] index_value;
+
+  wire [63:0] min1_new;
+  wire [63:0] min2_new;
+  wire [31:0] index_new;
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : minimum
+      wire [4:0] q0 = q_line[160 + 5 * i +: 5];
+      wire [4:0] q1 = ~q_line[80 + 5 * i +: 5];
+      wire [4:0] q2 = q_line[5 * i +: 5];
+      wire [3:0] a0 = q0[4] ? -q0[3:0] : q0[3:0];
+      wire [3:0] a1 = q1[4] ? -q1[3:0] : q1[3:0];
+      wire [3:0] a2 = q2[4] ? -q2[3:0] : q2[3:0];
+      wire below10 = a1 < a0;
+      wire below20 = a2 < a0;
+      wire below21 = a2 < a1;
+      wire pick0 = ~below10 & ~below20;
+      wire pick1 = below10 & ~below21;
+
+      assign min1_new[4 * i +: 4] = pick0 ? a0 : pick1 ? a1 : a2;
+      assign min2_new[4 * i +: 4] = pick0 ? (below21 ? a2 : a1) : pick1 ? (below20 ? a2 : a0) : (below10 ? a1 : a0);
+      assign index_new[2 * i +: 2] = pick0 ? 2'd0 : pick1 ? 2'd1 : 2'd2;
+
+      // signs are read in the merge cycle, one stage further down the line
+      assign partial_signs[3 * i +: 3] = {~q_line[80 + 5 * i + 4], q_line[160 + 5 * i + 4], ~q_line[240 + 5 * i + 4]};
+    end
+  endgenerate
+
+  always @(posedge pipeline_clk) begin
+    min1_value <= min1_new;
+    min2_value <= min2_new;
+    index_value <= index_new;
+  end
+
+  assign partial_min1 = min1_value;
+  assign partial_min2 = min2_value;
+  assign partial_index = index_value;
+
+  // add the new message, q from stage 6
+  reg [79:0] new_value;
+
+  always @(posedge pipeline_clk)
+    new_value <= new_message;
+
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : add
+      wire [4:0] q = ~q_line[400 + 5 * i +: 5];
+      wire [3:0] magnitude = new_value[5 * i +: 4];
+      wire       negative = new_value[5 * i + 4];
+      wire [5:0] operand = negative ? -{2'b00, magnitude} : {2'b00, magnitude};
+      assign writeback[6 * i +: 6] = {q[4], q} + operand;
+    end
+  endgenerate
+
+endmodule
