@@ -522,11 +522,13 @@ clock wire RC used before the tree is built is that of the trunk layers. A trial
 placed trial netlist measures the insertion before the floorplan is settled, and the project's check
 measures it at all flop and SRAM clock pins in the final layout.
 
-The port registers (sym_*, rst_n, pay_* and pay_ready) have an insertion window agreed with the
-equalizer and the deframer of 300 to 350 ps at every corner, and the tree must give them at least
-300 ps. Port budgets count from the mean clock arrival at the port registers. At the deframer, the
-capture clock arrives at most at 350 ps and our mean arrival is at least 300 ps, so the deframer may
-capture up to 50 ps after our mean arrival. Its register needs 10 ps of hold, and the channel
+The port registers (sym_*, rst_n, pay_* and pay_ready) have an insertion window 50 ps wide agreed
+with the equalizer and the deframer at each corner. At the slow corner it is 300 to 350 ps, so the
+tree must give the port registers at least 300 ps there. Cell delays at the fast corner are about
+40% shorter, so that corner's window lies lower and is set at integration from the three blocks'
+measured trees, again 50 ps wide. Port budgets count from the mean clock arrival at the port
+registers. At the deframer, the capture clock arrives at most at the top of the window and our mean
+arrival is at least at its bottom, so the deframer may capture up to 50 ps after our mean arrival. Its register needs 10 ps of hold, and the channel
 between the blocks adds at least 20 ps. New payload data must therefore not reach our pins until 50
 + 10 - 20 = 40 ps after our mean arrival, which is set as a minimum output delay of -40 ps on pay_*.
 The west port registers sit close to the clock pin, where the tree is shortest, and their branch is

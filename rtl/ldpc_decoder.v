@@ -153,6 +153,7 @@ module ldpc_decoder (
   reg [3:0] loop_cycle;
   reg       boundary_a;
   reg       boundary_b;
+  reg       boundary;
 
   wire [3:0] loop_next = loop_cycle == 4'd10 ? 4'd0 : loop_cycle + 4'd1;
 
@@ -167,6 +168,9 @@ module ldpc_decoder (
       boundary_b <= loop_next == 4'd4;
     end
   end
+
+  always @(posedge clk)
+    boundary <= loop_next == 4'd10 || loop_next == 4'd4;
 
   // phase state, a copy takes the first boundary of a free phase
   reg       active_a;
@@ -202,7 +206,8 @@ module ldpc_decoder (
   end
 
   // stage controls for the next loop cycle
-  // slots count modulo 4 from loop cycles 0 and 5 (read), 6 and 0 (fetch), 7 and 1 (write)
+  // slots count modulo 4 from loop cycles 0 and 5 (read), 6 and 0 (new message fetch),
+  // 7 and 1 (write)
   wire       read_b = loop_next >= 4'd5;
   wire [1:0] read_slot_next = read_b ? loop_next[1:0] - 2'd1 : loop_next[1:0];
   wire [3:0] read_pass = read_b ? pass_b_next : pass_a_next;
@@ -260,7 +265,7 @@ module ldpc_decoder (
   wire [191:0] partial_signs;
   wire [319:0] old_message;
   wire [319:0] new_message;
-  wire [511:0] posterior_signs;
+  wire [255:0] posterior_signs;
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : unit
@@ -270,10 +275,11 @@ module ldpc_decoder (
         .scan_en            (scan_en),
         .pipeline_enable    (unit_enable),
         .copy_enable        ({copy_b, copy_a}),
-        .copy_select        ({boundary_b, boundary_a}),
+        .copy_select        (boundary),
         .channel_llr        (staging[256 * g +: 256]),
         .read_select_next   (read_select_next),
         .rotate_amount_next (rotate_amount_next[4 * g +: 4]),
+        .sign_select_next   (loop_next == 4'd4),
         .old_message        (old_message[80 * g +: 80]),
         .new_message        (new_message[80 * g +: 80]),
         .write_enable       (write_enable),
@@ -283,7 +289,7 @@ module ldpc_decoder (
         .partial_min2       (partial_min2[64 * g +: 64]),
         .partial_index      (partial_index[32 * g +: 32]),
         .partial_signs      (partial_signs[48 * g +: 48]),
-        .posterior_signs    (posterior_signs[128 * g +: 128])
+        .posterior_signs    (posterior_signs[64 * g +: 64])
       );
     end
   endgenerate
@@ -343,13 +349,9 @@ module ldpc_decoder (
 
   generate
     for (g = 0; g < 16; g = g + 1) begin : decision_column
-      localparam UNIT = g / 4;
-      localparam INDEX = g % 4;
       localparam SHIFT = FINAL_SHIFT[4 * g +: 4];
 
-      wire [15:0] signs_a = posterior_signs[128 * UNIT + 16 * INDEX +: 16];
-      wire [15:0] signs_b = posterior_signs[128 * UNIT + 64 + 16 * INDEX +: 16];
-      wire [15:0] signs = boundary_b ? signs_b : signs_a;
+      wire [15:0] signs = posterior_signs[16 * g +: 16];
 
       for (i = 0; i < 16; i = i + 1) begin : position
         assign decision[16 * g + i] = signs[(i + 16 - SHIFT) % 16];

@@ -4,10 +4,11 @@ module ldpc_unit (
   input          scan_en,
   input          pipeline_enable,
   input  [1:0]   copy_enable,
-  input  [1:0]   copy_select,
+  input          copy_select,
   input  [255:0] channel_llr,
   input  [2:0]   read_select_next,
   input  [3:0]   rotate_amount_next,
+  input          sign_select_next,
   input  [79:0]  old_message,
   input  [79:0]  new_message,
   input          write_enable,
@@ -17,7 +18,7 @@ module ldpc_unit (
   output [63:0]  partial_min2,
   output [31:0]  partial_index,
   output [47:0]  partial_signs,
-  output [127:0] posterior_signs
+  output [63:0]  posterior_signs
 );
 
   genvar g;
@@ -64,27 +65,34 @@ module ldpc_unit (
       reg [95:0] value;
 
       always @(posedge column_clk)
-        value <= copy_select[SELECT[2]] ? channel_value : writeback;
+        value <= copy_select ? channel_value : writeback;
 
       assign posterior[96 * g +: 96] = value;
-
-      for (i = 0; i < 16; i = i + 1) begin : sign
-        assign posterior_signs[16 * g + i] = value[6 * i + 5];
-      end
     end
   endgenerate
 
   // read mux and rotator
-  // the selects are registered in every unit, to keep their fanout inside the unit
-  reg [2:0] read_select;
+  // the selects are registered in every unit and the column select is one-hot, to keep their
+  // fanout inside the unit and low
+  reg [7:0] read_select;
   reg [3:0] rotate_amount;
 
   always @(posedge pipeline_clk) begin
-    read_select <= read_select_next;
+    read_select <= 8'd1 << read_select_next;
     rotate_amount <= rotate_amount_next;
   end
 
-  wire [95:0] selected = posterior[96 * read_select +: 96];
+  wire [767:0] masked;
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : mask
+      assign masked[96 * g +: 96] = posterior[96 * g +: 96] & {96{read_select[g]}};
+    end
+  endgenerate
+
+  wire [95:0] selected_a = masked[95:0] | masked[191:96] | masked[287:192] | masked[383:288];
+  wire [95:0] selected_b = masked[479:384] | masked[575:480] | masked[671:576] | masked[767:672];
+  wire [95:0] selected = selected_a | selected_b;
   wire [95:0] rotate_stage [0:4];
 
   assign rotate_stage[0] = selected;
@@ -104,6 +112,18 @@ module ldpc_unit (
     rotated <= rotate_stage[4];
     old_value <= old_message;
   end
+
+  // posterior signs of the finishing phase
+  reg sign_select;
+
+  always @(posedge pipeline_clk)
+    sign_select <= sign_select_next;
+
+  generate
+    for (g = 0; g < 64; g = g + 1) begin : sign
+      assign posterior_signs[g] = sign_select ? posterior[384 + 6 * g + 5] : posterior[6 * g + 5];
+    end
+  endgenerate
 
   // subtract and clamp to -15..15
   wire [79:0] q_new;
