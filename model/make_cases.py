@@ -1,0 +1,331 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+import time
+
+import bch
+import receiver as rx
+from cases import Scenario, CaseError, build
+from receiver import CUT_VALID, CUT_SOF
+from symbols import ADDRESS_SLICE, ADDRESS_INNER, ADDRESS_OUTER, pack_pair
+from writer import write_run
+
+SPACING = 67
+FIRST_SOF = 100
+
+
+def steady(scenario, start, count, spacing):
+    for i in range(count):
+        scenario.send(start + i * spacing)
+    return start + count * spacing
+
+
+def workload():
+    scenario = Scenario("workload", 1, 6.0)
+    scenario.tx.bursts = {5: [(40, 8)], 17: [(100, 12)], 30: [(200, 6)], 41: [(3, 10)]}
+    steady(scenario, FIRST_SOF, 48, SPACING)
+    return scenario
+
+
+def spacing68():
+    scenario = Scenario("spacing68", 2, 6.3)
+    scenario.tx.bursts = {12: [(60, 9)], 36: [(150, 11)]}
+    steady(scenario, FIRST_SOF, 44, 68)
+    return scenario
+
+
+def spacing72():
+    scenario = Scenario("spacing72", 3, 6.0)
+    scenario.tx.bursts = {20: [(0, 8)], 38: [(240, 16)]}
+    start = FIRST_SOF
+    for count, gap in ((10, 500), (10, 800), (12, 400), (12, 0)):
+        start = steady(scenario, start, count, 72) + gap
+    return scenario
+
+
+def backpressure():
+    scenario = Scenario("backpressure", 4, 6.0)
+    scenario.tx.bursts = {25: [(90, 10)]}
+    end = steady(scenario, FIRST_SOF, 44, SPACING)
+
+    # release k of this run is at 417 + 67k; each long stall starts 40 cycles after a
+    # release and ends 10 cycles before one, so every drop decision has a clear margin
+    def release(k):
+        return FIRST_SOF + 63 + 254 + SPACING * k
+
+    scenario.ready(600, 600, probability=0.8)
+    scenario.ready(release(12) + 40, release(17) - 10 - release(12) - 40)
+    scenario.ready(1700, 400, pattern=[1, 1, 1, 0])
+    scenario.ready(release(26) + 40, release(33) - 10 - release(26) - 40)
+    scenario.ready(2700, end + 300 - 2700, probability=0.9)
+    return scenario
+
+
+def input_errors():
+    scenario = Scenario("input_errors", 5, 6.0)
+
+    # sof inside the 4 edges after reset release, then the first acceptable one
+    scenario.send(62, junk=True)
+    t = scenario.send(64)
+
+    t = scenario.send(t + SPACING)
+    t = scenario.send(t + SPACING)
+    t = scenario.send(t + SPACING, cut_beat=1, cut_kind=CUT_VALID)
+    t = scenario.send(t + SPACING)
+    t = scenario.send(t + SPACING, cut_beat=17, cut_kind=CUT_SOF)
+
+    # early sof right after a frame, next frame accepted inside the ignored one
+    t = scenario.send(t + SPACING)
+    scenario.send(t + 64, junk=True)
+    t = scenario.send(t + SPACING)
+    t = scenario.send(t + 70)
+    scenario.send(t + 66, junk=True)
+    t = scenario.send(t + 130)
+
+    # short sym_valid drop, then sof during the erasure fill
+    t = scenario.send(t + SPACING, cut_beat=33, cut_kind=CUT_VALID, low_beats=1)
+    scenario.send(t + 50, junk=True)
+    t = scenario.send(t + SPACING, cut_beat=63, cut_kind=CUT_SOF)
+    t = scenario.send(t + SPACING, cut_beat=62, cut_kind=CUT_VALID)
+
+    # stray beats without sof, and sof without sym_valid
+    t = scenario.send(t + SPACING)
+    scenario.stray(t + 64, 3)
+    t = scenario.send(t + SPACING)
+    scenario.stray(t + 65, 1, sof_without_valid=True)
+    t = scenario.send(t + SPACING, cut_beat=2, cut_kind=CUT_SOF)
+    scenario.send(t + 64, junk=True)
+    t = scenario.send(t + SPACING, cut_beat=40, cut_kind=CUT_VALID, low_beats=3)
+    scenario.send(t + 43, junk=True)
+    scenario.send(t + 63, junk=True)
+
+    cuts = {20: (5, CUT_VALID, None), 26: (31, CUT_SOF, None), 30: (48, CUT_VALID, 2),
+            34: (60, CUT_SOF, None), 38: (1, CUT_SOF, None), 41: (12, CUT_VALID, 1)}
+    for frame in range(17, 46):
+        spacing = SPACING + (frame % 3)
+        beat, kind, low = cuts.get(frame, (0, 0, None))
+        t = scenario.send(t + spacing, cut_beat=beat, cut_kind=kind, low_beats=low)
+        if frame == 22:
+            scenario.send(t + 65, junk=True)
+    return scenario
+
+
+def registers():
+    scenario = Scenario("registers", 6, 6.0)
+    sof = [FIRST_SOF + SPACING * i for i in range(36)]
+    sof += [sof[-1] + SPACING + 600 + SPACING * i for i in range(20)]
+    for start in sof:
+        scenario.send(start)
+
+    # threshold writes in several phases of a frame, past the startup codewords
+    scenario.write(sof[32], ADDRESS_SLICE, 29)
+    scenario.write(sof[35] + 9, ADDRESS_INNER, pack_pair((6, 12, 18)))
+
+    # snapshot and write with no traffic
+    scenario.snapshot(sof[35] + 400)
+    scenario.write(sof[35] + 500, ADDRESS_OUTER, pack_pair((20, 30, 44)))
+
+    scenario.write(sof[38] + 30, ADDRESS_SLICE, 35)
+    scenario.write(sof[41] + 60, ADDRESS_INNER, pack_pair((3, 7, 11)))
+    scenario.write(sof[44] + 45, ADDRESS_OUTER, pack_pair((22, 34, 42)))
+    scenario.write(sof[48] + 5, ADDRESS_SLICE, 32)
+    scenario.write(sof[52] + 62, ADDRESS_INNER, pack_pair((4, 8, 12)))
+    return scenario
+
+
+# error patterns chosen by their decoder outcome
+def bch_pattern(rng, weight, outcome, fixed=()):
+    while True:
+        positions = sorted(set(fixed) | set(rng.sample(range(bch.LENGTH), weight - len(fixed))))
+        if len(positions) != weight:
+            continue
+        error = [0] * bch.LENGTH
+        for j in positions:
+            error[j] = 1
+        case, _, degree = bch.locator(*bch.syndromes(error))
+        if outcome == "case_d":
+            if case == "d":
+                return positions
+            continue
+        if case == "d" or (outcome == "degree2" and degree != 2):
+            continue
+        result = bch.decode(error)
+        if outcome == "correct" and result.roots == positions:
+            return positions
+        if outcome in ("roots", "degree2") and result.failed:
+            return positions
+        if outcome == "wrong" and not result.failed and result.roots != positions:
+            return positions
+
+
+BCH_PLAN = [(1, "correct", (0,)), (2, "correct", ()), (3, "correct", (255,)), (3, "correct", (228, 229)),
+            (4, "roots", ()), (4, "case_d", ()), (5, "roots", ()), (6, "roots", ()),
+            (4, "wrong", ()), (5, "case_d", ()), (6, "case_d", ()), (5, "degree2", ())]
+
+
+def bch_limits():
+    scenario = Scenario("bch_limits", 7, 2.0)
+    rng = random.Random("bch_limits:patterns")
+    scenario.bch_plan = {}
+    for k, (weight, outcome, fixed) in enumerate(BCH_PLAN):
+        scenario.tx.lsb_errors[k] = bch_pattern(rng, weight, outcome, fixed)
+        scenario.bch_plan[k] = outcome
+    steady(scenario, FIRST_SOF, 44, SPACING)
+    return scenario
+
+
+def check_bch_plan(scenario, built):
+    for record in built["records"]:
+        outcome = scenario.bch_plan.get(record.tx_codeword)
+        if outcome is None:
+            continue
+        result = record.decoded[0].bch
+        expected = sorted(scenario.tx.lsb_errors[record.tx_codeword])
+        good = {"correct": not result.failed and result.roots == expected,
+                "roots": result.failed and result.case == "b",
+                "degree2": result.failed and result.case == "b" and result.degree == 2,
+                "case_d": result.failed and result.case == "d",
+                "wrong": not result.failed and result.roots != expected}[outcome]
+        if not good:
+            raise CaseError("bch_limits: codeword %d is not %s" % (record.tx_codeword, outcome))
+
+
+# a core reset cycle that splits no codeword on the payload port (pay_ready high)
+def quiet_reset(sofs, low, high):
+    for cycle in range(low, high):
+        if all(s + 63 + 280 <= cycle - 4 or s + 63 + 254 >= cycle + 8 for s in sofs):
+            return cycle
+    raise CaseError("no quiet reset cycle in %d .. %d" % (low, high))
+
+
+def reset_core():
+    scenario = Scenario("reset_core", 8, 6.0)
+    scenario.write(150, ADDRESS_SLICE, 30)
+    sofs = [300 + SPACING * i for i in range(15)]
+    for start in sofs:
+        scenario.send(start)
+
+    # mid-frame reset, sof in the first edges after it, first acceptable sof
+    reset = quiet_reset(sofs, sofs[-1] + 5, sofs[-1] + 60)
+    scenario.reset_core(reset, 50)
+    release = reset + 50
+    scenario.send(release + 2, junk=True)
+    sofs = [release + 4 + SPACING * i for i in range(16)]
+    for start in sofs:
+        scenario.send(start)
+    scenario.write(sofs[5] + 20, ADDRESS_INNER, pack_pair((5, 9, 14)))
+
+    # reset between frames, a write in its first cycle after, then a snapshot of zeros
+    reset = quiet_reset(sofs, sofs[-1] + 90, sofs[-1] + 300)
+    scenario.reset_core(reset, 48)
+    release = reset + 48
+    scenario.write(release, ADDRESS_OUTER, pack_pair((26, 33, 41)))
+    scenario.snapshot(release + 100)
+    steady(scenario, release + 200, 42, SPACING)
+    return scenario
+
+
+def reset_reg():
+    scenario = Scenario("reset_reg", 9, 6.5)
+    scenario.write(150, ADDRESS_SLICE, 29)
+    sofs = [300 + SPACING * i for i in range(40)]
+    sofs += [sofs[-1] + 700 + SPACING * i for i in range(12)]
+    for start in sofs:
+        scenario.send(start)
+    scenario.write(sofs[35] + 40, ADDRESS_INNER, pack_pair((5, 10, 15)))
+
+    # snapshot, register reset and a write in its first cycle after, all in an input gap
+    gap = sofs[39] + 63
+    scenario.snapshot(gap + 300)
+    scenario.reset_registers(gap + 400, 8)
+    scenario.write(gap + 400 + 8 * 10, ADDRESS_SLICE, 35)
+
+    # register reset at minimum length in mid-traffic
+    scenario.reset_registers(sofs[45] + 9 - 30, 6)
+    return scenario
+
+
+def reset_both():
+    scenario = Scenario("reset_both", 10, 6.0, core_reset=48, register_reset=6)
+    scenario.write(300, ADDRESS_SLICE, 28)
+    scenario.write(450, ADDRESS_OUTER, pack_pair((26, 34, 42)))
+    sofs = [600 + SPACING * i for i in range(18)]
+    for start in sofs:
+        scenario.send(start)
+
+    # both resets together at minimum length in mid-traffic
+    reset = quiet_reset(sofs, sofs[-1] + 5, sofs[-1] + 70)
+    scenario.reset_core(reset, 48)
+    scenario.reset_registers(reset, 6)
+    release = reset + 48
+    scenario.snapshot(release + 110)
+    sofs = [release + 250 + SPACING * i for i in range(42)]
+    for start in sofs:
+        scenario.send(start)
+    scenario.write(sofs[36] + 3, ADDRESS_SLICE, 34)
+    return scenario
+
+
+RUNS = {
+    "workload": workload,
+    "spacing68": spacing68,
+    "spacing72": spacing72,
+    "backpressure": backpressure,
+    "input_errors": input_errors,
+    "registers": registers,
+    "bch_limits": bch_limits,
+    "reset_core": reset_core,
+    "reset_reg": reset_reg,
+    "reset_both": reset_both,
+}
+
+
+def summary_lines(run, built):
+    lines = ["run %s: %d cycles, %d codewords" % (run, len(built["stimulus"]), len(built["records"]))]
+    for record in built["records"]:
+        release = record.release
+        for which, decoded in enumerate(record.decoded):
+            if which == 1 and record.states[0] == record.states[1]:
+                continue
+            lines.append("  cw %4d idx %3d T %6d state %d choice %d flags %d bch case %s deg %d roots %s fail %d count %d ldpc %3d status %02x" % (
+                record.tx_codeword, release.index, release.last, record.states[which], record.choice,
+                record.flags, decoded.bch.case, decoded.bch.degree, decoded.bch.roots, decoded.failed,
+                decoded.bch_count, decoded.ldpc_count, release.status(decoded.failed)))
+    lines.append("  counters " + " ".join("%s=%d" % (n, v) for n, v in zip(rx.COUNTERS, built["counters"])))
+    for values in built["snapshots"]:
+        lines.append("  snapshot " + " ".join("%s=%d" % (n, v) for n, v in zip(rx.COUNTERS, values)))
+    return lines
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
+    parser.add_argument("--summary", default=None)
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+
+    summary = []
+    for run in arguments.runs:
+        started = time.time()
+        try:
+            scenario = RUNS[run]()
+            built = build(scenario)
+            if run == "bch_limits":
+                check_bch_plan(scenario, built)
+        except CaseError as error:
+            print("error: %s" % error)
+            return 1
+        write_run(os.path.join(arguments.out, run), run, built)
+        summary += summary_lines(run, built)
+        print("%-13s %5d cycles %3d codewords  %.1f s" % (run, len(built["stimulus"]), len(built["records"]), time.time() - started))
+    if arguments.summary:
+        with open(arguments.summary, "w") as handle:
+            handle.write("\n".join(summary) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
