@@ -121,12 +121,14 @@ The decoder and the reference model use the following arithmetic, bit for bit.
 * A check message R(l, r, c) is sign-magnitude with a magnitude of 0 to 15. All messages are zero
   before the first iteration.
 * The decode is three iterations of layers 0, 1, 2 and 3, 12 layer passes in all.
-* In layer l, row r, each of its 12 columns c gives Q_c = clamp(P_v - R_old(l, r, c), -15, 15),
-  with v = 16c + (r + s[l][c]) mod 16.
+* In layer l, row r, each of its 12 columns c gives the extrinsic value E_c = P_v - R_old(l, r, c)
+  (-46 to 46), with v = 16c + (r + s[l][c]) mod 16, and Q_c = clamp(E_c, -15, 15).
 * min1 is the least \|Q_c\|, idx is the lowest c with \|Q_c\| = min1, min2 is the least \|Q_c\| over
   c other than idx, and parity is the XOR of the signs (sign(Q) = 1 when Q < 0).
 * R_new(l, r, c) has magnitude min2 when c = idx and min1 otherwise, and sign parity XOR sign(Q_c).
-* P_v = clamp(Q_c + R_new(l, r, c), -31, 31).
+* P_v = clamp(E_c + R_new(l, r, c), -31, 31). The update adds to the unclamped E_c, because adding
+  to Q_c loses up to 15 at every pass near saturation, and a converged posterior then decays and
+  can change sign within the three iterations.
 * Each row of a layer uses the posteriors as left by the previous layer pass (true layered
   decoding).
 * The decision after the 12th pass is d_v = 1 when P_v < 0. The LDPC corrected-bit count is the
@@ -262,7 +264,7 @@ the alignment of the layer being read. The check-node processors sit in a north-
 the units and hold the compressed messages (min1, min2, idx and the 12 signs of each row) in flops.
 
 The last read of a pass, in cycle r, passes six stages, one a cycle, and the first write-back of
-the pass lands on the edge that ends cycle r + 5. Earlier reads of the pass hold their Q values
+the pass lands on the edge that ends cycle r + 5. Earlier reads of the pass hold their E values
 until their write-backs, which follow at one a cycle. Cycle counts here include the read
 cycle.
 
@@ -270,7 +272,7 @@ cycle.
 Stage  Work
 =====  ======================================================================
 1      read and rotate (select the block column, rotate by the layer's shift)
-2      subtract R_old and clamp, giving Q
+2      subtract R_old, giving E and its clamped copy Q
 3      unit partial minimum
 4      wire to the spine and merge into the row's min1, min2, idx and parity
 5      new message and wire back

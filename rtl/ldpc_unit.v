@@ -125,8 +125,8 @@ module ldpc_unit (
     end
   endgenerate
 
-  // subtract and clamp to -15..15
-  wire [79:0] q_new;
+  // subtract the old message
+  wire [111:0] e_new;
 
   generate
     for (i = 0; i < 16; i = i + 1) begin : subtract
@@ -134,20 +134,17 @@ module ldpc_unit (
       wire [3:0] magnitude = old_value[5 * i +: 4];
       wire       negative = old_value[5 * i + 4];
       wire [6:0] operand = negative ? {3'b000, magnitude} : -{3'b000, magnitude};
-      wire [6:0] difference = {posterior_value[5], posterior_value} + operand;
-      wire       too_high = ~difference[6] & (difference[5:4] != 2'b00);
-      wire       too_low = difference[6] & ((difference[5:4] != 2'b11) | (difference[3:0] == 4'b0000));
-      assign q_new[5 * i +: 5] = too_high ? 5'b01111 : too_low ? 5'b10001 : difference[4:0];
+      assign e_new[7 * i +: 7] = {posterior_value[5], posterior_value} + operand;
     end
   endgenerate
 
-  // q delay line, stage k + 1 in bits 80k+79..80k
+  // e delay line, stage k + 1 in bits 112k+111..112k
   // each stage holds the complement of the one before (stages 2, 4 and 6 inverted), because
   // the kit's flops have inverting outputs and the shift then needs no inverter
-  reg [479:0] q_line;
+  reg [671:0] e_line;
 
   always @(posedge pipeline_clk)
-    q_line <= {~q_line[399:0], q_new};
+    e_line <= {~e_line[559:0], e_new};
 
   // unit partial minimum over slots 0..2
   reg [63:0] min1_value;
@@ -160,12 +157,16 @@ module ldpc_unit (
 
   generate
     for (i = 0; i < 16; i = i + 1) begin : minimum
-      wire [4:0] q0 = q_line[160 + 5 * i +: 5];
-      wire [4:0] q1 = ~q_line[80 + 5 * i +: 5];
-      wire [4:0] q2 = q_line[5 * i +: 5];
-      wire [3:0] a0 = q0[4] ? -q0[3:0] : q0[3:0];
-      wire [3:0] a1 = q1[4] ? -q1[3:0] : q1[3:0];
-      wire [3:0] a2 = q2[4] ? -q2[3:0] : q2[3:0];
+      // q is clamped to -15..15 at the taps, because the update needs the full e
+      wire [6:0] e0 = e_line[224 + 7 * i +: 7];
+      wire [6:0] e1 = ~e_line[112 + 7 * i +: 7];
+      wire [6:0] e2 = e_line[7 * i +: 7];
+      wire over0 = e0[6] ? (e0[5:4] != 2'b11) | (e0[3:0] == 4'b0000) : e0[5:4] != 2'b00;
+      wire over1 = e1[6] ? (e1[5:4] != 2'b11) | (e1[3:0] == 4'b0000) : e1[5:4] != 2'b00;
+      wire over2 = e2[6] ? (e2[5:4] != 2'b11) | (e2[3:0] == 4'b0000) : e2[5:4] != 2'b00;
+      wire [3:0] a0 = (e0[6] ? -e0[3:0] : e0[3:0]) | {4{over0}};
+      wire [3:0] a1 = (e1[6] ? -e1[3:0] : e1[3:0]) | {4{over1}};
+      wire [3:0] a2 = (e2[6] ? -e2[3:0] : e2[3:0]) | {4{over2}};
       wire below10 = a1 < a0;
       wire below20 = a2 < a0;
       wire below21 = a2 < a1;
@@ -177,7 +178,7 @@ module ldpc_unit (
       assign index_new[2 * i +: 2] = pick0 ? 2'd0 : pick1 ? 2'd1 : 2'd2;
 
       // signs are read in the merge cycle, one stage further down the line
-      assign partial_signs[3 * i +: 3] = {~q_line[80 + 5 * i + 4], q_line[160 + 5 * i + 4], ~q_line[240 + 5 * i + 4]};
+      assign partial_signs[3 * i +: 3] = {~e_line[112 + 7 * i + 6], e_line[224 + 7 * i + 6], ~e_line[336 + 7 * i + 6]};
     end
   endgenerate
 
@@ -191,7 +192,7 @@ module ldpc_unit (
   assign partial_min2 = min2_value;
   assign partial_index = index_value;
 
-  // add the new message, q from stage 6
+  // add the new message to e from stage 6, clamp to -31..31
   reg [79:0] new_value;
 
   always @(posedge pipeline_clk)
@@ -199,11 +200,14 @@ module ldpc_unit (
 
   generate
     for (i = 0; i < 16; i = i + 1) begin : add
-      wire [4:0] q = ~q_line[400 + 5 * i +: 5];
+      wire [6:0] e = ~e_line[560 + 7 * i +: 7];
       wire [3:0] magnitude = new_value[5 * i +: 4];
       wire       negative = new_value[5 * i + 4];
-      wire [5:0] operand = negative ? -{2'b00, magnitude} : {2'b00, magnitude};
-      assign writeback[6 * i +: 6] = {q[4], q} + operand;
+      wire [6:0] operand = negative ? -{3'b000, magnitude} : {3'b000, magnitude};
+      wire [6:0] total = e + operand;
+      wire       too_high = ~total[6] & total[5];
+      wire       too_low = total[6] & (~total[5] | (total[4:0] == 5'b00000));
+      assign writeback[6 * i +: 6] = too_high ? 6'b011111 : too_low ? 6'b100001 : total[5:0];
     end
   endgenerate
 
