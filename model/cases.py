@@ -15,6 +15,7 @@ WRITE_SETTLE = 100
 RESEND_SETTLE = 150
 CORE_RESET_SETTLE = 200
 SNAPSHOT_QUIET = 80
+SNAPSHOT_SPAN = 400
 RESET_MARGIN_BEFORE = 4
 RESET_MARGIN_AFTER = 8
 BUBBLE = 1
@@ -187,6 +188,13 @@ def build(scenario):
         frames = [tx_frame[(epoch_index, m)] for m in range(len(epoch.frames))]
         if any(b - a != 1 for a, b in zip(frames, frames[1:])):
             raise CaseError("%s: transmitter frames not consecutive" % scenario.name)
+
+    # a snapshot holds the register port for about 30 reg_clk cycles
+    ordered = sorted(scenario.operations, key=lambda o: o.cycle)
+    for first, second in zip(ordered, ordered[1:]):
+        if first.kind == OP_SNAPSHOT and second.cycle < first.cycle + SNAPSHOT_SPAN:
+            raise CaseError("%s: op at %d within %d cycles of the snapshot at %d"
+                            % (scenario.name, second.cycle, SNAPSHOT_SPAN, first.cycle))
 
     releases = rx.releases_of(epochs)
     states, changes = threshold_states(scenario)

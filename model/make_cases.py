@@ -7,7 +7,7 @@ import time
 
 import bch
 import receiver as rx
-from cases import Scenario, CaseError, build
+from cases import Scenario, CaseError, SNAPSHOT_SPAN, build
 from receiver import CUT_VALID, CUT_SOF
 from symbols import ADDRESS_SLICE, ADDRESS_INNER, ADDRESS_OUTER, pack_pair
 from writer import write_run
@@ -115,7 +115,7 @@ def input_errors():
 def registers():
     scenario = Scenario("registers", 6, 6.0)
     sof = [FIRST_SOF + SPACING * i for i in range(36)]
-    sof += [sof[-1] + SPACING + 600 + SPACING * i for i in range(20)]
+    sof += [sof[-1] + SPACING + 900 + SPACING * i for i in range(20)]
     for start in sof:
         scenario.send(start)
 
@@ -125,7 +125,7 @@ def registers():
 
     # snapshot and write with no traffic
     scenario.snapshot(sof[35] + 400)
-    scenario.write(sof[35] + 500, ADDRESS_OUTER, pack_pair((20, 30, 44)))
+    scenario.write(sof[35] + 400 + SNAPSHOT_SPAN, ADDRESS_OUTER, pack_pair((20, 30, 44)))
 
     scenario.write(sof[38] + 30, ADDRESS_SLICE, 35)
     scenario.write(sof[41] + 60, ADDRESS_INNER, pack_pair((3, 7, 11)))
@@ -231,7 +231,7 @@ def reset_reg():
     scenario = Scenario("reset_reg", 9, 6.5)
     scenario.write(150, ADDRESS_SLICE, 29)
     sofs = [300 + SPACING * i for i in range(40)]
-    sofs += [sofs[-1] + 700 + SPACING * i for i in range(12)]
+    sofs += [sofs[-1] + 1100 + SPACING * i for i in range(12)]
     for start in sofs:
         scenario.send(start)
     scenario.write(sofs[35] + 40, ADDRESS_INNER, pack_pair((5, 10, 15)))
@@ -239,8 +239,8 @@ def reset_reg():
     # snapshot, register reset and a write in its first cycle after, all in an input gap
     gap = sofs[39] + 63
     scenario.snapshot(gap + 300)
-    scenario.reset_registers(gap + 400, 8)
-    scenario.write(gap + 400 + 8 * 10, ADDRESS_SLICE, 35)
+    scenario.reset_registers(gap + 300 + SNAPSHOT_SPAN, 8)
+    scenario.write(gap + 300 + SNAPSHOT_SPAN + 8 * 10, ADDRESS_SLICE, 35)
 
     # register reset at minimum length in mid-traffic
     scenario.reset_registers(sofs[45] + 9 - 30, 6)
