@@ -38,12 +38,12 @@ module payload_out (
 
   // release timer
   reg  [7:0]  timer;
-  reg  [31:0] due_time;
+  reg  [7:0]  due_time [0:3];
   reg  [3:0]  due_valid;
   reg  [1:0]  due_write;
   reg  [1:0]  due_read;
 
-  wire [7:0]  due_head = due_time[8 * due_read +: 8];
+  wire [7:0]  due_head = due_time[due_read];
   wire        copy_now = due_valid[due_read] & (due_head == timer);
 
   always @(posedge clk) begin
@@ -69,7 +69,7 @@ module payload_out (
 
   always @(posedge clk) begin
     if (frame_done)
-      due_time[8 * due_write +: 8] <= timer + RELEASE_DELAY;
+      due_time[due_write] <= timer + RELEASE_DELAY;
   end
 
   // lsb information bits, four codeword slots
@@ -105,7 +105,7 @@ module payload_out (
   // positions were flipped and two entries of {beat, mask} are enough
   reg  [9:0]  flip_entry0;
   reg  [9:0]  flip_entry1;
-  reg  [91:0] slot_record;
+  reg  [22:0] slot_record [0:3];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -127,8 +127,8 @@ module payload_out (
   // per slot: {startup, input_error, bch_fail, entry1, entry0}, entries kept only when failed
   always @(posedge clk) begin
     if (bch_done)
-      slot_record[23 * lsb_slot_write +: 23] <= {status_startup, status_input_error, bch_fail,
-                                                 bch_fail ? {flip_entry1, flip_entry0} : 20'd0};
+      slot_record[lsb_slot_write] <= {status_startup, status_input_error, bch_fail,
+                                  bch_fail ? {flip_entry1, flip_entry0} : 20'd0};
   end
 
   // ldpc decisions
@@ -148,7 +148,7 @@ module payload_out (
 
   // frame assembly
   wire [228:0] lsb_read_bits = lsb_slot_bits[LSB_BITS * lsb_slot_read +: 229];
-  wire [22:0]  read_record = slot_record[23 * lsb_slot_read +: 23];
+  wire [22:0]  read_record = slot_record[lsb_slot_read];
   wire [9:0]   restore0 = read_record[9:0];
   wire [9:0]   restore1 = read_record[19:10];
   wire [228:0] restore_mask;
