@@ -1,0 +1,170 @@
+THREADS ?= 8
+PYTHON_EXE ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+
+export PYTHON_EXE FLOW_HOME
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# every tool runs from the project root, because the constraints source their parts by relative path
+BUILD := build/fec_slice
+PLATFORM_DIR := $(CURDIR)/build/platform/asap7
+PLATFORM_DIGEST := $(PLATFORM_DIR)/.source_digest
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: all setup synth synth-report check-constraints check-constraints-fails check-256x64-fails \
+        floorplan macros pins pdn scan place cts route final clean-synth ci FORCE
+
+all: synth
+
+# a stamp holds a digest of its inputs and is rewritten only when that changes,
+# so the stages below are redone on a change of content, not of date
+define write_stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# platform copy without the withdrawn macro
+
+setup: $(PLATFORM_DIGEST)
+
+$(PLATFORM_DIGEST): FORCE
+	$(PYTHON_EXE) flow/setup_platform.py --source $(FLOW_HOME)/platforms/asap7 --target $(PLATFORM_DIR)
+
+# synthesis (OpenROAD-flow-scripts)
+
+SYNTH_WORK := $(CURDIR)/build/synth
+SYNTH_RESULTS := $(SYNTH_WORK)/results/asap7/fec_slice/base
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) flow/config.mk
+
+# the platform sets its own list, so DFFHQx4 (no scan twin) is barred here on the command line
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        PLATFORM_DIR=$(PLATFORM_DIR) \
+        WORK_HOME=$(SYNTH_WORK) \
+        FLOW_VARIANT=base \
+        NUM_CORES=$(THREADS) \
+        DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+synth: $(BUILD)/1_synth.v $(SYNTH_WORK)/flow_sdc.ok
+
+$(SYNTH_WORK)/inputs.stamp: FORCE
+	$(call write_stamp,$(SYNTH_INPUTS) $(PLATFORM_DIGEST),$(DONT_USE_CELLS))
+
+$(BUILD)/1_synth.v: $(SYNTH_WORK)/inputs.stamp $(PLATFORM_DIGEST)
+	$(ORFS) clean_synth > $(SYNTH_WORK)/orfs.log 2>&1
+	$(ORFS) synth >> $(SYNTH_WORK)/orfs.log 2>&1 || { tail -30 $(SYNTH_WORK)/orfs.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_no_256x64 $(SYNTH_RESULTS)/1_2_yosys.v
+	mkdir -p $(BUILD)
+	cp $(SYNTH_RESULTS)/1_synth.odb $(BUILD)/1_synth.odb
+	cp $(SYNTH_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+
+clean-synth:
+	$(ORFS) clean_synth
+	rm -f $(SYNTH_WORK)/inputs.stamp $(SYNTH_WORK)/flow_sdc.ok $(BUILD)/1_synth.v $(BUILD)/1_synth.odb
+
+# reports and checks on the synthesized netlist
+
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(LIB_DIR)/fakeram7_128x64.lib \
+             $(LIB_DIR)/fakeram7_64x28.lib \
+             $(LIB_DIR)/fakeregfile_64x64.lib
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
+
+# $(1) database, $(2) SDC
+define check_sdc
+mkdir -p $(SYNTH_WORK)/checks; \
+DESIGN_DB=$(1) SDC=$(2) LIBERTY='$(SLOW_LIBS)' \
+  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_constraints.tcl \
+  > $(SYNTH_WORK)/checks/$(notdir $(1)).$(notdir $(2)).log 2>&1; \
+  status=$$?; grep '^check_constraints' $(SYNTH_WORK)/checks/$(notdir $(1)).$(notdir $(2)).log; exit $$status
+endef
+
+$(SYNTH_WORK)/constraints.stamp: FORCE
+	$(call write_stamp,$(CONSTRAINTS) scripts/report_synth.tcl scripts/check_constraints.tcl)
+
+# the flow SDC must match the netlist before any later stage reads it
+$(SYNTH_WORK)/flow_sdc.ok: $(BUILD)/1_synth.v $(SYNTH_WORK)/constraints.stamp
+	@$(call check_sdc,$(BUILD)/1_synth.odb,constraints/flow.sdc)
+	touch $@
+
+synth-report: $(SYNTH_WORK)/synth_report.txt
+
+$(SYNTH_WORK)/synth_report.txt: $(BUILD)/1_synth.v $(SYNTH_WORK)/constraints.stamp
+	DESIGN_DB=$(BUILD)/1_synth.odb SDC=constraints/func.sdc LIBERTY='$(SLOW_LIBS)' \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/report_synth.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep -v -e '^read_liberty' -e 'STA-1212' -e 'ODB-0' $@.log > $@
+	rm $@.log
+	sed -n '/^cells/,/^slowest/p' $@
+
+# any database against the flow SDC and the functional mode; MODES=shift is left out by default
+# because OpenSTA passes no edge through an ICG whose test enable is held high, so the gated
+# registers and all they feed show as unconstrained there (sign-off times them)
+DESIGN_DB ?= $(BUILD)/1_synth.odb
+MODES ?= flow func
+
+check-constraints: $(DESIGN_DB)
+	@$(foreach mode,$(MODES),($(call check_sdc,$(DESIGN_DB),constraints/$(mode).sdc)) &&) true
+
+# a flow SDC that leaves out the register port and names a missing port and a missing path must fail
+check-constraints-fails: $(DESIGN_DB)
+	mkdir -p $(SYNTH_WORK)/bad
+	grep -v register_port constraints/flow.sdc > $(SYNTH_WORK)/bad/flow.sdc
+	echo 'set_output_delay -clock clk -max 450 [get_ports pay_dta]' >> $(SYNTH_WORK)/bad/flow.sdc
+	echo 'set_max_delay 1000 -from [get_ports reg_req] -to [get_ports pay_valid]' >> $(SYNTH_WORK)/bad/flow.sdc
+	@! ($(call check_sdc,$(DESIGN_DB),$(SYNTH_WORK)/bad/flow.sdc))
+
+# builds a netlist and a GDS that each hold the withdrawn macro, and passes only if the check rejects both
+check-256x64-fails:
+	$(PYTHON_EXE) tests/cases/withdrawn_256x64/generate.py $(SYNTH_WORK)/withdrawn
+	! $(PYTHON_EXE) scripts/check_no_256x64 $(SYNTH_WORK)/withdrawn/fec_slice.v
+	! $(PYTHON_EXE) scripts/check_no_256x64 $(SYNTH_WORK)/withdrawn/fec_slice.gds
+
+# physical stages, one openroad session each; a stage reads the previous database and
+# is redone when that database, its own script, flow/common.tcl or the constraints change
+
+# $(1) script in flow/, $(2) database or netlist it reads, $(3) database it writes
+define stage
+$(1): $(BUILD)/$(3).odb
+
+$(BUILD)/stamps/$(1).stamp: FORCE
+	$$(call write_stamp,flow/$(1).tcl flow/common.tcl $(CONSTRAINTS))
+
+$(BUILD)/$(3).odb: $(BUILD)/$(2) $(BUILD)/stamps/$(1).stamp
+	$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1).log
+endef
+
+$(eval $(call stage,floorplan,1_synth.v,2_1_floorplan))
+$(eval $(call stage,macros,2_1_floorplan.odb,2_2_macros))
+$(eval $(call stage,pins,2_2_macros.odb,2_3_pins))
+$(eval $(call stage,pdn,2_3_pins.odb,2_4_pdn))
+$(eval $(call stage,scan,2_4_pdn.odb,3_1_scan))
+$(eval $(call stage,place,3_1_scan.odb,3_3_detail_place))
+$(eval $(call stage,cts,3_3_detail_place.odb,4_cts))
+$(eval $(call stage,route,4_cts.odb,5_route))
+$(eval $(call stage,final,5_route.odb,6_final))
+
+$(BUILD)/1_synth.odb: $(BUILD)/1_synth.v
+
+# continuous integration
+
+SIGNOFF_CONFIG := signoff/fec_slice.toml
+
+ci: synth place
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) --no-print-directory check-constraints DESIGN_DB=$(BUILD)/3_2_global_place.odb MODES=flow
+	$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_detail_place.odb
+
+FORCE:

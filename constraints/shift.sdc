@@ -1,0 +1,15 @@
+source constraints/shift/clocks.sdc
+
+# shift mode holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/common/derates.sdc
+source constraints/common/environment.sdc
+
+source /opt/signoff/sdc.tcl
+source constraints/shift/symbol_input.sdc
+source constraints/shift/payload.sdc
+source constraints/common/register_port.sdc
+source constraints/shift/scan.sdc
+
+source constraints/common/crossings.sdc

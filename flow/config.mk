@@ -1,0 +1,32 @@
+PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = fec_slice
+export DESIGN_NICKNAME = fec_slice
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# flow.sdc sources its parts, so the flow can't read the period from it
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# synthesis
+export CORNER = WC
+
+# the first Vt gives the flops, ties and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# the stock adder map (FAx1, HAxp5) gives carry chains too slow for 1 GHz here
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# kept flat, because hierarchical synthesis gave 10% more cells and brought SLVT to 27%
+export SYNTH_HIERARCHICAL = 0

@@ -1,0 +1,171 @@
+set ::clock_tree_built 1
+source flow/common.tcl
+set stage 4_cts
+if {[info exists ::env(FEC_CHECK_DB)]} {
+  set stage $::env(FEC_CHECK_DB)
+}
+open_stage $stage
+if {[info exists ::env(FEC_SPEF)]} {
+  read_spef $::env(FEC_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+set limit_ps 350.0
+set port_floor_ps 300.0
+
+# sinks of the core clock: flops, and the SRAM clock pins
+set sinks [dict create]
+foreach pin [all_registers -clock_pins -clock clk] {
+  dict set sinks [get_full_name $pin] $pin
+}
+foreach master $macro_masters {
+  foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name == $master" *] -filter "is_register_clock == 1"] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+set sinks [dict values $sinks]
+
+# port registers: the first registers in each port's cone
+proc registers_from {net} {
+  set found {}
+  set visited [dict create]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend found [$inst getName]
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc registers_to {net} {
+  set found {}
+  set visited [dict create]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited $net]} {
+      continue
+    }
+    dict set visited $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend found [$inst getName]
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_registers {}
+foreach port [get_ports {sym_* rst_n pay_ready}] {
+  set found [registers_from [[sta::sta_to_db_port $port] getNet]]
+  if {[llength $found] == 0} {
+    error "insertion: no register behind [get_full_name $port]"
+  }
+  lappend port_registers {*}$found
+}
+foreach port [get_ports {pay_data* pay_valid pay_last pay_status*}] {
+  set found [registers_to [[sta::sta_to_db_port $port] getNet]]
+  if {[llength $found] == 0} {
+    puts "insertion: [get_full_name $port] leaves no register, a constant"
+  }
+  lappend port_registers {*}$found
+}
+set port_registers [lsort -unique $port_registers]
+
+# every sink at the slow corner, midway between early and late arrival
+set report [open $build_dir/reports/clock_insertion.rpt w]
+puts $report [format "%-60s %7s %7s %7s" sink early mean late]
+set failures 0
+set missing 0
+set worst ""
+set earliest ""
+set latest_late 0.0
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set early [clock_insertion $pin slow min]
+  set mean [clock_insertion $pin slow]
+  set late [clock_insertion $pin slow max]
+  if {$mean eq ""} {
+    incr missing
+    puts $report "$name no propagated clock"
+    continue
+  }
+  puts $report [format "%-60s %7.1f %7.1f %7.1f" $name $early $mean $late]
+  if {$worst eq "" || $mean > [lindex $worst 1]} {
+    set worst [list $name $mean]
+  }
+  if {$earliest eq "" || $mean < [lindex $earliest 1]} {
+    set earliest [list $name $mean]
+  }
+  set latest_late [expr {max($latest_late, $late)}]
+  if {$mean > $limit_ps} {
+    incr failures
+  }
+}
+close $report
+puts [format "insertion: %d sinks of clk at the slow corner, %.1f to %.1f ps (latest %s, earliest %s), late arrival at most %.1f ps" \
+  [llength $sinks] [lindex $earliest 1] [lindex $worst 1] [lindex $worst 0] [lindex $earliest 0] $latest_late]
+
+# port registers at both corners
+set low_ports 0
+foreach corner {slow fast} {
+  set lowest ""
+  set highest ""
+  foreach name $port_registers {
+    set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
+    set mean [clock_insertion $pin $corner]
+    if {$lowest eq "" || $mean < [lindex $lowest 1]} {
+      set lowest [list $name $mean]
+    }
+    if {$highest eq "" || $mean > $highest} {
+      set highest $mean
+    }
+    if {$corner eq "slow" && $mean < $port_floor_ps} {
+      incr low_ports
+    }
+  }
+  puts [format "insertion: %d port registers at the %s corner, %.1f to %.1f ps (earliest %s)" \
+    [llength $port_registers] $corner [lindex $lowest 1] $highest [lindex $lowest 0]]
+}
+
+if {$missing > 0} {
+  error "insertion: $missing sinks have no propagated clock"
+}
+if {$failures > 0} {
+  error "insertion: $failures sinks above $limit_ps ps at the slow corner"
+}
+if {$low_ports > 0} {
+  error "insertion: $low_ports port registers below $port_floor_ps ps at the slow corner"
+}
+puts "insertion: pass"
