@@ -1,8 +1,8 @@
 import random
 
 import receiver as rx
-from channel import Transmitter, junk_frame
-from receiver import Cycle, FRAME_BEATS, LATENCY, WORDS, CUT_NONE, CUT_VALID, CUT_SOF
+from channel import Transmitter, junk_frame, INTERLEAVE_STEP
+from receiver import Cycle, FRAME_BEATS, LANES, LATENCY, WORDS, CUT_NONE, CUT_VALID, CUT_SOF
 from symbols import DEFAULT, apply_write
 
 OP_END = 0
@@ -25,6 +25,29 @@ class CaseError(Exception):
     pass
 
 
+# soft values set by hand on top of the noisy channel, keyed by codeword and symbol
+class Channel(Transmitter):
+    def __init__(self, seed, sigma):
+        super().__init__(seed, sigma)
+        self.forced = {}
+
+    def frame(self, f):
+        beats = super().frame(f)
+        for lane in range(LANES):
+            for j, y in self.forced.get(f - INTERLEAVE_STEP * lane, {}).items():
+                if j % LANES == lane:
+                    beats[j // LANES][lane] = y
+        return beats
+
+    def received(self, k, lanes=range(LANES)):
+        symbols = [0] * (FRAME_BEATS * LANES)
+        for lane in lanes:
+            beats = self.frame(k + INTERLEAVE_STEP * lane)
+            for beat in range(FRAME_BEATS):
+                symbols[LANES * beat + lane] = beats[beat][lane]
+        return symbols
+
+
 class Operation:
     def __init__(self, cycle, kind, address=0, data=0):
         self.cycle = cycle
@@ -39,7 +62,7 @@ class Scenario:
     def __init__(self, name, seed, sigma, core_reset=60, register_reset=8):
         self.name = name
         self.rng = random.Random("%s:scenario" % seed)
-        self.tx = Transmitter(seed, sigma)
+        self.tx = Channel(seed, sigma)
         self.cells = []
         self.operations = []
         self.next_tx = 0

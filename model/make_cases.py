@@ -6,14 +6,16 @@ import sys
 import time
 
 import bch
+import galois
 import receiver as rx
-from cases import Scenario, CaseError, SNAPSHOT_SPAN, build
+from cases import Scenario, CaseError, SNAPSHOT_SPAN, REGISTER_PERIOD, build, threshold_states, choose_states
 from receiver import CUT_VALID, CUT_SOF
-from symbols import ADDRESS_SLICE, ADDRESS_INNER, ADDRESS_OUTER, pack_pair
+from symbols import DEFAULT, ADDRESS_SLICE, ADDRESS_INNER, ADDRESS_OUTER, pack_pair
 from writer import write_run
 
 SPACING = 67
 FIRST_SOF = 100
+ALTERNATE_SPACING = 120
 
 
 def steady(scenario, start, count, spacing):
@@ -112,12 +114,25 @@ def input_errors():
     return scenario
 
 
+# set chosen symbols of codeword k to a fixed value, one more at a time, until its port data
+# under the first threshold set differs from that under each of the others
+def force_apart(tx, k, lanes, sets, chosen, value, name):
+    msb, lsb = tx.codeword(k)
+    candidates = [j for j in range(bch.LENGTH) if j % rx.LANES in lanes and chosen(msb[j], lsb[j])]
+    random.Random("%s:%d" % (name, k)).shuffle(candidates)
+    for count in range(1, len(candidates) + 1):
+        tx.forced[k] = {j: value(msb[j]) for j in candidates[:count]}
+        symbols = tx.received(k, lanes)
+        decoded = [rx.decode_codeword(symbols, thresholds) for thresholds in sets]
+        if all(d.words != decoded[0].words for d in decoded[1:]):
+            return count
+    raise CaseError("%s: no forced symbols set codeword %d apart" % (name, k))
+
+
 def registers():
     scenario = Scenario("registers", 6, 6.0)
     sof = [FIRST_SOF + SPACING * i for i in range(36)]
     sof += [sof[-1] + SPACING + 900 + SPACING * i for i in range(20)]
-    for start in sof:
-        scenario.send(start)
 
     # threshold writes in several phases of a frame, past the startup codewords
     scenario.write(sof[32], ADDRESS_SLICE, 29)
@@ -132,6 +147,27 @@ def registers():
     scenario.write(sof[44] + 45, ADDRESS_OUTER, pack_pair((22, 34, 42)))
     scenario.write(sof[48] + 5, ADDRESS_SLICE, 32)
     scenario.write(sof[52] + 62, ADDRESS_INNER, pack_pair((4, 8, 12)))
+
+    # inner pairs that alternate from one codeword to the next, each write certain before the
+    # next first beat, so that a codeword sliced with a neighbour's entry shows it
+    tail = [sof[-1] + 300 + ALTERNATE_SPACING * i for i in range(7)]
+    for i, start in enumerate(tail[:-1]):
+        pair = (20, 24, 28) if i % 2 == 0 else (4, 8, 12)
+        scenario.write(start + rx.FIRST_BEAT_DELAY + 3, ADDRESS_INNER, pack_pair(pair))
+    states, changes = threshold_states(scenario)
+    sets = []
+    for start in tail:
+        (before, after), choice = choose_states(start + rx.FIRST_BEAT_DELAY, states, changes)
+        if choice == 2:
+            raise CaseError("registers: alternating codeword at %d has no certain set" % start)
+        sets.append(states[after if choice == 1 else before])
+    for i, own in enumerate(sets):
+        others = [sets[n] for n in (i - 1, i + 1) if 0 <= n < len(sets)]
+        force_apart(scenario.tx, len(sof) + i - rx.STARTUP_FRAMES, range(rx.LANES), [own] + others,
+                    lambda msb, lsb: lsb == 1, lambda msb: -16 if msb else 16, "registers:inner")
+
+    for start in sof + tail:
+        scenario.send(start)
     return scenario
 
 
@@ -165,14 +201,68 @@ BCH_PLAN = [(1, "correct", (0,)), (2, "correct", ()), (3, "correct", (255,)), (3
             (4, "wrong", ()), (5, "case_d", ()), (6, "case_d", ()), (5, "degree2", ())]
 
 
+# parity positions whose syndromes add up to the target (S1, S3, S5)
+def parity_solution(target):
+    basis = {}
+    for j in range(bch.INFO, bch.LENGTH):
+        s1, s3, s5 = bch.POSITION_SYNDROMES[j]
+        vector, members = s1 | s3 << 9 | s5 << 18, 1 << j
+        for bit in reversed(range(3 * 9)):
+            if not vector >> bit & 1:
+                continue
+            if bit not in basis:
+                basis[bit] = (vector, members)
+                break
+            vector ^= basis[bit][0]
+            members ^= basis[bit][1]
+    vector = target[0] | target[1] << 9 | target[2] << 18
+    members = 0
+    for bit in reversed(range(3 * 9)):
+        if vector >> bit & 1:
+            vector ^= basis[bit][0]
+            members ^= basis[bit][1]
+    return [j for j in range(bch.LENGTH) if members >> j & 1]
+
+
+# a failed frame whose search flips exactly the given positions: the locator gets its other
+# roots at exponents beyond the shortened length, so the search never reaches them
+def failing_pattern(flips, outside):
+    target = [0, 0, 0]
+    for exponent in outside:
+        for i, value in enumerate((galois.alpha(exponent), galois.alpha(3 * exponent), galois.alpha(5 * exponent))):
+            target[i] ^= value
+    positions = sorted(set(flips) ^ set(parity_solution(target)))
+    error = [0] * bch.LENGTH
+    for j in positions:
+        error[j] = 1
+    result = bch.decode(error)
+    assert result.failed and result.flips == sorted(flips), (flips, outside)
+    return positions
+
+
+# failed frames whose restore depends on the beats that carried flips, around passing ones
+FAILING_PLAN = [((83, 84), (300,)), ((), (300,)), ((130,), (280, 450)), ((8, 9, 10), ()),
+                ((101, 102), (400,)), ((), (266, 301)), ((0, 228), (260,)), ((33,), (500,)),
+                ((5, 200), (350,)), ((120, 124), (270,)), ((60,), ()), ((224, 227), (310,))]
+
+
 def bch_limits():
     scenario = Scenario("bch_limits", 7, 2.0)
     rng = random.Random("bch_limits:patterns")
     scenario.bch_plan = {}
+    scenario.bch_flips = {}
     for k, (weight, outcome, fixed) in enumerate(BCH_PLAN):
         scenario.tx.lsb_errors[k] = bch_pattern(rng, weight, outcome, fixed)
         scenario.bch_plan[k] = outcome
-    steady(scenario, FIRST_SOF, 44, SPACING)
+    for k, (flips, outside) in enumerate(FAILING_PLAN, len(BCH_PLAN)):
+        if outside:
+            scenario.tx.lsb_errors[k] = failing_pattern(flips, outside)
+            scenario.bch_plan[k] = "failed_flips"
+        else:
+            scenario.tx.lsb_errors[k] = list(flips)
+            scenario.bch_plan[k] = "correct"
+        scenario.bch_flips[k] = list(flips)
+    steady(scenario, FIRST_SOF, 32 + len(BCH_PLAN) + len(FAILING_PLAN), SPACING)
     return scenario
 
 
@@ -183,7 +273,10 @@ def check_bch_plan(scenario, built):
             continue
         result = record.decoded[0].bch
         expected = sorted(scenario.tx.lsb_errors[record.tx_codeword])
+        if record.tx_codeword in scenario.bch_flips and result.flips != scenario.bch_flips[record.tx_codeword]:
+            raise CaseError("bch_limits: codeword %d flips %s" % (record.tx_codeword, result.flips))
         good = {"correct": not result.failed and result.roots == expected,
+                "failed_flips": result.failed,
                 "roots": result.failed and result.case == "b",
                 "degree2": result.failed and result.case == "b" and result.degree == 2,
                 "case_d": result.failed and result.case == "d",
@@ -265,6 +358,24 @@ def reset_both():
     for start in sofs:
         scenario.send(start)
     scenario.write(sofs[36] + 3, ADDRESS_SLICE, 34)
+
+    # register domain held in reset across a core reset, so no resend comes and the core slices
+    # the first full codewords after it with its own defaults. Their symbols at |y| = b1 of the
+    # inner pair make the port data depend on that breakpoint.
+    scenario.write(sofs[-1] + 100, ADDRESS_SLICE, 32)
+    reset = quiet_reset(sofs, sofs[-1] + 300, sofs[-1] + 600)
+    release = reset + 48
+    sofs = [release + 4 + SPACING * i for i in range(36)]
+    held = sofs[rx.STARTUP_FRAMES + 1] + rx.FIRST_BEAT_DELAY + 100 - (reset - 20)
+    scenario.reset_registers(reset - 20, held // REGISTER_PERIOD)
+    scenario.reset_core(reset, 48)
+    inner = DEFAULT.inner
+    for m in (rx.STARTUP_FRAMES, rx.STARTUP_FRAMES + 1):
+        force_apart(scenario.tx, scenario.next_tx + m - rx.STARTUP_FRAMES, range(rx.LANES),
+                    [DEFAULT, DEFAULT._replace(inner=(inner[0] + 1,) + inner[1:])],
+                    lambda msb, lsb: lsb == 1, lambda msb: -inner[0] if msb else inner[0], "reset_both:default")
+    for start in sofs:
+        scenario.send(start)
     return scenario
 
 
