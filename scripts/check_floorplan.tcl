@@ -161,34 +161,32 @@ foreach row [$block getRows] {
     incr untapped
   }
 }
+# cells count only once they are legal, since global placement ignores rows
+set row_ys [dict create]
+foreach row [$block getRows] {
+  dict set row_ys [[$row getBBox] yMin] 1
+}
 set cells_in 0
+set off_rows 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$inst isPlaced] && [in_keepout [$inst getBBox]]} {
+  if {[$master isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  if {![dict exists $row_ys [lindex [$inst getLocation] 1]]} {
+    incr off_rows
+  } elseif {[in_keepout [$inst getBBox]]} {
     incr cells_in
   }
 }
-verdict macro_keepouts [expr {$rows_in == 0 && $cells_in == 0}] "$rows_in rows and $cells_in cells within $halo um of a macro"
+if {$off_rows > 0} {
+  verdict macro_keepouts [expr {$rows_in == 0}] "$rows_in rows within $halo um of a macro; cells not judged, $off_rows not yet on rows"
+} else {
+  verdict macro_keepouts [expr {$rows_in == 0 && $cells_in == 0}] "$rows_in rows and $cells_in cells within $halo um of a macro"
+}
 verdict row_taps [expr {$untapped == 0}] "$untapped of [llength [$block getRows]] row segments without a tap at both ends"
 
 # pin sides
-proc side {bterm} {
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set die [$::block getDieArea]
-  if {[$box xMin] == [$die xMin]} {
-    return west
-  }
-  if {[$box xMax] == [$die xMax]} {
-    return east
-  }
-  if {[$box yMin] == [$die yMin]} {
-    return south
-  }
-  if {[$box yMax] == [$die yMax]} {
-    return north
-  }
-  return inside
-}
 set misplaced {}
 set middle [expr {$die_height / 2}]
 set south_start [expr {$die_width * 100.0 / 220.0 - 2.0}]
@@ -213,7 +211,7 @@ foreach bterm [$block getBTerms] {
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   set layer [[$box getTechLayer] getName]
-  set where [side $bterm]
+  set where [pin_edge $bterm]
   if {[regexp {^(clk|rst_n|sym_)} $name]} {
     set pass [expr {$where eq "west" && $layer eq "M6" && abs($y - $middle) < 0.15 * $die_height}]
   } elseif {[regexp {^pay_} $name]} {
@@ -228,6 +226,26 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict pin_sides [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] ? "[llength $misplaced] misplaced: [lrange $misplaced 0 3]" : "symbol input and clock west on M6, payload east, register port and scan south, supplies on M9"}]
+
+# port registers beside their pins, the register port's above its pins
+lassign [south_band] south_left south_right
+set far {}
+foreach bterm [$block getBTerms] {
+  set where [pin_edge $bterm]
+  foreach register [port_registers $bterm] {
+    lassign [[$block findInst $register] getLocation] x y
+    switch $where {
+      west {set pass [expr {$x - [$die xMin] <= 30 * $dbu}]}
+      east {set pass [expr {[$die xMax] - $x <= 30 * $dbu}]}
+      south {set pass [expr {$y - [$die yMin] <= 30 * $dbu && $x >= $south_left - 10 * $dbu && $x <= $south_right + 10 * $dbu}]}
+      default {set pass 0}
+    }
+    if {!$pass} {
+      lappend far "$register ([format "%.0f, %.0f" [um $x] [um $y]]) for [$bterm getName]"
+    }
+  }
+}
+verdict port_registers [expr {[llength $far] == 0}] [expr {[llength $far] ? "[llength $far] away from their pins: [lrange $far 0 2]" : "every port register within 30 um of its edge, the register port's above its pins"}]
 
 # routing layers
 set layers_ok [expr {[$block getMaxRoutingLayer] <= 7 && [$block getMaxRoutingLayer] > 0 && [$block getMaxLayerForClock] <= 7}]

@@ -27,65 +27,6 @@ foreach master $macro_masters {
 }
 set sinks [dict values $sinks]
 
-# port registers: the first registers in each port's cone
-proc registers_from {net} {
-  set found {}
-  set visited [dict create]
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    if {[dict exists $visited $net]} {
-      continue
-    }
-    dict set visited $net 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match SDF* [[$inst getMaster] getName]]} {
-        lappend found [$inst getName]
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc registers_to {net} {
-  set found {}
-  set visited [dict create]
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    if {[dict exists $visited $net]} {
-      continue
-    }
-    dict set visited $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match SDF* [[$inst getMaster] getName]]} {
-        lappend found [$inst getName]
-      } elseif {![[$inst getMaster] isBlock]} {
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
-            lappend pending [$input getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
 set port_registers {}
 foreach port [get_ports {sym_* rst_n pay_ready}] {
   set found [registers_from [[sta::sta_to_db_port $port] getNet]]
