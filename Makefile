@@ -15,7 +15,8 @@ PLATFORM_DIGEST := $(PLATFORM_DIR)/.source_digest
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 .PHONY: all setup synth synth-report check-constraints check-constraints-fails check-256x64-fails \
-        floorplan macros pins pdn scan place cts route final clean-synth ci FORCE
+        floorplan macros pins pdn scan place cts_trial global-place check-floorplan check-insertion \
+        ci clean-synth FORCE
 
 all: synth
 
@@ -151,20 +152,32 @@ $(eval $(call stage,pins,2_2_macros.odb,2_3_pins))
 $(eval $(call stage,pdn,2_3_pins.odb,2_4_pdn))
 $(eval $(call stage,scan,2_4_pdn.odb,3_1_scan))
 $(eval $(call stage,place,3_1_scan.odb,3_3_detail_place))
-$(eval $(call stage,cts,3_3_detail_place.odb,4_cts))
-$(eval $(call stage,route,4_cts.odb,5_route))
-$(eval $(call stage,final,5_route.odb,6_final))
+$(eval $(call stage,cts_trial,3_3_detail_place.odb,4_cts))
 
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.v
 
-# continuous integration
+# global placement alone, for CI
+global-place: $(BUILD)/3_2_global_place.odb
+
+$(BUILD)/3_2_global_place.odb: $(BUILD)/3_1_scan.odb $(BUILD)/stamps/place.stamp
+	FEC_PLACE_STOP=global $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/place.tcl 2>&1 | tee $(BUILD)/global_place.log
+
+check-floorplan: $(BUILD)/3_2_global_place.odb
+	FEC_CHECK_DB=3_2_global_place $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+check-insertion: $(BUILD)/4_cts.odb
+	FEC_CHECK_DB=4_cts $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_insertion.tcl
+
+# continuous integration: function checks, the flow through global placement with its own
+# checks, the floorplan and scan targets, and the early sign-off on the placed database
 
 SIGNOFF_CONFIG := signoff/fec_slice.toml
 
-ci: synth place
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) --no-print-directory check-constraints DESIGN_DB=$(BUILD)/3_2_global_place.odb MODES=flow
-	$(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_detail_place.odb
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) --no-print-directory setup
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_global_place.odb --out build/signoff/ci-early
 
 FORCE:

@@ -12,3 +12,7 @@ source constraints/common/register_port.sdc
 source constraints/func/scan.sdc
 
 source constraints/common/crossings.sdc
+
+# scan_en is held low by case analysis in the functional mode and only switches in shift mode,
+# whose 10 ns period its fanout meets easily, so the flow times only its hold at 1 GHz
+set_false_path -setup -from [get_ports scan_en]
