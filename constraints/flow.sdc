@@ -14,5 +14,5 @@ source constraints/func/scan.sdc
 source constraints/common/crossings.sdc
 
 # scan_en is held low by case analysis in the functional mode and only switches in shift mode,
-# whose 10 ns period its fanout meets easily, so the flow times only its hold at 1 GHz
-set_false_path -setup -from [get_ports scan_en]
+# whose period is 10 ns, so its setup is bounded by that period instead of the 1 ns core clock
+set_max_delay 9000 -from [get_ports scan_en]

@@ -211,25 +211,25 @@ Frame schedule and latency
 
 Beat j of an accepted frame is on sym_data in cycle sof + j, and T = sof + 63 is the cycle of its
 last beat. Deinterleaved beat j of the released codeword is available in cycle sof + j + 9. The
-later stages run from the release on the fixed schedule below. The figures are the allocation that
-the RTL must meet. A stage may finish earlier but never later, and payload_out releases the first
+later stages run from the release on the fixed schedule below. The allocation is what the RTL must meet, and the
+last column is the RTL as built. A stage may finish earlier but never later, and payload_out releases the first
 word at T + 254 whatever the earlier stages took.
 
-========================================================================  ====================
-Stage                                                                     Done by (allocation)
-========================================================================  ====================
-Input register, deinterleaver read and unpack                             T + 9
-Slicer and syndromes                                                      T + 11
-Solver, at most 8 cycles                                                  T + 19
-Chien search, 64 cycles                                                   T + 84
-Reslicer, last LLR written at most 5 cycles after its corrected-LSB flag  T + 89
-Staging register full                                                     T + 93
-Phase wait (0 to 10 cycles) and copy                                      T + 104
-Decode, 12 passes of 11 cycles                                            T + 236
-Decisions and corrected-bit count to payload_out                          T + 240
-Payload release, first word                                               T + 254
-Last word                                                                 T + 280
-========================================================================  ====================
+===================================================================  ==========  ===============
+Stage                                                                Allocation  As built
+===================================================================  ==========  ===============
+Input register, deinterleaver read and unpack (last beat)            T + 9       T + 9
+Slicer and syndromes                                                 T + 11      T + 11
+Solver, at most 8 cycles                                             T + 19      T + 15
+Chien search, 64 cycles (last corrected-LSB beat)                    T + 84      T + 81
+Reslicer, last LLR written at most 5 cycles after its flag           T + 89      T + 82
+Staging register full                                                T + 93      T + 86
+Phase wait (w = 0 to 10 cycles) and copy                             T + 104     T + 86 + w
+Decode, 12 passes of 11 cycles, and decisions                        T + 236     T + 219 + w
+Decisions and corrected-bit count to payload_out                     T + 240     T + 221 + w
+Payload release, first word                                          T + 254     T + 254
+Last word                                                            T + 280     T + 280
+===================================================================  ==========  ===============
 
 The frame latency is L = 280 cycles. With pay_ready held high and the output buffer empty, the last
 payload word of codeword m - 32 (pay_valid and pay_last high) is on the port in cycle T_m + 280,
@@ -374,7 +374,11 @@ resend brings the defaults.
 
 Whenever both domains have left reset after either reset, the register side sends its current
 thresholds (the resend), and the core copy then matches the registers after a reset of either
-domain. The resend lands within 12 reg_clk cycles after the later reset is released.
+domain. The resend lands within 12 reg_clk cycles after the later reset is released. With a core
+reset alone, only codewords that carry startup can be sliced with the defaults, because the resend
+lands long before the 32nd accepted frame. When the register domain is held in reset past the core
+reset, later codewords also use the defaults until the resend, which then brings the defaults
+anyway.
 
 =========  ================
 Reset      Minimum length
