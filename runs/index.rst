@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner, and hold is before any hold
+repair. The record named in the last column has the tool's lines, the diagnosis and the fix.
+"Working tree" marks a run on RTL that was still changing and not committed as such.
+
+.. csv-table::
+   :header: "Run", "RTL", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area or cells", "Record"
+
+   "LDPC decoder alone", "working tree before 4281d6d", "synthesis", "+455", "0", "", "", "", "50,291 cells", "synthesis_size.rst"
+   "first full synthesis", "working tree before 4281d6d", "synthesis", "+291", "0", "-14.0", "", "", "65,016 cells", "synthesis_size.rst"
+   "full synthesis", "60301d0", "synthesis", "+278", "0", "-14.0", "", "", "62,460 cells", "synthesis_size.rst"
+   "bench on the Yosys reading", "60301d0", "mutants", "", "", "", "", "", "workload fails", "yosys_part_select.rst"
+   "placement, stock tree", "60301d0", "trial tree", "", "", "", "", "", "insertion 370 to 514 ps", "placement_trial.rst"
+   "placement", "60301d0", "detailed placement", "+68.2", "0", "-14.4", "0", "", "13,977 um2, 50.2%", "placement_trial.rst"
+   "designed trial tree, no repair", "60301d0", "trial tree", "-61.9", "-1403", "-76.1", "", "", "62,791 cells", "placement_trial.rst"
+
+The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -1,0 +1,84 @@
+# fec_slice
+
+fec_slice is one decoder slice of a multilevel-coded PAM4 receiver, built on ASAP7 for a 1.0 GHz
+core clock. Each 256-symbol frame carries one shortened BCH codeword on the symbols' LSBs
+(GF(2^9), t = 3, n = 256, k = 229) and one quasi-cyclic LDPC codeword on their MSBs (16 x 16
+circulants, four layers, rate 3/4). The slice deinterleaves four symbol lanes through delay lines
+held in eight 128x64 SRAMs (the rebank of the withdrawn 256x64 macro), corrects the LSB level,
+recomputes the MSB soft values from the corrected LSBs, decodes the MSB level with three iterations
+of layered min-sum and sends 421 information bits a frame on a 16-bit valid/ready stream, with a
+register port for thresholds and counters. The specification is doc/plan.rst, and doc/interface.rst
+gives everything seen at the ports.
+
+![fec_slice after the trial clock tree](doc/layout.png)
+
+## Targets and results
+
+Figures come from the runs named in the last column; runs/ holds their records. "Open" means not
+yet met or not yet measured on a routed layout.
+
+| Target | Specification | Result | Run, commit |
+|---|---|---|---|
+| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | bench workload, 28ca1f3 |
+| Frame latency, every frame | 280 cycles | 280 on every frame of every run | bench, 28ca1f3 |
+| Bench against the reference model | every payload bit, status and counter | 10 of 10 runs pass | signoff --only bench, 28ca1f3 |
+| Coverage, lines and branches | 90% | pass (3 of 3) | signoff --only coverage, 28ca1f3 |
+| Mutants | 26 of 30, 14 of 20 control | pass; 4 survivors listed below | signoff --only mutants, 28ca1f3 |
+| Cells | plan about 50,000; locked ceiling 100,000 | 62,460 after synthesis | synthesis, 60301d0 |
+| SLVT share | at most 28% | 13.2% after synthesis, 10.3% after the trial tree | synthesis and placement, 60301d0 |
+| Setup at the slow corner, placed | WNS about -50 ps or better | +68.2 ps (ideal clocks) | placement trial, 60301d0 |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 262 to 346 ps nominal, 368 ps late | trial tree, 60301d0 |
+| Port-register insertion, slow corner | 300 to 350 ps | 310 to 346 ps | trial tree, 60301d0 |
+| Outline | about 2:1, 50% starting utilization | 235.2 x 118.3 um core, 50.3% | placement trial, 60301d0 |
+| Setup and hold in func and shift, SS and FF, extracted | no violation | open | not yet routed |
+| Static IR drop | at most 2.5% per rail | open | not yet routed |
+| DRC, LVS, antenna | clean | open | not yet routed |
+| No 256x64 instance in netlist or GDS | none | none in the netlist | synthesis; GDS not yet made |
+
+## Status
+
+Closed: the specification with its review table, the reference model, the full RTL at full size
+(LDPC_UNITS fixed at 4), the self-checking testbench, constraints for both modes, synthesis, the
+floorplan, macro placement, pins, power grid, scan swap, placement and a trial clock tree.
+
+Open:
+
+* The block is not signed off. Routing, the final GDS and a full sign-off run are the next work;
+  signoff/pending lists every open item with its figure.
+* The cell count is about 25% above the plan's 50,000 (runs/synthesis_size.rst).
+* Insertion has 4 ps of margin at the nominal arrival and exceeds 350 ps at the late (derated)
+  arrival; the trial tree has no post-tree repair yet (runs/placement_trial.rst).
+* Scan chains are swapped but not stitched, and the scan shift simulation does not exist yet.
+* Four mutants survive: 18 (the S5 syndrome's hold value between codewords), 92 (reset of LDPC
+  unit 0's control), 98 (the symbol buffer's read request held on) and 101 (a restore record taken
+  for a beat without a flip). Directed stimulus for each was added and did not expose them; the
+  reasoning that they cannot show at the ports is not proved.
+* RTL freeze is not declared.
+
+## Use
+
+Tools: the `signoff` command (the project's sign-off, installed on the build machine),
+OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, KLayout and Python 3.
+
+| Command | Does |
+|---|---|
+| `make ci` | the test command: bench, coverage and mutants; synthesis; the flow through global placement with its checks; the floorplan and scan check; the early sign-off |
+| `make synth` | platform copy without fakeram_256x64, then ORFS synthesis |
+| `make place`, `make cts_trial` | own stages to detailed placement and the trial tree |
+| `make check-insertion` | insertion at every clock sink of the tree |
+| `make -C model check cases` | reference model self-check and the bench cases |
+
+build/ may be a link to a scratch folder; every result is rebuilt from the committed files.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| rtl/, models/ | Verilog RTL, one module per file; behavioural models of the SRAM macros |
+| tb/, tests/cases/ | testbench and the generated cases |
+| model/ | reference model, encoder, channel and case generator |
+| constraints/ | SDC by mode, clock and interface |
+| flow/, scripts/ | synthesis settings, own OpenROAD stages, project checks |
+| signoff/ | sign-off configuration, locked limits, open items |
+| doc/ | specification, interface, review table, integration notes |
+| runs/ | run table and records |
