@@ -15,8 +15,8 @@ PLATFORM_DIGEST := $(PLATFORM_DIR)/.source_digest
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 .PHONY: all setup synth synth-report check-constraints check-constraints-fails check-256x64-fails \
-        floorplan macros pins pdn scan place cts_trial global-place check-floorplan check-insertion \
-        ci clean-synth FORCE
+        floorplan macros pins pdn scan place cts route final global-place check-floorplan check-insertion \
+        signoff ci clean-synth FORCE
 
 all: synth
 
@@ -132,6 +132,32 @@ check-256x64-fails:
 	! $(PYTHON_EXE) scripts/check_no_256x64 $(SYNTH_WORK)/withdrawn/fec_slice.v
 	! $(PYTHON_EXE) scripts/check_no_256x64 $(SYNTH_WORK)/withdrawn/fec_slice.gds
 
+# SLVT share of the latest netlist; a copy with every RVT cell renamed to SLVT must fail
+SLVT_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/1_synth.v)
+XCHECK_WORK := build/xcheck
+
+.PHONY: check-slvt check-slvt-fails check-reset-x check-reset-x-fails
+
+check-slvt: $(SLVT_NETLIST)
+	$(PYTHON_EXE) scripts/check_slvt $(SLVT_NETLIST)
+
+check-slvt-fails: $(SLVT_NETLIST)
+	mkdir -p $(XCHECK_WORK)
+	sed -E 's/^(\s*\w+_ASAP7_75t_)R /\1SL /' $(SLVT_NETLIST) > $(XCHECK_WORK)/slvt_heavy.v
+	! $(PYTHON_EXE) scripts/check_slvt $(XCHECK_WORK)/slvt_heavy.v
+
+# four-state run after both resets; a copy of the RTL without the pay_valid reset must fail
+check-reset-x:
+	scripts/check_reset_x rtl $(XCHECK_WORK)
+
+check-reset-x-fails:
+	rm -rf $(XCHECK_WORK)/no_valid_reset
+	mkdir -p $(XCHECK_WORK)/no_valid_reset/rtl
+	cp rtl/*.v $(XCHECK_WORK)/no_valid_reset/rtl/
+	sed -i "/main_valid <= 1'b0;/d" $(XCHECK_WORK)/no_valid_reset/rtl/payload_out.v
+	! cmp -s rtl/payload_out.v $(XCHECK_WORK)/no_valid_reset/rtl/payload_out.v
+	! scripts/check_reset_x $(XCHECK_WORK)/no_valid_reset/rtl $(XCHECK_WORK)/no_valid_reset
+
 # physical stages, one openroad session each; a stage reads the previous database and
 # is redone when that database, its own script, flow/common.tcl or the constraints change
 
@@ -152,7 +178,9 @@ $(eval $(call stage,pins,2_2_macros.odb,2_3_pins))
 $(eval $(call stage,pdn,2_3_pins.odb,2_4_pdn))
 $(eval $(call stage,scan,2_4_pdn.odb,3_1_scan))
 $(eval $(call stage,place,3_1_scan.odb,3_3_detail_place))
-$(eval $(call stage,cts_trial,3_3_detail_place.odb,4_cts))
+$(eval $(call stage,cts,3_3_detail_place.odb,4_cts))
+$(eval $(call stage,route,4_cts.odb,5_route))
+$(eval $(call stage,final,5_route.odb,6_final))
 
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.v
 
@@ -167,6 +195,18 @@ check-floorplan: $(BUILD)/3_2_global_place.odb
 
 check-insertion: $(BUILD)/4_cts.odb
 	FEC_CHECK_DB=4_cts $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_insertion.tcl
+
+# the full sign-off, then the project's own checks on the final layout; every check runs,
+# and the target fails if any of them failed
+signoff: $(BUILD)/6_final.odb
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) || status=1; \
+	FEC_CHECK_DB=6_final FEC_SPEF=$(BUILD)/6_final_slow.spef \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_insertion.tcl || status=1; \
+	$(PYTHON_EXE) scripts/check_no_256x64 $(BUILD)/6_final.v $(BUILD)/6_final.gds || status=1; \
+	$(PYTHON_EXE) scripts/check_slvt $(BUILD)/6_final.v || status=1; \
+	scripts/check_reset_x rtl $(XCHECK_WORK) || status=1; \
+	exit $$status
 
 # continuous integration: function checks, the flow through global placement with its own
 # checks, the floorplan and scan targets, and the early sign-off on the placed database

@@ -1,0 +1,370 @@
+source flow/common.tcl
+open_stage 3_3_detail_place
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $dont_use_cells
+
+# SRAM clock pins off the clock net
+# the tree builder gives macros a tree of their own, clocked well ahead of the
+# flops, so each SRAM gets a leaf buffer of its own once the tree is built
+set sram_clocks [dict create]
+foreach master $macro_masters {
+  foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name == $master" *] -filter "is_register_clock == 1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend sram_clocks [[$iterm getInst] getName] [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "clock tree: SRAM clock pins of [dict size $sram_clocks] macros held back"
+
+# clock gates at the leaf level
+# a gate whose registers spread over the block is split into copies, one beside
+# each group of at most group_size registers, so that no tree hangs below a gate
+set group_size 24
+set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+
+proc split_group {members} {
+  if {[llength $members] <= $::group_size} {
+    return [list $members]
+  }
+  set xs [lsort -integer [lmap member $members {lindex $member 0}]]
+  set ys [lsort -integer [lmap member $members {lindex $member 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set members [lsort -integer -index $axis $members]
+  set half [expr {[llength $members] / 2}]
+  concat [split_group [lrange $members 0 [expr {$half - 1}]]] [split_group [lrange $members $half end]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set members {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend members [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  set groups [split_group $members]
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach member $group {
+        [lindex $member 2] connect $net
+      }
+      incr copies
+    }
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+puts "clock tree: [llength $gates] clock gates, $copies copies added"
+
+# enables of the copies, then legal again
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# register tree in LVT, built on the root nets only, so the gates drive their registers directly
+# no dummy loads: every cell in the tree drives a sink
+# the builder's own rule on the root nets stays off, because repair_timing can stop on
+# such nets (ODB-0445); the trunk gets a rule of its own once timing is repaired
+clock_tree_synthesis \
+  -clk_nets {clk reg_clk} \
+  -apply_ndr none \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 50 \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# tree nets below a net, through the tree's buffers, that clock gates or registers of the given kind
+proc leaf_nets {net pattern} {
+  set leaves {}
+  set clocks_sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet] $pattern]
+        }
+      }
+    } elseif {[string match $pattern $master]} {
+      set clocks_sinks 1
+    }
+  }
+  if {$clocks_sinks} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# root buffers beside the clock pin
+# the tree builder puts its root at the centre of the sinks, which leaves the
+# weak outside driver with the wire from the west edge; the first free site east
+# of the column that the pin crosses is used instead
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
+set root_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_x [expr {[[$block getCoreArea] xMin] + $dbu}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] <= $root_y && [$box yMax] >= $root_y && [$box xMin] <= $root_x} {
+    set root_x [expr {[$box xMax] + 3 * $dbu}]
+  }
+}
+foreach iterm [$clock_net getITerms] {
+  [$iterm getInst] setLocation $root_x $root_y
+  puts "clock tree: root [[$iterm getInst] getName] moved beside the clock pin"
+}
+
+# each SRAM gets a leaf buffer beside its pins, fed from the nearest net that feeds clock gates,
+# so it stands at the level of the gates
+# an SRAM clock pin loads as much as fifty flops, hence the stronger buffer
+set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+set index 0
+dict for {name pins} $sram_clocks {
+  set macro [$block findInst $name]
+  lassign [lindex $pins 0] iterm net
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets $net ICG*] {
+    lassign [[driver $leaf] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no clock gate below [$net getName] for $name"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  set sram_net [odb::dbNet_create $block clknet_sram_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $sram_net
+  foreach entry $pins {
+    [lindex $entry 0] connect $sram_net
+  }
+  set macro_box [$macro getBBox]
+  if {$x > [$macro_box xMin] + [$macro_box getDX] / 2} {
+    set buffer_x [expr {[$macro_box xMax] + 3 * $dbu}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - 4 * $dbu}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: $name on clkbuf_sram_$index, fed from [$best getName]"
+  incr index
+}
+global_connect
+detailed_placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# delay buffers in series from a net to the given loads, beside the clock pin
+proc delay_chain {source loads count} {
+  set master [$::db findMaster BUFx12_ASAP7_75t_L]
+  for {set index 0} {$index < $count} {incr index} {
+    set name clkbuf_delay_$::delay_buffers
+    set buffer [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block clknet_delay_$::delay_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $::root_x $::root_y
+    $buffer setPlacementStatus PLACED
+    set source $net
+    incr ::delay_buffers
+  }
+  foreach load $loads {
+    $load connect $source
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
+proc median_insertion {pins} {
+  set values [lsort -real [lmap pin $pins {clock_insertion $pin slow}]]
+  lindex $values [expr {[llength $values] / 2}]
+}
+
+# ungated registers level with the gated ones
+# the tree builder balances the root nets to the gates' clock pins, so registers
+# without a gate come early by the gate's own delay; delay buffers, about 30 ps
+# each at the slow corner, go in front of their subtree
+set gated {}
+set ungated {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  if {[string match ICG* [[[driver [[sta::sta_to_db_pin $pin] getNet]] getMaster] getName]]} {
+    lappend gated $pin
+  } else {
+    lappend ungated $pin
+  }
+}
+set gap [expr {[median_insertion $gated] - [median_insertion $ungated]}]
+set delay_buffers 0
+foreach iterm [$clock_net getITerms] {
+  if {[llength [leaf_nets [[[$iterm getInst] findITerm Y] getNet] SDF*]] > 0} {
+    delay_chain $clock_net [list $iterm] [expr {max(0, round($gap / 30.0))}]
+  }
+}
+puts [format "clock tree: ungated registers %.1f ps ahead of gated ones, %d delay buffers" $gap $delay_buffers]
+
+# port registers on their own leaf buffers
+# the equalizer and the deframer count on 300 to 350 ps at the port registers,
+# which sit at the early edge of the tree; those under 310 ps move, leaf net by
+# leaf net, onto a buffer of their own, which adds 20 to 35 ps
+set late_groups [dict create]
+foreach bterm [$block getBTerms] {
+  if {[pin_edge $bterm] ni {west east}} {
+    continue
+  }
+  foreach name [port_registers $bterm] {
+    set iterm [[$block findInst $name] findITerm CLK]
+    set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
+    if {[clock_insertion $pin slow] < 310.0} {
+      dict set late_groups [[$iterm getNet] getName] $name $iterm
+    }
+  }
+}
+set port_master [$db findMaster BUFx4_ASAP7_75t_L]
+set index 0
+dict for {net_name members} $late_groups {
+  set buffer [odb::dbInst_create $block $port_master clkbuf_port_$index]
+  set port_net [odb::dbNet_create $block clknet_port_$index]
+  $port_net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $port_net
+  set sum_x 0
+  set sum_y 0
+  dict for {name iterm} $members {
+    $iterm connect $port_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+puts "clock tree: port registers on $index leaf buffers of their own"
+
+# legal again with the tree's buffers
+detailed_placement
+check_placement -verbose
+check_supplies 1
+
+# repair against the built tree
+# the port budgets count from the mean clock arrival, so the constraints are read again
+# once the tree stands; the hold margin covers the gap to extracted parasitics
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 15 -verbose
+# hold buffers load nets that were sized before the tree, so slew and capacitance are repaired again
+repair_design
+
+# legal again with the repair buffers
+detailed_placement
+check_placement -verbose
+check_supplies 1
+estimate_parasitics -placement
+
+# trunk nets at double width and spacing
+# a trunk net drives only tree buffers and clock gates, never a register or an SRAM
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 0
+    }
+  }
+  if {$trunk && $loads > 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "clock tree: $trunk_nets trunk nets on clock_trunk"
+
+set report $build_dir/reports/4_cts.rpt
+tee -quiet -file $report {report_clock_skew -setup -scenes slow}
+foreach corner {slow fast} {
+  tee -append -file $report [list report_clock_latency -scenes $corner]
+}
+set handle [open $report a]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  set line [format "%s: setup wns %s tns %s, hold wns %s tns %s" $corner \
+    [sta::format_time [sta::worst_slack_scene $scene max] 2] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 2] \
+    [sta::format_time [sta::worst_slack_scene $scene min] 2] \
+    [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 2]]
+  puts $line
+  puts $handle $line
+}
+close $handle
+tee -append -file $report {report_checks -path_delay max -scenes slow -format slack_only}
+tee -append -file $report {report_checks -path_delay min -scenes fast -format slack_only}
+tee -append -file $report {report_checks -path_delay max -scenes slow -group_path_count 20 -format end}
+tee -append -file $report {report_checks -path_delay min -scenes fast -group_path_count 20 -format end}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+write_stage 4_cts

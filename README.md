@@ -7,8 +7,8 @@ circulants, four layers, rate 3/4). The slice deinterleaves four symbol lanes th
 held in eight 128x64 SRAMs (the rebank of the withdrawn 256x64 macro), corrects the LSB level,
 recomputes the MSB soft values from the corrected LSBs, decodes the MSB level with three iterations
 of layered min-sum and sends 421 information bits a frame on a 16-bit valid/ready stream, with a
-register port for thresholds and counters. The specification is doc/plan.rst, and doc/interface.rst
-gives everything seen at the ports.
+register port for thresholds and counters. The fec_slice specification and the interface
+description, which gives everything seen at the ports, are in doc/.
 
 ![fec_slice after the trial clock tree](doc/layout.png)
 
@@ -24,16 +24,19 @@ yet met or not yet measured on a routed layout.
 | Bench against the reference model | every payload bit, status and counter | 10 of 10 runs pass | signoff --only bench, 28ca1f3 |
 | Coverage, lines and branches | 90% | pass (3 of 3) | signoff --only coverage, 28ca1f3 |
 | Mutants | 26 of 30, 14 of 20 control | pass; 4 survivors listed below | signoff --only mutants, 28ca1f3 |
-| Cells | plan about 50,000; locked ceiling 100,000 | 62,460 after synthesis | synthesis, 60301d0 |
-| SLVT share | at most 28% | 13.2% after synthesis, 10.3% after the trial tree | synthesis and placement, 60301d0 |
-| Setup at the slow corner, placed | WNS about -50 ps or better | +68.2 ps (ideal clocks) | placement trial, 60301d0 |
-| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 262 to 346 ps nominal, 368 ps late | trial tree, 60301d0 |
-| Port-register insertion, slow corner | 300 to 350 ps | 310 to 346 ps | trial tree, 60301d0 |
-| Outline | about 2:1, 50% starting utilization | 235.2 x 118.3 um core, 50.3% | placement trial, 60301d0 |
-| Setup and hold in func and shift, SS and FF, extracted | no violation | open | not yet routed |
-| Static IR drop | at most 2.5% per rail | open | not yet routed |
-| DRC, LVS, antenna | clean | open | not yet routed |
-| No 256x64 instance in netlist or GDS | none | none in the netlist | synthesis; GDS not yet made |
+| Cells | plan about 50,000; locked ceiling 100,000 | 63,003 and 12 macros after synthesis | make synth, c536a1e |
+| SLVT share | at most 28% | 14.9% after synthesis | make check-slvt, c536a1e |
+| Outline | about 2:1, 50% starting utilization | core 236.1 x 118.3 um, 50.0% | make place, c536a1e |
+| Setup at the slow corner, placed | WNS about -50 ps or better | +60.1 ps (ideal clocks) | make place, c536a1e |
+| Setup and hold after the tree and its repair | no violation | slow +10.5 / +32.8 ps, fast +294.9 / +14.8 ps (placement parasitics) | make cts, working tree |
+| Global route | no overflow | 0; slow setup -20.4 ps with global-route parasitics | make route, working tree |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 246.7 to 320.0 ps nominal, 341.2 ps late | clock_insertion on 4_cts, working tree |
+| Port-register insertion, slow corner | 300 to 350 ps | 286.0 to 320.0 ps, 3 registers below 300 | clock_insertion on 4_cts, working tree |
+| Setup and hold in func and shift, SS and FF, extracted | no violation | open | routed run below |
+| Static IR drop | at most 2.5% per rail | open | routed run below |
+| DRC, LVS, antenna | clean | open | routed run below |
+| No 256x64 instance in netlist or GDS | none | none in the synthesized netlist | make synth, c536a1e |
+| Reset leaves no control output unknown (four-state) | none unknown | pass | make check-reset-x, working tree |
 
 ## Status
 
