@@ -318,9 +318,11 @@ check_placement -verbose
 check_supplies 1
 estimate_parasitics -placement
 
-# trunk nets at double width and spacing
+# trunk nets at double spacing
 # a trunk net drives only tree buffers and clock gates, never a register or an SRAM
-create_ndr -name clock_trunk -width *2 -spacing *2
+# the rule keeps the default width, because the layers' width tables allow no double width
+# (M4 takes 24 or 120 nm)
+create_ndr -name clock_trunk -spacing *2
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

@@ -2,8 +2,6 @@ set ::clock_tree_built 1
 source flow/common.tcl
 open_stage 5_route
 
-set block [ord::get_db_block]
-
 # filler
 # plain fillers only, because decap cells placed after routing can break spacing to the wires
 set filler_masters {}

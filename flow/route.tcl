@@ -2,8 +2,6 @@ set ::clock_tree_built 1
 source flow/common.tcl
 open_stage 4_cts
 
-set block [ord::get_db_block]
-
 proc report_corners {report title} {
   set handle [open $report a]
   foreach corner {slow fast} {

@@ -15,5 +15,9 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "placement, stock tree", "60301d0", "trial tree", "", "", "", "", "", "insertion 370 to 514 ps", "placement_trial.rst"
    "placement", "60301d0", "detailed placement", "+68.2", "0", "-14.4", "0", "", "13,977 um2, 50.2%", "placement_trial.rst"
    "designed trial tree, no repair", "60301d0", "trial tree", "-61.9", "-1403", "-76.1", "", "", "62,791 cells", "placement_trial.rst"
+   "placement", "13f30da, flow c536a1e", "detailed placement", "+60.1", "0", "-15.6", "", "", "14,009 um2, 63,003 cells", "route_first.rst"
+   "tree and repair", "13f30da, flow 1c060a3", "clock tree", "+10.5", "0", "+14.8 (fast)", "", "", "5,935 hold buffers", "route_first.rst"
+   "global route", "13f30da, flow 1c060a3", "global route", "-20.4", "-277", "-0.7 (fast)", "0", "", "", "route_first.rst"
+   "detailed route, double-width trunk", "13f30da, flow 1c060a3", "detailed route, stopped", "", "", "", "0", "3,701", "", "route_first.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -28,34 +28,35 @@ yet met or not yet measured on a routed layout.
 | SLVT share | at most 28% | 14.9% after synthesis | make check-slvt, c536a1e |
 | Outline | about 2:1, 50% starting utilization | core 236.1 x 118.3 um, 50.0% | make place, c536a1e |
 | Setup at the slow corner, placed | WNS about -50 ps or better | +60.1 ps (ideal clocks) | make place, c536a1e |
-| Setup and hold after the tree and its repair | no violation | slow +10.5 / +32.8 ps, fast +294.9 / +14.8 ps (placement parasitics) | make cts, working tree |
-| Global route | no overflow | 0; slow setup -20.4 ps with global-route parasitics | make route, working tree |
-| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 246.7 to 320.0 ps nominal, 341.2 ps late | clock_insertion on 4_cts, working tree |
-| Port-register insertion, slow corner | 300 to 350 ps | 286.0 to 320.0 ps, 3 registers below 300 | clock_insertion on 4_cts, working tree |
+| Setup and hold after the tree and its repair | no violation | slow +10.5 / +32.8 ps, fast +294.9 / +14.8 ps (placement parasitics) | make cts, 1c060a3 |
+| Global route | no overflow | 0; slow setup -20.4 ps with global-route parasitics | make route, 1c060a3 |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 246.7 to 320.0 ps nominal, 341.2 ps late | make check-insertion, 1c060a3 |
+| Port-register insertion, slow corner | 300 to 350 ps | 286.0 to 320.0 ps, 3 registers below 300 | make check-insertion, 1c060a3 |
 | Setup and hold in func and shift, SS and FF, extracted | no violation | open | routed run below |
 | Static IR drop | at most 2.5% per rail | open | routed run below |
 | DRC, LVS, antenna | clean | open | routed run below |
 | No 256x64 instance in netlist or GDS | none | none in the synthesized netlist | make synth, c536a1e |
-| Reset leaves no control output unknown (four-state) | none unknown | pass | make check-reset-x, working tree |
+| Reset leaves no control output unknown (four-state) | none unknown | pass | make check-reset-x, 1c060a3 |
 
 ## Status
 
 Closed: the specification with its review table, the reference model, the full RTL at full size
-(LDPC_UNITS fixed at 4), the self-checking testbench, constraints for both modes, synthesis, the
-floorplan, macro placement, pins, power grid, scan swap, placement and a trial clock tree.
+(LDPC_UNITS fixed at 4), the self-checking testbench with coverage and mutants, constraints for
+both modes, synthesis, the floorplan, macro placement, pins, power grid, scan swap, placement, the
+clock tree with post-tree repair and global routing without overflow.
 
-Open:
+Open (each with its figure in signoff/pending):
 
-* The block is not signed off. Routing, the final GDS and a full sign-off run are the next work;
-  signoff/pending lists every open item with its figure.
-* The cell count is about 25% above the plan's 50,000 (runs/synthesis_size.rst).
-* Insertion has 4 ps of margin at the nominal arrival and exceeds 350 ps at the late (derated)
-  arrival; the trial tree has no post-tree repair yet (runs/placement_trial.rst).
+* The block is not signed off. Detailed routing, the final GDS and views, and the full sign-off run
+  have not completed on a committed state.
+* The cell count is about 26% above the plan's 50,000 (runs/synthesis_size.rst).
+* Three port registers get 286 ps of insertion at the slow corner, below the 300 ps floor of the
+  insertion window agreed with the equalizer and the deframer.
 * Scan chains are swapped but not stitched, and the scan shift simulation does not exist yet.
 * Four mutants survive: 18 (the S5 syndrome's hold value between codewords), 92 (reset of LDPC
   unit 0's control), 98 (the symbol buffer's read request held on) and 101 (a restore record taken
-  for a beat without a flip). Directed stimulus for each was added and did not expose them; the
-  reasoning that they cannot show at the ports is not proved.
+  for a beat without a flip). Directed stimulus for each was added and did not expose them. The
+  reasoning that they cannot show at the ports is written down but not proved.
 * RTL freeze is not declared.
 
 ## Use
@@ -67,7 +68,8 @@ OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, KLayout and Python 3.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants; synthesis; the flow through global placement with its checks; the floorplan and scan check; the early sign-off |
 | `make synth` | platform copy without fakeram_256x64, then ORFS synthesis |
-| `make place`, `make cts_trial` | own stages to detailed placement and the trial tree |
+| `make place`, `make cts`, `make route`, `make final` | own stages to detailed placement, the clock tree with its repair, routing and the final GDS and views |
+| `make signoff` | the full sign-off on the final layout, then the project's own checks (insertion, SLVT share, withdrawn macro, four-state reset) |
 | `make check-insertion` | insertion at every clock sink of the tree |
 | `make -C model check cases` | reference model self-check and the bench cases |
 
