@@ -23,7 +23,11 @@ if {[info exists ::env(FEC_SDC)]} {
   set sdc_file $::env(FEC_SDC)
 }
 
-set_thread_count 8
+set thread_count 8
+if {[info exists ::env(FEC_THREADS)]} {
+  set thread_count $::env(FEC_THREADS)
+}
+set_thread_count $thread_count
 suppress_message STA 1212
 
 set macro_masters {fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64}

@@ -258,41 +258,49 @@ puts [format "clock tree: ungated registers %.1f ps ahead of gated ones, %d dela
 # port registers on their own leaf buffers
 # the equalizer and the deframer count on 300 to 350 ps at the port registers,
 # which sit at the early edge of the tree; those under 310 ps move, leaf net by
-# leaf net, onto a buffer of their own, which adds 20 to 35 ps
-set late_groups [dict create]
-foreach bterm [$block getBTerms] {
-  if {[pin_edge $bterm] ni {west east}} {
-    continue
-  }
-  foreach name [port_registers $bterm] {
-    set iterm [[$block findInst $name] findITerm CLK]
-    set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
-    if {[clock_insertion $pin slow] < 310.0} {
-      dict set late_groups [[$iterm getNet] getName] $name $iterm
-    }
-  }
-}
+# leaf net, onto a buffer of their own, which adds 20 to 35 ps, and a register
+# still early after that gets another buffer in series, up to three in all
 set port_master [$db findMaster BUFx4_ASAP7_75t_L]
 set index 0
-dict for {net_name members} $late_groups {
-  set buffer [odb::dbInst_create $block $port_master clkbuf_port_$index]
-  set port_net [odb::dbNet_create $block clknet_port_$index]
-  $port_net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $net_name]
-  [$buffer findITerm Y] connect $port_net
-  set sum_x 0
-  set sum_y 0
-  dict for {name iterm} $members {
-    $iterm connect $port_net
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+for {set pass 0} {$pass < 3} {incr pass} {
+  set late_groups [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[pin_edge $bterm] ni {west east}} {
+      continue
+    }
+    foreach name [port_registers $bterm] {
+      set iterm [[$block findInst $name] findITerm CLK]
+      set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
+      if {[clock_insertion $pin slow] < 310.0} {
+        dict set late_groups [[$iterm getNet] getName] $name $iterm
+      }
+    }
   }
-  $buffer setLocation [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]
-  $buffer setPlacementStatus PLACED
-  incr index
+  if {[dict size $late_groups] == 0} {
+    break
+  }
+  dict for {net_name members} $late_groups {
+    set buffer [odb::dbInst_create $block $port_master clkbuf_port_$index]
+    set port_net [odb::dbNet_create $block clknet_port_$index]
+    $port_net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm Y] connect $port_net
+    set sum_x 0
+    set sum_y 0
+    dict for {name iterm} $members {
+      $iterm connect $port_net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  global_connect
+  estimate_parasitics -placement
+  puts "clock tree: pass $pass, [dict size $late_groups] port register groups under 310 ps"
 }
-global_connect
 puts "clock tree: port registers on $index leaf buffers of their own"
 
 # legal again with the tree's buffers

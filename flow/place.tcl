@@ -64,6 +64,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+source flow/stitch.tcl
+global_connect
 check_supplies 0
 estimate_parasitics -placement
 report_worst_slack -max

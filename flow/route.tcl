@@ -35,6 +35,23 @@ global_route \
   -verbose
 estimate_parasitics -global_routing
 report_corners $report "global route"
+
+# repair with global-route parasitics, at both corners; the moved cells' nets are
+# routed again incrementally, so the guides stay complete
+set_dont_use $dont_use_cells
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners $report "global route, repaired"
+
+# antenna repair on the global routes; the checker runs again after detailed route
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
 tee -append -file $report {report_checks -path_delay max -scenes slow -format slack_only}
 tee -append -file $report {report_checks -path_delay min -scenes fast -format slack_only}
 write_guides $build_dir/5_1_global_route.guide
@@ -45,6 +62,17 @@ detailed_route \
   -output_drc $build_dir/reports/5_route_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
+
+# antennas that the detailed wires still break get diodes and another detailed route
+for {set round 0} {$round < 3 && [check_antennas -report_file $build_dir/reports/5_route_antenna.rpt]} {incr round} {
+  repair_antennas
+  detailed_route \
+    -output_drc $build_dir/reports/5_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+}
+set antenna_misses [check_antennas -report_file $build_dir/reports/5_route_antenna.rpt]
+puts "antenna check after detailed route: $antenna_misses nets"
 
 # extraction drops the router's patches, so the database is written first
 write_stage 5_route

@@ -310,6 +310,106 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {$plain == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain plain flops"
 verdict scan_enable [expr {$loose == 0}] "$loose scan flops or clock gates with SE not on scan_en"
 
+# scan chains: 16 from scan_in to scan_out through buffers, 0 to 14 on clk and 15 on reg_clk,
+# each synchronizer's first stage followed by its own second stage
+proc buffered_loads {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend sinks [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend sinks $inst
+      }
+    }
+  }
+  return $sinks
+}
+proc clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set step 0} {$step < 40} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+set chained [dict create]
+set chain_faults {}
+set chain_lengths {}
+for {set index 0} {$index < 16} {incr index} {
+  set domain [expr {$index < 15 ? "clk" : "reg_clk"}]
+  set output "scan_out\[$index\]"
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set previous ""
+  set ended 0
+  while {!$ended} {
+    set sinks [expr {$net eq "NULL" ? {} : [buffered_loads $net]}]
+    if {$sinks eq [list $output]} {
+      set ended 1
+      if {$previous ne "" && [string match *_sync.stage1* [$previous getName]]} {
+        lappend chain_faults "chain $index ends on [$previous getName]"
+      }
+      break
+    }
+    if {[llength $sinks] != 1 || [string match scan_* [lindex $sinks 0]]} {
+      lappend chain_faults "chain $index breaks after $length flops ([llength $sinks] loads)"
+      break
+    }
+    set flop [lindex $sinks 0]
+    if {[dict exists $chained [$flop getName]]} {
+      lappend chain_faults "chain $index reaches [$flop getName] twice"
+      break
+    }
+    dict set chained [$flop getName] $index
+    if {[clock_root $flop] ne $domain} {
+      lappend chain_faults "chain $index holds [$flop getName] on [clock_root $flop]"
+    }
+    if {$previous ne "" && [regexp {^(.*_sync)\.stage1(.*)$} [$previous getName] -> prefix suffix] && [$flop getName] ne "$prefix.stage2$suffix"} {
+      lappend chain_faults "chain $index follows [$previous getName] with [$flop getName]"
+    }
+    incr length
+    set previous $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  lappend chain_lengths $length
+}
+set unchained [expr {$scan_flops - [dict size $chained]}]
+if {$unchained != 0} {
+  lappend chain_faults "$unchained scan flops in no chain"
+}
+verdict scan_chains [expr {[llength $chain_faults] == 0}] [expr {[llength $chain_faults] ? "[llength $chain_faults] faults: [lrange $chain_faults 0 3]" : "16 chains of [tcl::mathfunc::min {*}[lrange $chain_lengths 0 14]] to [tcl::mathfunc::max {*}[lrange $chain_lengths 0 14]] flops on clk and [lindex $chain_lengths 15] on reg_clk, each from scan_in to scan_out"}]
+
 if {[llength $failures] > 0} {
   error "check_floorplan: [llength $failures] failed: $failures"
 }
