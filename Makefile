@@ -3,7 +3,8 @@ PYTHON_EXE ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 
-export PYTHON_EXE FLOW_HOME
+FEC_THREADS := $(THREADS)
+export PYTHON_EXE FLOW_HOME FEC_THREADS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -16,7 +17,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 .PHONY: all setup synth synth-report check-constraints check-constraints-fails check-256x64-fails \
         floorplan macros pins pdn scan place cts route final global-place check-floorplan check-insertion \
-        signoff ci clean-synth FORCE
+        views signoff ci clean-synth FORCE
 
 all: synth
 
@@ -158,15 +159,34 @@ check-reset-x-fails:
 	! cmp -s rtl/payload_out.v $(XCHECK_WORK)/no_valid_reset/rtl/payload_out.v
 	! scripts/check_reset_x $(XCHECK_WORK)/no_valid_reset/rtl $(XCHECK_WORK)/no_valid_reset
 
+# scan shift through every chain of the final netlist; a copy with one flop's SI tied low must
+# fail in the simulation itself, not on a missing input
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.rpt
+SCAN_WORK := build/scan_shift
+
+.PHONY: scan-shift scan-shift-fails
+
+scan-shift:
+	$(PYTHON_EXE) scripts/scan_shift $(SCAN_NETLIST) $(SCAN_CHAINS) --work $(SCAN_WORK)
+
+scan-shift-fails:
+	mkdir -p $(SCAN_WORK)_bad
+	sed -E "0,/\.SI\(/s/\.SI\([^)]*\)/.SI(1'b0)/" $(SCAN_NETLIST) > $(SCAN_WORK)_bad/netlist.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_WORK)_bad/netlist.v
+	! $(PYTHON_EXE) scripts/scan_shift $(SCAN_WORK)_bad/netlist.v $(SCAN_CHAINS) --work $(SCAN_WORK)_bad
+	grep -q '^chain .* FAIL' $(SCAN_WORK)_bad/scan_shift.rpt
+
 # physical stages, one openroad session each; a stage reads the previous database and
 # is redone when that database, its own script, flow/common.tcl or the constraints change
 
-# $(1) script in flow/, $(2) database or netlist it reads, $(3) database it writes
+# $(1) script in flow/, $(2) database or netlist it reads, $(3) database it writes,
+# $(4) other scripts that it sources
 define stage
 $(1): $(BUILD)/$(3).odb
 
 $(BUILD)/stamps/$(1).stamp: FORCE
-	$$(call write_stamp,flow/$(1).tcl flow/common.tcl $(CONSTRAINTS))
+	$$(call write_stamp,flow/$(1).tcl flow/common.tcl $(4) $(CONSTRAINTS))
 
 $(BUILD)/$(3).odb: $(BUILD)/$(2) $(BUILD)/stamps/$(1).stamp
 	$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1).log
@@ -177,7 +197,7 @@ $(eval $(call stage,macros,2_1_floorplan.odb,2_2_macros))
 $(eval $(call stage,pins,2_2_macros.odb,2_3_pins))
 $(eval $(call stage,pdn,2_3_pins.odb,2_4_pdn))
 $(eval $(call stage,scan,2_4_pdn.odb,3_1_scan))
-$(eval $(call stage,place,3_1_scan.odb,3_3_detail_place))
+$(eval $(call stage,place,3_1_scan.odb,3_3_detail_place,flow/stitch.tcl))
 $(eval $(call stage,cts,3_3_detail_place.odb,4_cts))
 $(eval $(call stage,route,4_cts.odb,5_route))
 $(eval $(call stage,final,5_route.odb,6_final))
@@ -196,11 +216,26 @@ check-floorplan: $(BUILD)/3_2_global_place.odb
 check-insertion: $(BUILD)/4_cts.odb
 	FEC_CHECK_DB=4_cts $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_insertion.tcl
 
+# hand-off views: abstract, timing view per corner (one corner a session, so the fast view
+# keeps its own delays), netlist, GDS, SPEF and the flattened constraints of each mode
+VIEWS := $(BUILD)/views
+
+views: $(VIEWS)/fec_slice_fast.lib
+
+$(VIEWS)/fec_slice_slow.lib: $(BUILD)/6_final.odb flow/views.tcl
+	FEC_CORNERS=slow FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_slow.log
+	FEC_CORNERS=slow FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift.log
+
+$(VIEWS)/fec_slice_fast.lib: $(VIEWS)/fec_slice_slow.lib
+	FEC_CORNERS=fast FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_fast.log
+
 # the full sign-off, then the project's own checks on the final layout; every check runs,
 # and the target fails if any of them failed
-signoff: $(BUILD)/6_final.odb
+signoff: $(BUILD)/6_final.odb views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record || status=1; \
+	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
 	FEC_CHECK_DB=6_final FEC_SPEF=$(BUILD)/6_final_slow.spef \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_insertion.tcl || status=1; \
 	$(PYTHON_EXE) scripts/check_no_256x64 $(BUILD)/6_final.v $(BUILD)/6_final.gds || status=1; \
