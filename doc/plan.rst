@@ -423,6 +423,16 @@ stitched by location, chains 0 to 14 on clk and chain 15 on reg_clk. No chain cr
 ends on the first stage of a synchronizer. scan_en drives the test enable of each clock gate, and
 all gated clocks run in shift.
 
+The clk flops are divided by x position into 15 strips of equal flop count, one chain each, in
+port order from west to east (about 1,086 flops a chain). A chain runs north through the west half
+of its strip and back south through the east half, in 2 um bands, so that both of its ends lie near
+the scan pins on the south edge. Chain 15 holds the 112 reg_clk flops. A synchronizer's second stage
+follows its first stage directly, so the first stage drives nothing else. Each scan_in enters
+through a buffer and each scan_out leaves through the port buffer that held its constant before
+stitching. SDFH has only an inverted output, so a pattern comes out of a chain of odd length
+inverted. The flow writes the order of every chain to its chain report, and the scan shift
+simulation reads the lengths from it.
+
 
 Memories
 ========

@@ -257,9 +257,10 @@ puts [format "clock tree: ungated registers %.1f ps ahead of gated ones, %d dela
 
 # port registers on their own leaf buffers
 # the equalizer and the deframer count on 300 to 350 ps at the port registers,
-# which sit at the early edge of the tree; those under 310 ps move, leaf net by
-# leaf net, onto a buffer of their own, which adds 20 to 35 ps, and a register
-# still early after that gets another buffer in series, up to three in all
+# and the port budgets on arrivals within 50 ps of the mean (about 290 ps); those
+# under 300 ps move, leaf net by leaf net, onto a buffer of their own, which adds
+# 35 to 40 ps, and a register still early after that gets another buffer in series,
+# up to three in all
 set port_master [$db findMaster BUFx4_ASAP7_75t_L]
 set index 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -271,7 +272,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach name [port_registers $bterm] {
       set iterm [[$block findInst $name] findITerm CLK]
       set pin [get_pins -of_objects [get_cells $name] -filter "is_register_clock == 1"]
-      if {[clock_insertion $pin slow] < 310.0} {
+      if {[clock_insertion $pin slow] < 300.0} {
         dict set late_groups [[$iterm getNet] getName] $name $iterm
       }
     }
@@ -299,7 +300,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
   global_connect
   estimate_parasitics -placement
-  puts "clock tree: pass $pass, [dict size $late_groups] port register groups under 310 ps"
+  puts "clock tree: pass $pass, [dict size $late_groups] port register groups under 300 ps"
 }
 puts "clock tree: port registers on $index leaf buffers of their own"
 
@@ -316,7 +317,17 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -verbose
+# one call inserts about one buffer an endpoint, and the scan paths between leaves
+# need several, so the repair is called again while endpoints are left
+for {set round 0} {$round < 4} {incr round} {
+  repair_timing -hold -hold_margin 15 -verbose
+  estimate_parasitics -placement
+  set hold_slack [sta::worst_slack_cmd min]
+  puts [format "clock tree: hold repair round %d, worst hold slack %.1f ps" $round [expr {$hold_slack * 1e12}]]
+  if {$hold_slack >= 0} {
+    break
+  }
+}
 # hold buffers load nets that were sized before the tree, so slew and capacitance are repaired again
 repair_design
 

@@ -28,8 +28,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[inserted]]
+hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
-reason = "scan chains are stitched by the flow after global placement"
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement; scan_en is low in functional mode"
 
 [[allow]]
 what = "constant_output"
