@@ -459,9 +459,10 @@ Floorplan
 Regions and macros
 ------------------
 
-The core is 220 x 110 um (derived in `Size estimates and margins`_), about 2:1 with the long side
-along the data flow from west to east. The outline is fixed at RTL freeze from the synthesized
-area.
+The outline was fixed at RTL freeze from the synthesized area at 50% starting utilization. The core
+is 236.1 x 118.3 um and the die 238.25 x 120.42 um, 1.98:1 with the long side along the data flow
+from west to east. The estimate in `Size estimates and margins`_ gave 220 x 110 um, and the region
+boundaries below are given on that estimate's scale.
 
 =============  ======================  =========================================================================================
 Region         x from west (um)        Contents
@@ -477,8 +478,13 @@ Registers      100 to 140, south edge  reg_block, counters, synchronizers, regis
 Column A of the deinterleaver stands at the west edge, mirrored so that its pins face east, and
 column B stands east of the channel with its pins facing west. Bank b uses the two macros of row b,
 one in each column, and both macros of a bank face the same stretch of the channel. The four rows
-take 4 x 21.6 = 86.4 um of the 110 um height, which leaves room for halos and for the crossing of
-the west pins. The hold buffers at the SRAM inputs are placed in the channel.
+take 4 x 21.6 + 3 x 0.576 = 88.1 um of the 110 um height, which leaves room for halos and for the
+crossing of the west pins. The hold buffers at the SRAM inputs are placed in the channel.
+
+Stacked macros stand 0.576 um apart, in both deinterleaver columns and in the stack of 64x28. The
+lowest pin of each macro (rdata[0]) lies on its bottom edge, so with the macros abutted that pin is
+closer to the obstruction of the macro below than M4 spacing allows, and detailed routing kept one
+marker at each such pin. The gap is a multiple of the 48 nm grid on which macros are placed.
 
 Pins
 ----

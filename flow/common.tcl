@@ -33,9 +33,16 @@ suppress_message STA 1212
 set macro_masters {fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64}
 set vt_tags {L R SL}
 
-# slow and fast corners
-define_corners slow fast
+# slow and fast corners; a hand-off timing view loads one alone
+set corners {slow fast}
+if {[info exists ::env(FEC_CORNERS)]} {
+  set corners $::env(FEC_CORNERS)
+}
+define_corners {*}$corners
 foreach {corner process} {slow SS fast FF} {
+  if {$corner ni $corners} {
+    continue
+  }
   foreach vt {LVT RVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz

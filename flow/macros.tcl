@@ -48,17 +48,21 @@ if {[lsort [dict keys $banks]] ne {0 1 2 3}} {
 
 # column A at the west edge faces east, column B faces west, and the bank
 # logic sits in the channel between them; bank 0 is the south row
+# stacked macros stand 0.576 um apart, because the lowest pin of the upper macro
+# lies on its bottom edge and breaks M4 spacing to the lower macro's obstruction;
+# the gap is a multiple of the 48 nm grid that place_macro snaps to
 lassign [master_size fakeram7_128x64] ram_width ram_height
+set stack_gap 0.576
 set deinterleaver_east 62.0
 set column_a [on_site $core_left]
 set column_b [on_site [expr {$core_left + $deinterleaver_east - $ram_width}]]
-set column_bottom [on_row [expr {$core_middle - 2 * $ram_height}]]
+set column_bottom [on_row [expr {$core_middle - 2 * $ram_height - 1.5 * $stack_gap}]]
 foreach bank {0 1 2 3} {
   set pair [dict get $banks $bank]
   if {[llength $pair] != 2} {
     error "macros: bank $bank has [llength $pair] 128x64 macros"
   }
-  set y [expr {$column_bottom + $bank * $ram_height}]
+  set y [expr {$column_bottom + $bank * ($ram_height + $stack_gap)}]
   place_macro -macro_name [lindex $pair 0] -location [list $column_a $y] -orientation MY
   place_macro -macro_name [lindex $pair 1] -location [list $column_b $y] -orientation R0
 }
@@ -79,10 +83,10 @@ if {[llength $symbol_names] != 3} {
   error "macros: expected three fakeram7_64x28, found [llength $symbol_names]"
 }
 set symbol_x [on_site [expr {$llr_x - $symbol_width}]]
-set symbol_bottom [on_row [expr {$core_middle - 1.5 * $symbol_height}]]
+set symbol_bottom [on_row [expr {$core_middle - 1.5 * $symbol_height - $stack_gap}]]
 set index 0
 foreach name $symbol_names {
-  place_macro -macro_name $name -location [list $symbol_x [expr {$symbol_bottom + $index * $symbol_height}]] -orientation R0
+  place_macro -macro_name $name -location [list $symbol_x [expr {$symbol_bottom + $index * ($symbol_height + $stack_gap)}]] -orientation R0
   incr index
 }
 

@@ -15,6 +15,8 @@ set core_width [expr {[$core dx] / $dbu}]
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
 set halo 2.0
+# stacked macros stand 0.576 um apart
+set stack_gap [expr {round(0.576 * [$block getDbUnitsPerMicron])}]
 set failures {}
 
 proc verdict {name pass figure} {
@@ -92,12 +94,12 @@ foreach bank {0 1 2 3} {
   }
   if {$bank > 0} {
     lassign [dict get $bank_rows [expr {$bank - 1}]] below
-    if {[$west_box yMin] != [[$below getBBox] yMax]} {
+    if {[$west_box yMin] - [[$below getBBox] yMax] != $stack_gap} {
       set columns_ok 0
     }
   }
 }
-verdict deinterleaver_columns $columns_ok "column A at the west edge facing east (MY), column B to x = 62 um facing west (R0), bank b in row b"
+verdict deinterleaver_columns $columns_ok "column A at the west edge facing east (MY), column B to x = 62 um facing west (R0), bank b in row b, 0.576 um apart"
 
 set llr [lindex [dict get $macros fakeregfile_64x64] 0]
 set llr_box [$llr getBBox]
@@ -112,12 +114,12 @@ foreach inst $symbols {
   if {[$inst getOrient] ne "R0" || [$box xMax] > [$llr_box xMin] || [um [expr {[$llr_box xMin] - [$box xMax]}]] > 0.1} {
     set stack_ok 0
   }
-  if {$previous ne "" && [$box yMin] != [[$previous getBBox] yMax]} {
+  if {$previous ne "" && [$box yMin] - [[$previous getBBox] yMax] != $stack_gap} {
     set stack_ok 0
   }
   set previous $inst
 }
-verdict symbol_stack $stack_ok "three 64x28 stacked, pins west (R0), backs on the LLR buffer"
+verdict symbol_stack $stack_ok "three 64x28 stacked 0.576 um apart, pins west (R0), backs on the LLR buffer"
 
 # keep-outs: rows and cells clear of every macro by the halo, and taps on every row
 set keepouts {}
