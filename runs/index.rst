@@ -19,5 +19,10 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "tree and repair", "13f30da, flow 1c060a3", "clock tree", "+10.5", "0", "+14.8 (fast)", "", "", "5,935 hold buffers", "route_first.rst"
    "global route", "13f30da, flow 1c060a3", "global route", "-20.4", "-277", "-0.7 (fast)", "0", "", "", "route_first.rst"
    "detailed route, double-width trunk", "13f30da, flow 1c060a3", "detailed route, stopped", "", "", "", "0", "3,701", "", "route_first.rst"
+   "detailed route, spacing-only trunk, abutted macros", "13f30da, flow ad5e152", "detailed route, stopped", "", "", "", "0", "8", "", "route_full.rst"
+   "tree with stitched chains, one hold round", "13f30da, flow ff56c6f", "clock tree", "+5.5", "0", "-38.4 (fast)", "", "", "11,785 hold buffers", "scan_chains.rst"
+   "tree with stitched chains", "13f30da, flow ad5e152", "clock tree", "+1.4", "0", "+14.7 (fast)", "", "", "13,666 hold buffers", "scan_chains.rst"
+   "global route, repaired", "13f30da, flow ce4d422", "global route", "+10.7", "0", "+10.0 (fast)", "0", "", "", "route_full.rst"
+   "full sign-off", "13f30da, flow ce4d422", "GDS, sign-off", "+60.8", "0", "-1.3 (fast)", "0", "0 (router), 229 M6.W.2 (deck)", "15,344 um2, 55%", "route_full.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.
