@@ -220,7 +220,7 @@ check-insertion: $(BUILD)/4_cts.odb
 # keeps its own delays), netlist, GDS, SPEF and the flattened constraints of each mode
 VIEWS := $(BUILD)/views
 
-views: $(VIEWS)/fec_slice_fast.lib
+views: $(VIEWS)/fec_slice_fast.lib $(VIEWS)/fec_slice_typical.lib
 
 $(VIEWS)/fec_slice_slow.lib: $(BUILD)/6_final.odb flow/views.tcl
 	FEC_CORNERS=slow FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_slow.log
@@ -228,6 +228,9 @@ $(VIEWS)/fec_slice_slow.lib: $(BUILD)/6_final.odb flow/views.tcl
 
 $(VIEWS)/fec_slice_fast.lib: $(VIEWS)/fec_slice_slow.lib
 	FEC_CORNERS=fast FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_fast.log
+
+$(VIEWS)/fec_slice_typical.lib: $(VIEWS)/fec_slice_slow.lib
+	FEC_CORNERS=typical FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_typical.log
 
 # the full sign-off, then the project's own checks on the final layout; every check runs,
 # and the target fails if any of them failed

@@ -33,13 +33,13 @@ suppress_message STA 1212
 set macro_masters {fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64}
 set vt_tags {L R SL}
 
-# slow and fast corners; a hand-off timing view loads one alone
+# slow and fast corners; a hand-off timing view loads one alone, typical among them
 set corners {slow fast}
 if {[info exists ::env(FEC_CORNERS)]} {
   set corners $::env(FEC_CORNERS)
 }
 define_corners {*}$corners
-foreach {corner process} {slow SS fast FF} {
+foreach {corner process} {slow SS fast FF typical TT} {
   if {$corner ni $corners} {
     continue
   }

@@ -22,7 +22,7 @@ puts "clock tree: SRAM clock pins of [dict size $sram_clocks] macros held back"
 # clock gates at the leaf level
 # a gate whose registers spread over the block is split into copies, one beside
 # each group of at most group_size registers, so that no tree hangs below a gate
-set group_size 24
+set group_size 12
 set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 
 proc split_group {members} {
@@ -98,8 +98,8 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 \
   -dont_use_dummy_load \
   -repair_clock_nets
 

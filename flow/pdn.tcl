@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.749
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.8 -offset 2.000
@@ -22,8 +22,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # M6 runs parallel to M8, so M8 is fed from the M5 straps through stacks; the M8 straps lie
 # midway between the M6 pairs, where the stacks' M6 pads touch no other strap
-# pdngen packs V6 and V7 cuts 34 nm apart and V8 cuts too close for the deck, hence the cut pitch
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# pdngen packs V6 and V7 cuts 34 nm apart and V8 cuts too close for the deck, hence the cut pitch;
+# four rows of cuts keep the stacks' M6 pads 374 nm tall, because a pad as tall as the M8 strap
+# (1.536 um) breaks the 640 nm limit on M6 width
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros, supply pins on M4 under the M5 straps

@@ -40,9 +40,9 @@ report_corners $report "global route"
 # routed again incrementally, so the guides stay complete
 set_dont_use $dont_use_cells
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt

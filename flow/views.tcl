@@ -28,7 +28,8 @@ set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
   error "views: load exactly one corner, not '$corners'"
 }
-read_spef $build_dir/6_final_$corner.spef
+# the kit has one set of extraction rules, so every corner reads the same parasitics
+read_spef $build_dir/6_final_slow.spef
 
 # shift mode gives constraints only
 if {[info exists ::env(FEC_VIEW_SDC_ONLY)]} {
