@@ -73,12 +73,11 @@ symbol data must not change until our mean arrival, which is its side of the sam
 Power and IR drop
 =================
 
-The block's IR analysis feeds the supplies over the footprints of the chip's bump pads on the M9
-straps, at the bump pitch, pad size and alignment given in the fec_slice specification, section
-Power grid and IR drop. The block's IR limit covers the drop from the pad footprints down to the
-cells, so the drop in the package and the bumps adds to it and must be budgeted at the chip level.
-If the chip's bump array places fewer pads of a net over the block, the analysis must be repeated
-with the real positions.
+The block's sign-off IR analysis feeds each supply over all of its M9 straps as ideal sources. The
+feed from the chip's bump pads, at the pitch, pad size and alignment given in the fec_slice
+specification, section Power grid and IR drop, has not been analysed, and its share of the limit
+must be checked at the chip level with the real bump positions. The drop in the package and the
+bumps adds to the block's figure.
 
 The SRAM power used for the analysis is the estimate of the fec_slice specification, section
 Memories, because the macros have no characterized power. Chip-level power and IR analysis should

@@ -508,6 +508,20 @@ Signals are routed on M1 to M7, and M8 and M9 carry power only. The grid has M1 
 cell rows, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The
 macros' supply pins are on M4 and are reached by the M5 straps.
 
+=====  =========  ==========================  ===========================================
+Layer  Width      Pitch of a VDD/VSS pair     Connection
+=====  =========  ==========================  ===========================================
+M1/M2  18 nm      0.54 um (rows)              rails, to M5
+M5     0.120 um   2.7 um, vertical            to M6, and to M8 by stacks of four cut rows
+M6     0.288 um   5.4 um, horizontal          to M5
+M8     1.6 um     10.8 um, horizontal         to M9
+M9     1.6 um     10.8 um, vertical           supply pins
+=====  =========  ==========================  ===========================================
+
+The stacks from M5 to M8 have four rows of cuts, because an M6 pad as tall as the M8 strap breaks
+the 640 nm limit on M6 width. The M8 straps lie midway between the M6 pairs, so that no stack pad
+touches an M6 strap.
+
 IR drop must stay within 2.5% per rail. It is analysed with the supplies fed over the footprint of
 the chip's bump pads on the M9 straps, with a bump pitch of 50 um and a square pad of 25 um. VDD and
 VSS pads alternate on that grid, and the analysis places the first VDD pad at (25, 25) um from the
@@ -520,8 +534,10 @@ The 2.5% is split into 1.0% for the feed (from the pad footprints through the M9
 supply of 0.7 V these are 7.0 mV and 10.5 mV. The rails carry the current furthest on the narrowest
 wires and get the larger share. The deinterleaver strip is the load that sizes the mesh. Its 16 mW
 over 62 x 110 um is about 2.3 W/mm2, or 23 mA on each rail. The feed into the strip must therefore
-stay below 7.0 mV / 23 mA = 0.30 ohm. The M8 and M9 straps over the macro columns are made denser
-than elsewhere to meet that figure.
+stay below 7.0 mV / 23 mA = 0.30 ohm.
+
+The sign-off analysis feeds each net over all of its M9 straps as ideal supplies. The feed over
+the bump footprints above was not run, so the 1.0% share of the feed is not measured.
 
 
 Clock plan

@@ -24,5 +24,6 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "tree with stitched chains", "13f30da, flow ad5e152", "clock tree", "+1.4", "0", "+14.7 (fast)", "", "", "13,666 hold buffers", "scan_chains.rst"
    "global route, repaired", "13f30da, flow ce4d422", "global route", "+10.7", "0", "+10.0 (fast)", "0", "", "", "route_full.rst"
    "full sign-off", "13f30da, flow ce4d422", "GDS, sign-off", "+60.8", "0", "-1.3 (fast)", "0", "0 (router), 229 M6.W.2 (deck)", "15,344 um2, 55%", "route_full.rst"
+   "full sign-off, second run", "13f30da, flow 98795c3", "GDS, sign-off", "+12.4", "0", "+9.5 (fast)", "0", "0", "12,158 um2 cells, 56%", "route_full.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

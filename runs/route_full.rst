@@ -85,3 +85,39 @@ Diagnosis
 
 Not run: the hand-off views were written (LEF, Liberty for SS and FF, SDC for both modes), but no
 reader was run on them.
+
+Second run
+----------
+
+Flow 98795c3 (the changes above), same RTL, 8 threads. The tree made 1,549 clock-gate copies and
+13,328 hold buffers in all (11,509 and 1,471 in the tree's two rounds, 348 at global route).
+Global route read slow setup -49.6 ps before repair and +24.2 ps after it, fast hold +14.9 ps.
+Detailed routing took longer with the denser M5 straps, from 20,704 violations after the first pass
+to 2,602, 1,542, 52, 10, 10 and 0 (the first two passes about 50 minutes), mostly M3 spacing to the
+supply vias. 425 mm of wire, no antenna violation.
+
+``make signoff`` gave SIGNOFF FAIL with 22 checks passed. ir, drc and slack failed only because
+their rows in signoff/pending no longer had a miss, and the rows were removed.
+
+==================  =======================  ===========================================
+Item                First run (ce4d422)      Second run (98795c3)
+==================  =======================  ===========================================
+setup, SS           +60.8 ps                 +12.4 ps
+hold, FF            -1.3 ps                  +9.5 ps
+clock-pin slew, TT  98.5 ps, 291 pins over   74.1 ps, 4 pins over
+cell slew limit     2 pins over              6 pins over at SS, 10 at FF (clock-gate SE)
+IR drop             2.90% VDD, 2.94% VSS     2.24% VDD, 2.21% VSS
+DRC, M6.W.2         229 markers              none
+rtl                 fails                    fails, unchanged
+port registers, SS  263.9 to 294.0 ps        284.6 to 292.5 ps
+clk sinks, SS       220.2 to 320.2 ps        241.8 to 309.2 ps
+cell area           11,863 um2               12,158 um2
+power               83.1 mW                  86.2 mW
+==================  =======================  ===========================================
+
+The new slew misses are SE pins of clock-gate copies on the scan_en tree, which now drives twice as
+many gates. The project's checks gave check_floorplan pass, scan_shift 16 of 16 chains (321 s),
+check_no_256x64 pass, check_slvt 9.8% of 77,574 cells, check_reset_x pass and clock_insertion FAIL.
+The timing views were read back into OpenSTA, and the fast view's clock-to-output for pay_data[0]
+(230 to 335 ps over its slew table) is that of the fast corner, against 392 to 624 ps in the slow
+view. No ECO was run on this database.

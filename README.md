@@ -15,32 +15,32 @@ description, which gives everything seen at the ports, are in doc/.
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/ holds their records. The routed figures
-are from the first full run (flow ce4d422, RTL 13f30da), whose sign-off verdict was SIGNOFF FAIL.
+are from the second full run (flow 98795c3, RTL 13f30da), whose sign-off verdict was SIGNOFF FAIL
+with rtl, clocks and electrical open.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, ce4d422 |
-| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, ce4d422 |
-| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench, gatesim) | make signoff, ce4d422 |
-| Coverage, lines and branches | 90% | pass | make signoff, ce4d422 |
-| Mutants | 85% of 30, 70% of 20 control | pass; 4 survivors listed below | make signoff, ce4d422 |
+| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, 98795c3 |
+| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, 98795c3 |
+| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench, gatesim) | make signoff, 98795c3 |
+| Coverage, lines and branches | 90% | pass | make signoff, 98795c3 |
+| Mutants | 85% of 30, 70% of 20 control | pass; 4 survivors listed below | make signoff, 98795c3 |
 | Cells | plan about 50,000; locked ceiling 100,000 | 63,003 and 12 macros after synthesis | make synth, c536a1e |
-| SLVT share | at most 28% | 9.8% in the final netlist | make signoff, ce4d422 |
-| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.3%; 55% after routing | make signoff, ce4d422 |
-| Setup, slow corner, extracted | no violation | +60.8 ps | make signoff, ce4d422 |
-| Hold, fast corner, extracted | no violation | -1.3 ps at one endpoint (open) | make signoff, ce4d422 |
-| Clock-pin slew at typical | at most 60 ps | 98.5 ps, 291 pins over (open) | make signoff, ce4d422 |
-| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 220.2 to 320.2 ps (late arrival at most 343.3 ps) | make signoff, ce4d422 |
-| Port-register insertion, slow corner | 300 to 350 ps | 263.9 to 294.0 ps (open) | make signoff, ce4d422 |
-| Static IR drop | at most 2.5% per rail | 2.90% VDD, 2.94% VSS at the 64x28 stack (open) | make signoff, ce4d422 |
-| Routing, antenna | no marker | 0 router markers, 0 antenna violations | make signoff, ce4d422 |
-| DRC | clean | 229 M6.W.2 markers on the supply stacks (open) | make signoff, ce4d422 |
-| LVS | clean | pass | make signoff, ce4d422 |
-| Equivalence with the synthesized netlist | proved | pass | make signoff, ce4d422 |
-| Final netlist against the RTL | proved or sampled | fails (open, cause not found) | make signoff, ce4d422 |
-| Scan chains | 16, each flushed | 16 of 16 chains shift | make signoff, ce4d422 |
-| No 256x64 instance in netlist or GDS | none | none | make signoff, ce4d422 |
-| Reset leaves no control output unknown (four-state) | none unknown | pass | make signoff, ce4d422 |
+| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.3%; 56.0% after routing | make signoff, 98795c3 |
+| Setup, slow corner, extracted | no violation | +12.4 ps | make signoff, 98795c3 |
+| Hold, fast corner, extracted | no violation | +9.5 ps | make signoff, 98795c3 |
+| Clock-pin slew at typical | at most 60 ps | 74.1 ps, 4 of 16,403 pins over (open) | make signoff, 98795c3 |
+| Slew limit of the cells | 320 ps | 6 clock-gate SE pins over at SS, 10 at FF, worst 335.1 ps (open) | make signoff, 98795c3 |
+| Static IR drop | at most 2.5% per rail | 2.24% VDD, 2.21% VSS | make signoff, 98795c3 |
+| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | make signoff, 98795c3 |
+| Equivalence with the synthesized netlist | proved | pass | make signoff, 98795c3 |
+| Final netlist against the RTL | proved or sampled | fails (open, cause not found) | make signoff, 98795c3 |
+| Scan chains | 16, each flushed | 16 of 16 chains shift | make signoff, 98795c3 |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 241.8 to 309.2 ps (late arrival at most 331.1 ps) | make signoff, 98795c3 |
+| Port-register insertion, slow corner | 300 to 350 ps | 284.6 to 292.5 ps (open) | make signoff, 98795c3 |
+| SLVT share | at most 28% | 9.8% of 77,574 cells | make signoff, 98795c3 |
+| No 256x64 instance in netlist or GDS | none | none | make signoff, 98795c3 |
+| Reset leaves no control output unknown (four-state) | none unknown | pass | make signoff, 98795c3 |
 
 ## Status
 
@@ -51,17 +51,16 @@ Closed: the specification with its review table, the reference model, the full R
 (LDPC_UNITS fixed at 4), the self-checking testbench with coverage and mutants, constraints for
 both modes, synthesis, the floorplan, macro placement, pins, power grid, scan with 16 stitched
 chains and a scan shift simulation, placement, the designed clock tree with post-tree repair,
-routing without markers or antenna violations, the GDS, the hand-off views, and the full sign-off
-run with its record in runs/signoff.csv.
+routing, the GDS, the hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC per mode),
+and the full sign-off run with its record in runs/signoff.csv. Setup, hold, IR drop, DRC, LVS and
+routing pass.
 
 Open (each with its figure in signoff/pending). The block is not signed off.
 
-* Hold misses by 1.3 ps at one scan input path, and two buffers exceed the slew limit.
-* Clock-pin slew at typical is 98.5 ps against 60 ps behind the 24-register clock-gate copies.
-* IR drop at the 64x28 stack is 2.9% against 2.5%.
-* The deck finds 229 M6.W.2 markers on the M6 pads of the supply stacks.
-* The port registers get 263.9 to 294.0 ps of insertion, below the 300 ps floor, because the tree
-  was balanced on placement estimates about 40 ps above the extracted figures.
+* Clock-pin slew at typical is 74.1 ps against 60 ps at 4 pins.
+* Six to ten clock-gate SE pins on the scan_en tree exceed the 320 ps slew limit.
+* The port registers get 284.6 to 292.5 ps, below the 300 ps floor of the insertion window, because
+  the tree is balanced on placement estimates about 40 ps above the extracted figures.
 * The comparison of the final netlist with the RTL fails while equivalence with the synthesized
   netlist and the bench on both netlists pass. The cause was not found.
 * The cell count is about 26% above the plan's 50,000 (runs/synthesis_size.rst).
@@ -70,8 +69,8 @@ Open (each with its figure in signoff/pending). The block is not signed off.
   unit 0's control), 98 (the symbol buffer's read request held on) and 101 (a restore record taken
   for a beat without a flip). Directed stimulus for each was added and did not expose them. The
   reasoning that they cannot show at the ports is written down but not proved.
-* Weakness: 13,666 hold buffers, about half of them on scan paths between leaves of the tree.
-  Ordering each chain by leaf after the tree was not tried.
+* Weakness: about 13,000 hold buffers, about half of them on scan paths between leaves of the
+  tree. Ordering each chain by leaf after the tree was not tried. IR drop has 0.26% of margin.
 
 ## Use
 
