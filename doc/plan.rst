@@ -544,7 +544,9 @@ Clock plan
 ==========
 
 The clock enters at mid height on the west edge and runs east along the middle of the core on a
-trunk with a double-width, double-spacing rule, feeding tap buffers for the local trees. SRAM clock
+trunk with a double-spacing rule at default width, feeding tap buffers for the local trees. The
+width tables of the routing layers allow only the listed widths (M4 takes 24 or 120 nm), so a
+double-width rule cannot be drawn, and the spacing alone keeps the trunk's coupling low. SRAM clock
 pins hang on the register tree. LVT is the first Vt for the flops and the clock buffers, because
 the flops are about 30% of the cells and SLVT is capped at 28%. Clock gates sit next to the
 registers that they gate (LDPC phase registers, staging register, output buffers, BCH solver and
@@ -564,7 +566,9 @@ The port registers (sym_*, rst_n, pay_* and pay_ready) have an insertion window 
 with the equalizer and the deframer at each corner. At the slow corner it is 300 to 350 ps, so the
 tree must give the port registers at least 300 ps there. Cell delays at the fast corner are about
 40% shorter, so that corner's window lies lower and is set at integration from the three blocks'
-measured trees, again 50 ps wide. Port budgets count from the mean clock arrival at the port
+measured trees. This block's tree gives the port registers 0.607 times their slow-corner insertion
+at the fast corner, so its fast window is 182 to 213 ps, and the project's check holds the port
+registers to both windows. Port budgets count from the mean clock arrival at the port
 registers. At the deframer, the capture clock arrives at most at the top of the window and our mean
 arrival is at least at its bottom, so the deframer may capture up to 50 ps after our mean arrival. Its register needs 10 ps of hold, and the channel
 between the blocks adds at least 20 ps. New payload data must therefore not reach our pins until 50
@@ -583,31 +587,44 @@ Size estimates and margins
 Cells, flops and outline
 ------------------------
 
-=======================  ==================================  ======
-Unit                     Cells                               Flops
-=======================  ==================================  ======
-LDPC decoder             26,000                              10,300
-BCH, slicer, reslicer    7,000                               800
-Deinterleaver and input  3,500                               700
-Payload output           3,500                               2,100
-Registers and counters   2,000                               400
-Total                    42,000 before repair, 47,000 after  14,300
-=======================  ==================================  ======
+The first estimate was 42,000 cells before repair and 14,300 flops. The synthesized block is larger,
+with about the same share of flops. The cells below come from a hierarchical synthesis with the
+flow's settings, which keeps the units apart. The flat synthesis that the flow uses merges logic
+across them and gives 63,003 cells. Flops are counted in the flat netlist.
 
-The LDPC flops are the posteriors of two phases (2 x 256 x 6 = 3,072), the check messages of two
-phases (2 x 64 rows x 24 bits = 3,072), the channel signs (512), the staging register (1,024), the
-decisions (256) and the round-trip pipeline (about 2,300, mostly the Q values of three slots held
-until their write-back in 4 units x 16 lanes). payload_out holds the LSB information bits of up to
-four codewords (916 bits), two frames of output buffer (864) and the pending decisions and skid
-buffer. The flops are about 30% of the cells after repair, the figure behind the Vt choice of the
-`Clock plan`_.
+=======================  ======================================  ======  ======
+Unit                     Largest parts                           Cells   Flops
+=======================  ======================================  ======  ======
+LDPC units (four)        posterior columns, extrinsic delay      34,324  7,476
+                         line, rotators, min-sum pipeline
+LDPC check messages      two phases, four layers                 12,212  3,072
+LDPC control and         staging register, channel signs,        5,790   1,924
+staging                  decisions, counters
+Payload output           LSB slots, output buffer, skid buffer   8,475   2,209
+BCH, slicer, reslicer    solver, Chien search, syndromes         2,995   424
+Deinterleaver and input  four banks, symbol buffer, input        3,770   850
+Registers and counters   register block, synchronizers,          2,591   448
+                         counters, reset tree
+Total                                                            70,157  16,403
+=======================  ======================================  ======  ======
 
-The 14,300 scan flops at 0.365 um2 (SDFHx1) take 5,200 um2. The other 32,700 cells, taken at an
+The LDPC flops are the posteriors of two phases (2 x 256 x 6 = 3,072, held in the units' column
+registers), the check messages of two phases (3,072), the channel signs (512), the staging register
+(1,024), the decisions (192) and the units' round-trip pipeline, whose extrinsic delay line alone
+holds 2,688 (4 units x 672). payload_out holds the LSB information bits of up to four codewords
+(928), two frames of output buffer (842) and the pending decisions and skid buffer. The requirement's
+size of about 50,000 cells was not reached: the figure above is what the specified function maps to
+on this kit, with no unit cut or padded for size.
+
+In the first estimate, the 14,300 scan flops at 0.365 um2 (SDFHx1) take 5,200 um2. The other 32,700 cells, taken at an
 average of 0.09 um2 (between NAND2xp5 at 0.058 and XOR2xp5 at 0.131), take 2,900 um2. With the
 macros the block needs 5,200 + 2,900 + 3,387 = 11,500 um2, and at 50% utilization 23,000 um2, which
 at 2:1 is 214 x 107 um. The core is rounded to 220 x 110 um (24,200 um2), a starting utilization of
 48%. The deinterleaver strip holds 2,889 um2 of macros and about 550 um2 of cells in 6,820 um2, and
-the LDPC region about 5,200 um2 of cells in 9,900 um2, both near 50%.
+the LDPC region about 5,200 um2 of cells in 9,900 um2, both near 50%. The synthesized netlist
+(9,377 um2 of cells, 1,196 um2 more once every flop is a scan flop, and the macros' 3,387 um2) set
+the core of 236.1 x 118.3 um at 50% when the RTL was frozen. The floorplan holds these figures as
+numbers and stops if a netlist would start more than three points above 50%.
 
 Deinterleaver read in one cycle
 -------------------------------

@@ -21,6 +21,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
 # synthesis
 export CORNER = WC
 
+# the simulator and the sign-off read the RTL through slang; Yosys's own Verilog reader
+# names registers after other aliases, and the netlist then failed the comparison with the RTL
+export SYNTH_HDL_FRONTEND = slang
+
 # the first Vt gives the flops, ties and clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
 

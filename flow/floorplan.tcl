@@ -45,26 +45,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at 50% with the long side west to east
-set utilization 0.50
-set height_to_width 0.5
-set row_height 0.270
-set site_width 0.054
+# core fixed at RTL freeze
+# the plan derives it from the synthesized area at 50% with the long side west to east;
+# a netlist that would start more than three points above that no longer fits the outline
+set core_width 236.088
+set core_height 118.260
 set placed_area [expr {$cell_area + $scan_growth + $macro_area}]
-set core_area [expr {$placed_area / $utilization}]
-set core_height [expr {ceil(sqrt($core_area * $height_to_width) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set utilization [expr {$placed_area / ($core_width * $core_height)}]
 
 puts "floorplan: $cell_count standard cells of [format %.1f $cell_area] um2 after synthesis"
 puts "floorplan: $flop_count flops, scan twins add [format %.1f $scan_growth] um2"
 puts "floorplan: $macro_count macros of [format %.1f $macro_area] um2"
-puts "floorplan: core = ([format %.1f $cell_area] + [format %.1f $scan_growth] + [format %.1f $macro_area]) / $utilization = [format %.0f $core_area] um2"
-puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um (aspect [format %.2f [expr {$core_width / $core_height}]], utilization [format %.1f [expr {100.0 * $placed_area / ($core_width * $core_height)}]]%)"
-
-# the deinterleaver columns are four 21.6 um macros tall
-set column_height [expr {4 * 21.6}]
-if {$core_height < $column_height + 8.0} {
-  error "floorplan: core height [format %.2f $core_height] um leaves no room around the 128x64 columns"
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, starting utilization [format %.1f [expr {100.0 * $utilization}]]%"
+if {$utilization > 0.53} {
+  error "floorplan: [format %.1f $placed_area] um2 starts at [format %.1f [expr {100.0 * $utilization}]]% of the frozen core, over the 50% start by more than 3 points"
 }
 
 # outline

@@ -44,6 +44,18 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# a synchronizer's second stage carries the name of its register or, as slang reads it,
+# of the module's output
+proc second_stage {prefix suffix} {
+  foreach name {stage2 q} {
+    set inst [[ord::get_db_block] findInst $prefix.$name$suffix]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
 # units: one flop, or a synchronizer's two stages, which stay adjacent so that the
 # first stage drives nothing beyond its second stage
 set units {core {} register {}}
@@ -54,12 +66,12 @@ foreach inst [$block getInsts] {
   }
   incr flop_count
   set name [$inst getName]
-  if {[regexp {^(.*_sync)\.stage2(\$.*)?$} $name]} {
+  if {[regexp {^(.*_sync)\.(stage2|q)(\$.*)?$} $name]} {
     continue
   }
   set members [list $inst]
   if {[regexp {^(.*_sync)\.stage1(\$.*)?$} $name -> prefix suffix]} {
-    set second [$block findInst $prefix.stage2$suffix]
+    set second [second_stage $prefix $suffix]
     if {$second eq "NULL"} {
       error "stitch: synchronizer stage $name has no second stage"
     }

@@ -397,7 +397,7 @@ for {set index 0} {$index < 16} {incr index} {
     if {[clock_root $flop] ne $domain} {
       lappend chain_faults "chain $index holds [$flop getName] on [clock_root $flop]"
     }
-    if {$previous ne "" && [regexp {^(.*_sync)\.stage1(.*)$} [$previous getName] -> prefix suffix] && [$flop getName] ne "$prefix.stage2$suffix"} {
+    if {$previous ne "" && [regexp {^(.*_sync)\.stage1(.*)$} [$previous getName] -> prefix suffix] && [$flop getName] ni [list $prefix.stage2$suffix $prefix.q$suffix]} {
       lappend chain_faults "chain $index follows [$previous getName] with [$flop getName]"
     }
     incr length

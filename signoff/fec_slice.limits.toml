@@ -81,3 +81,13 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 67
+
+[[goal]]
+figure = "bench_latency_cycles"
+min = 280
+max = 280
+
+[[goal]]
+figure = "die_area_um2"
+min = 28680
+max = 28700

@@ -60,7 +60,7 @@ reason = "each domain sees the other domain's reset through a two-flop synchroni
 
 [[crossing]]
 scheme = "qualified"
-from = ["counters.snapshot_register"]
+from = ["counters.snapshot"]
 to = ["registers.read_data"]
 reason = "the snapshot register is written once per request and then held; the register domain reads it only after the acknowledge toggle has come through its synchronizer"
 
