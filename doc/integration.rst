@@ -9,6 +9,10 @@ on reg_clk and holds 12 SRAM macros. Signals use M1 to M7, and M8 and M9 carry p
 straps as the supply pins. The outline, floorplan and clock plan are given in the fec_slice
 specification, and the ports and registers in the fec_slice interface specification.
 
+Every figure below that comes from a layout is from the second full run, on RTL 13f30da with the
+flow of 98795c3 (die 238.248 x 120.42 um). The block is not signed off, and the README lists what
+is open.
+
 
 Hand-off views
 ==============
@@ -19,102 +23,285 @@ The Makefile builds the views from the final routed database.
 View            Content
 ==============  ====================================================================================
 GDS             the routed layout, with the SRAM macros placed by cell name
-LEF             abstract with the signal pins on their edges, the M9 supply straps as pins and
-                obstructions below them
+LEF             abstract with the signal pins on their edges and the M9 supply straps as pins
 Liberty         interface timing of the ports, one file for each of the SS, TT and FF corners
 Netlist         flat Verilog with scan chains and clock tree, SRAMs instantiated by their kit names
-SPEF            parasitics of the final layout, extracted with the kit's single RC set
-SDC             one file for each mode, func and shift
+SPEF            parasitics of the final layout, extracted with the kit's single RC set, so the slow
+                and fast files hold the same values
+SDC             one file for each mode, func and shift, without the input driving cell, which the
+                integrating level sets
+Pin order       doc/pin_order.csv, generated from the final database by scripts/pin_order.tcl
 ==============  ====================================================================================
 
 The setup script that removes the withdrawn fakeram_256x64 from a run-time copy of the platform is
-handed over with the views. No 256x64 instance may appear in the netlist or the GDS. The SRAM macros
-have typical-only timing views, and paths through them carry the larger derate given in the
-fec_slice specification, section Clocks and modes.
+handed over with the views. No 256x64 instance may appear in the netlist or the GDS.
+
+scripts/read_views reads every view except the GDS and the shift SDC back with a tool. It places
+the LEF on the technology LEF in OpenROAD, times the netlist with the SPEF and the functional SDC in
+OpenSTA one corner at a time against the sign-off figures, and times each Liberty view in OpenSTA
+inside a top that holds the block as one cell, against the port budgets below. The read-back of the views of
+flow 98795c3 found three limits that the integrating level must know:
+
+* The LEF obstructs every layer up to M9 over the whole block, the M9 supply pins included. The
+  chip must not route over the block on any layer, and its connection to the M9 straps must be
+  checked by hand against the pin shapes until the abstract is rewritten.
+* The SDC views count the port budgets from registers that were picked before the parasitics were
+  read. On the netlist and SPEF they give a hold slack 5.45 ps below sign-off at SS and 3.16 ps
+  below at FF, on the scan input path of chain 14. The committed constraints give the sign-off
+  figures exactly.
+* The Liberty views meet every port budget, but they are up to 51 ps more optimistic in setup at SS
+  (pay_ready) and 26 ps in hold at FF (the clk inputs) than the netlist with its SPEF. They are fit
+  for planning, and the chip's timing sign-off should use the netlist and the SPEF. They also list
+  VDD and VSS as plain input pins.
+
+The run record of the view read-back gives the figures and the failing inputs that each check was
+seen to reject.
 
 
 Pins
 ====
 
-All pins of an edge are grouped as below, in the order given.
+Every signal pin lies on the west, east or south edge. The north edge has none. doc/pin_order.csv
+gives each pin's edge, layer, order along its edge and centre coordinates in um from the die's
+lower left corner, and it is regenerated from each new database. The order per edge is:
 
-=====  ======  ================================================================================
-Edge   Layer   Order
-=====  ======  ================================================================================
-West   M6      north to south, centred on mid height: sym_sof, sym_valid, sym_data[27] to
-               sym_data[14], clk, sym_data[13] to sym_data[0], rst_n
-East   M6      north to south, centred on mid height: pay_valid, pay_last, pay_ready,
-               pay_data[15] to pay_data[0], pay_status[7] to pay_status[0]
-South  M5      west to east: scan_en, scan_in[0] to scan_in[15], then between x = 100 and 140 um
-               reg_clk, reg_rst_n, reg_req, reg_we, reg_addr[5] to reg_addr[0], reg_wdata[31] to
-               reg_wdata[0], reg_ack, reg_rdata[31] to reg_rdata[0], then scan_out[0] to
-               scan_out[15]
-=====  ======  ================================================================================
+=====  =====  ========================  ============================================================================
+Edge   Layer  Span (um)                 Order
+=====  =====  ========================  ============================================================================
+West   M6     y = 49.872 to 72.464      south to north at a 0.64 um pitch: sym_data[0] to sym_data[13], clk,
+                                        sym_data[14] to sym_data[27], sym_valid, sym_sof, rst_n
+East   M4     y = 53.964 to 66.444      south to north at a 0.48 um pitch: pay_data[0] to pay_data[15], pay_valid,
+                                        pay_last, pay_status[0] to pay_status[7], pay_ready
+South  M5     x = 108.300 to 151.260    west to east at about 0.38 um: scan_en, scan_in[0] to scan_in[15], reg_rst_n,
+                                        reg_req, reg_we, reg_addr[0] to reg_addr[5], reg_wdata[0] to reg_wdata[31],
+                                        reg_clk, reg_ack, reg_rdata[0] to reg_rdata[31], scan_out[0] to scan_out[15]
+=====  =====  ========================  ============================================================================
 
-The west group is placed so that clk lands at mid height, where the clock trunk starts. The scan
-ports are for production test only, and scan_en must be held at 0 in functional operation.
+clk sits at y = 60.240 um, near mid height where the clock trunk starts, with about 2 um of free
+edge on either side. reg_clk sits at x = 131.436 um, with about 2 um on either side. The west pins
+cross the mirrored 128x64 column on M6, which the macros leave free. The scan ports are for
+production test only.
+
+
+Abutment and keep-outs
+======================
+
+The core is inset 1.08 um from the die on all four sides, and no cell or macro lies in that ring.
+The west column of 128x64 macros stands on the core's west edge, 1.08 um inside the die. The
+equalizer abuts the west edge, and its symbol and clock pins must meet the west pins at the
+coordinates of doc/pin_order.csv on M6. The deframer does not abut. Its channel on the east edge
+is part of the payload hold budget below and must add at least 20 ps between our east pins and the
+deframer's pins. The register port and the scan ports leave on the south edge, and the north edge,
+which has no pins, can face any neighbour.
+
+No signal of the chip may cross the block on M1 to M7, which the block uses, or on M8, which holds
+the block's horizontal supply straps. On M9 the block's 22 VDD and 22 VSS straps (1.6 um wide, a
+VDD and VSS pair every 10.8 um, vertical over the full core height) are the supply pins, and the
+chip's supply must land on them. Inside the block every macro has a 2 um keep-out for rows and
+cells.
+
+
+Port budgets
+============
+
+All budgets count from the mean clock arrival at the block's port registers. The outside driver is
+BUFx4_ASAP7_75t_L and the load 10 fF.
+
+=================  =============================================  =======  =====================  ============
+Interface          Ports                                          Clock    Maximum delay          Minimum delay
+=================  =============================================  =======  =====================  ============
+Symbol input       sym_data, sym_valid, sym_sof, rst_n            clk      400 ps in              0
+Payload            pay_data, pay_valid, pay_last, pay_status      clk      450 ps out             -40 ps
+Payload ready      pay_ready                                      clk      450 ps in              0
+Register port      reg_rst_n, reg_req, reg_we, reg_addr,          reg_clk  4.0 ns in              0
+                   reg_wdata
+Register port      reg_ack, reg_rdata                             reg_clk  5.0 ns out             0
+Scan on clk        scan_en, scan_in[0] to scan_in[14],            clk      400 ps in, 450 ps out  0
+                   scan_out[0] to scan_out[14]
+Scan on reg_clk    scan_in[15], scan_out[15]                      reg_clk  4.0 ns in, 5.0 ns out  0
+=================  =============================================  =======  =====================  ============
+
+The delays are those of the functional mode. In shift mode every port has 4.0 ns in and 5.0 ns out.
+
+The minimum output delay of -40 ps on pay_* holds the data at the deframer. The port registers of
+the equalizer, the deframer and this block share an insertion window 50 ps wide at each corner, as
+given in the fec_slice specification, section Clock plan. The deframer's capture clock arrives at
+most at the top of the window and our mean arrival is at least at its bottom, so the deframer may
+capture up to 50 ps after our mean arrival. Its register needs 10 ps of hold, and the channel adds
+at least 20 ps, so new payload data must not reach our pins until 50 + 10 - 20 = 40 ps after our
+mean arrival. On the input side the same window means that the equalizer's symbol data must not
+change until our mean arrival, which the minimum input delay of 0 expresses.
+
+To time the Liberty views at the chip, the outside clocks must carry the block's mean insertion,
+because the views' arcs are counted from the block's clock pins:
+
+=======  =============  ==================
+Corner   clk mean (ps)  reg_clk mean (ps)
+=======  =============  ==================
+SS       280.4          65.6
+TT       214.6          49.0
+FF       176.5          39.5
+=======  =============  ==================
+
+The worst port slack on the netlist with its SPEF and the committed constraints (flow 98795c3) is:
+
+=================  ================  ===============
+Interface          Setup at SS (ps)  Hold at FF (ps)
+=================  ================  ===============
+Symbol input       340.1             24.6
+Payload            310.8             19.4
+Payload ready      117.1             32.1
+Register port in   5,629.6           19.6
+Register port out  4,566.3           58.3
+Scan in, clk       328.6             11.2
+Scan out, clk      279.3             58.9
+Scan in, reg_clk   5,650.2           31.2
+Scan out, reg_clk  4,625.8           68.2
+=================  ================  ===============
+
+pay_status[3] and reg_rdata[24] are constant 0, and reg_wdata[31:22], [15:14] and [7:6] are not read,
+so these ports have no timing arc in any view.
 
 
 Clocks and insertion
 ====================
 
 clk and reg_clk are asynchronous to each other, and no path between them needs a phase relation at
-the chip level. The insertion of clk is capped at each flop and SRAM clock pin, the port registers
-on clk are kept within the window agreed with the equalizer and the deframer, and the payload
-outputs carry a minimum output delay that holds the data at the deframer across that window. The
-figures and their derivation are in the fec_slice specification, section Clock plan. The equalizer
-and the deframer must be built to the same window.
+the chip level. The insertion of clk is capped at 350 ps at the slow corner at every flop and SRAM
+clock pin, and the port registers on clk must lie within the window of 300 to 350 ps at the slow
+corner. The equalizer and the deframer must be built to the same window.
 
-The symbol inputs are timed with a minimum input delay of 0 from our mean clock arrival. Because
-the equalizer's clock may arrive up to the width of the window earlier than ours, the equalizer's
-symbol data must not change until our mean arrival, which is its side of the same hold budget.
+The table holds the figures of the second full run. They are remeasured by the project's insertion
+check on every new layout.
+
+=====================================  ==========================  ==================
+Sinks (slow corner, flow 98795c3)      Mean insertion (ps)         Target (ps)
+=====================================  ==========================  ==================
+Every flop and SRAM clock pin on clk   241.8 to 309.2              at most 350
+Port registers on clk                  284.6 to 292.5              300 to 350 (open)
+=====================================  ==========================  ==================
+
+The port registers lie up to 15.4 ps below the window's floor, because the tree was balanced on
+placement estimates that lie above the extracted figures.
+
+
+Resets
+======
+
+The two resets are synchronous and active low, one for each domain. They may be asserted and
+released in any order, alone or together, and each must be held for its minimum length:
+
+=========  =======  ================================  ==================================================
+Reset      Domain   Minimum length                    Effect
+=========  =======  ================================  ==================================================
+rst_n      clk      48 clk cycles (48 ns)             empties every frame in flight and the output
+                                                      buffer, restarts the fill counters and seq, clears
+                                                      the counters
+reg_rst_n  reg_clk  6 reg_clk cycles (60 ns)          returns the registers, the thresholds and
+                                                      snapshot valid to their reset values
+=========  =======  ================================  ==================================================
+
+After rst_n is released, a sym_sof can be accepted from the fourth rising edge after the first edge
+that samples rst_n high. The register port serves a request from the first cycle after reg_rst_n
+rises. Whenever both domains have left reset, the register side sends its thresholds to the core,
+and they land within 12 reg_clk cycles after the later release, so thresholds written during a core
+reset take effect without a second write. The counters read 0 until a SNAPSHOT write after the core
+has left reset.
+
+A bring-up asserts both resets for at least their minimum lengths, releases them, writes the
+thresholds if the defaults do not suit the channel, and then starts frames. The first 32 codewords
+released after a core reset carry startup. A core reset while a frame is on the payload port ends it
+without pay_last.
+
+
+Scan
+====
+
+Every flop is a scan flop, and 16 chains are stitched by location with both ends near the south
+pins:
+
+=========  =======  ====================================  ====================================
+Chains     Clock    Flops                                 Ports
+=========  =======  ====================================  ====================================
+0 to 14    clk      1,086 each, 1,087 in chain 7          scan_in[0:14], scan_out[0:14]
+15         reg_clk  112                                   scan_in[15], scan_out[15]
+=========  =======  ====================================  ====================================
+
+The scan flops have only an inverted output, so chain 7, of odd length, delivers its pattern
+inverted. scan_en drives the scan enable of every flop and clock gate, and all gated clocks run in
+shift. In functional mode scan_en must be held at 0, and the views time it as a constant. Shift
+runs both clocks at 10 ns. There scan_en and scan_in[0] to scan_in[14] must arrive within 4.0 ns of
+the mean clk arrival and scan_in[15] within 4.0 ns of the mean reg_clk arrival, with a minimum
+delay of 0, and the scan outputs have 5.0 ns. No capture at the functional clock rate was timed.
+In flow 98795c3, six clock-gate enables on the scan_en tree exceed the 320 ps slew limit at SS (ten
+at FF, worst 335.1 ps), which is open.
 
 
 Power and IR drop
 =================
 
-The block's sign-off IR analysis feeds each supply over all of its M9 straps as ideal sources. The
+The power comes from the workload run of the testbench (functional mode, typical corner, 0.70 V)
+on the final layout of flow 98795c3. Both rails carry the same current.
+
+=====  ==========  =============  ==================  ===========================================
+Rail   Power (mW)  Current (mA)   Static IR drop      Worst point
+=====  ==========  =============  ==================  ===========================================
+VDD    86.2        123            15.7 mV, 2.24%      64x28 macro symbols.macros[2], (111.8, 67.1) um
+VSS    86.2        123            15.5 mV, 2.21%      64x28 macro symbols.macros[0], (111.8, 53.5) um
+=====  ==========  =============  ==================  ===========================================
+
+Of the 86.2 mW, the SRAM macros take 57.6 mW, the clock network 9.0 mW, the registers 11.0 mW and
+the combinational cells 8.6 mW. Leakage is 1.7 mW of the total. The limit is 2.5% per rail.
+
+The IR analysis fed each supply from all 22 of its M9 straps as ideal sources, not from bumps. The
 feed from the chip's bump pads, at the pitch, pad size and alignment given in the fec_slice
-specification, section Power grid and IR drop, has not been analysed, and its share of the limit
-must be checked at the chip level with the real bump positions. The drop in the package and the
-bumps adds to the block's figure.
-
-The SRAM power used for the analysis is the estimate of the fec_slice specification, section
-Memories, because the macros have no characterized power. Chip-level power and IR analysis should
-replace these figures once the memory release gives characterized ones.
-
-
-Reset sequencing
-================
-
-The two resets are independent, may be asserted and released in any order or together, and must
-each be held for at least the minimum length of the fec_slice specification, section Resets. After
-the core reset is released, the block accepts frames as stated in the specification, section Input
-rules. The register values reach the core by the resend after both domains are out of reset, so
-thresholds written during a core reset take effect without a second write. The counters read 0
-until a SNAPSHOT write after the core has left reset.
-
-A bring-up can assert both resets, release them, write the thresholds if the defaults do not suit
-the channel, and then start frames.
+specification, section Power grid and IR drop, was not analysed, so the 1.0% share of the feed is
+not measured. The drop in the package, the bumps and the chip's own grid adds to the block's
+figure, and the chip must share the 2.5% between its levels.
 
 
 Deframer obligations
 ====================
 
-The deframer must act on these status fields and events:
+Codewords leave in the order in which their releasing frames were accepted, codeword m - 32 after
+input frame m, each as 27 words with pay_status valid on the last. The deframer must act on these
+status fields:
 
-* Discard each frame with startup set. These are the frames released before the deinterleaver has
-  been filled after a core reset.
-* Use seq to find dropped frames. A frame is dropped only when the output buffer is full, and the
-  gap in seq gives the number dropped.
-* Treat bch_fail and input_error as marks on a delivered frame. The frame still arrives in full.
-* Discard a partial frame when the slice is reset, because a core reset can end a frame on the port
-  without pay_last.
-* Keep pay_ready high for the stated frame latency to hold. A stall delays the frames behind it and
-  fills the output buffer.
+=====  ============  =======================================================================================
+Bits   Field         Action
+=====  ============  =======================================================================================
+7:4    seq           Put the codewords in order and count drops. seq is 0 for the first codeword after a core
+                     reset and advances by one for every codeword, dropped ones included, so a gap of n is n
+                     dropped codewords (up to 15 in a row).
+2      startup       Discard the codeword. The first 32 codewords after a core reset carry it, because they
+                     were built partly from deinterleaver words not yet written.
+1      input_error   Treat as a mark on a codeword delivered in full. One of its four input frames was cut.
+0      bch_fail      Treat as a mark on a codeword delivered in full. Its LSB information bits are as sliced.
+=====  ============  =======================================================================================
 
-The word and status formats are given in the fec_slice interface specification, section Payload
-output.
+The deframer must also discard a partial frame when the slice is reset, since it ends without
+pay_last, and restart its seq count at 0. A codeword is dropped only when the two-frame output
+buffer is full, and pay_ready must stay high for the frame latency of the fec_slice specification,
+section Frame schedule and latency, to hold. The word and status formats are given in the fec_slice
+interface specification, section Payload output.
+
+
+Estimates and checks not run
+============================
+
+These figures are estimates:
+
+* Timing through the SRAMs, whose views are typical only and carry a 10% derate at every corner.
+  The worst hold at FF (+9.5 ps, flow 98795c3) ends on the data pin of a 64x28 macro and is such an
+  estimate.
+* SRAM power, and with it the total power and the IR drop. The macros have no characterized power,
+  and the 57.6 mW is their kit model's figure plus the 21.0 mW that the fec_slice specification,
+  section Memories, states.
+* Insertion at the fast corner, whose window is set from the three blocks' measured trees.
+
+These were not run: the IR analysis fed from bump pads, any chip-level timing or IR analysis with the
+real neighbours, timing of a scan capture at the functional clock rate, and a read-back of the GDS
+and of the shift SDC by the view checks (sign-off reads the GDS for DRC and LVS).
 
 
 Sign-off status

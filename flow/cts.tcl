@@ -21,16 +21,19 @@ puts "clock tree: SRAM clock pins of [dict size $sram_clocks] macros held back"
 
 # clock gates at the leaf level
 # a gate whose registers spread over the block is split into copies, one beside
-# each group of at most group_size registers, so that no tree hangs below a gate
+# each group of at most group_size registers within group_span of wire (half perimeter),
+# so that no tree hangs below a gate and no gate drives a long leaf wire
 set group_size 12
+set group_span [expr {24 * $dbu}]
 set gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 
 proc split_group {members} {
-  if {[llength $members] <= $::group_size} {
-    return [list $members]
-  }
   set xs [lsort -integer [lmap member $members {lindex $member 0}]]
   set ys [lsort -integer [lmap member $members {lindex $member 1}]]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $members] <= $::group_size && ($span <= $::group_span || [llength $members] == 1)} {
+    return [list $members]
+  }
   set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set members [lsort -integer -index $axis $members]
   set half [expr {[llength $members] / 2}]
@@ -83,9 +86,41 @@ foreach gate $gates {
 global_connect
 puts "clock tree: [llength $gates] clock gates, $copies copies added"
 
-# enables of the copies, then legal again
+# scan_en buffered again
+# the placement stage buffered scan_en before the gate copies existed, and the copies hang
+# on the leaf nets of their original gates, far from their new places; the buffers below
+# the port buffer are taken out, and repair_design rebuffers the whole net by location
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_buffers {}
+set frontier {}
+foreach iterm [$scan_port_net getITerms] {
+  if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    lappend frontier [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend scan_buffers [$inst getName]
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+# an empty list would strip every buffer of the design
+if {[llength $scan_buffers] > 0} {
+  remove_buffers {*}$scan_buffers
+}
+puts "clock tree: [llength $scan_buffers] scan_en buffers taken out"
+
+# enables of the copies and scan_en, then legal again
+# extraction reads such wide nets about 5% above the placement estimate, hence the margin
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 
 # register tree in LVT, built on the root nets only, so the gates drive their registers directly
@@ -200,6 +235,50 @@ dict for {name pins} $sram_clocks {
   puts "clock tree: $name on clkbuf_sram_$index, fed from [$best getName]"
   incr index
 }
+# registers on branch nets
+# the tree builder hangs the odd register on a net that feeds its own buffers, at the end of
+# a long branch wire, where the clock slew is highest; each such group gets a leaf buffer
+set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set tree_buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_sram_* [$inst getName]]} {
+      incr tree_buffers
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$tree_buffers == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_branch_$index]
+  set branch_net [odb::dbNet_create $block clknet_branch_$index]
+  $branch_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    $iterm connect $branch_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "clock tree: $index groups of registers moved off branch nets"
+
 global_connect
 detailed_placement
 set ::clock_tree_built 1

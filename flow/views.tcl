@@ -21,15 +21,18 @@ set sdc_file $view_dir/[file tail $mode_sdc]
 set handle [open $sdc_file w]
 puts $handle $constraints
 close $handle
-open_stage 6_final
+# the parasitics go in ahead of the constraints, because the constraints take the port
+# registers' mean clock arrival as their reference when they are read
+# the kit has one set of extraction rules, so every corner reads the same parasitics
+read_db $build_dir/6_final.odb
+read_spef $build_dir/6_final_slow.spef
+read_sdc $sdc_file
 
 # hand-off views; this session loads the one corner that FEC_CORNERS names
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
   error "views: load exactly one corner, not '$corners'"
 }
-# the kit has one set of extraction rules, so every corner reads the same parasitics
-read_spef $build_dir/6_final_slow.spef
 
 # shift mode gives constraints only
 if {[info exists ::env(FEC_VIEW_SDC_ONLY)]} {
@@ -42,7 +45,48 @@ puts "wrote $view_dir/fec_slice_$corner.lib"
 
 # abstract, netlist and constraints once, from the slow session
 if {$corner eq "slow"} {
+  # the M8 straps become supply pins beside the M9 ones, so that the abstract obstructs only
+  # M1 to M7; this session writes no database, so the flow's layout keeps its M9 pins alone
+  set block [ord::get_db_block]
+  set m8 [[ord::get_db_tech] findLayer M8]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $m8 && ![$box isVia]} {
+          set bpin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $bpin $m8 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          $bpin setPlacementStatus FIRM
+        }
+      }
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $view_dir/fec_slice.lef
+
+  # M8 and M9 hold only the supply mesh, now all in pins, so their obstructions go
+  set handle [open $view_dir/fec_slice.lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set in_obstruction 0
+  set dropping 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set dropping 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set dropping [expr {$layer in {M8 M9}}]
+    }
+    if {!$dropping} {
+      lappend kept $line
+    }
+  }
+  set handle [open $view_dir/fec_slice.lef w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
   write_sdc -no_timestamp $view_dir/fec_slice_[file rootname [file tail $mode_sdc]].sdc
   file copy -force $build_dir/6_final.v $view_dir/fec_slice.v
   file copy -force $build_dir/6_final.gds $view_dir/fec_slice.gds

@@ -13,7 +13,11 @@ if {[info exists ::env(FEC_SPEF)]} {
 
 set block [ord::get_db_block]
 set limit_ps 350.0
-set port_floor_ps 300.0
+
+# port-register window per corner
+# the fast window is the slow one scaled by this tree's fast-to-slow ratio at the port
+# registers, 0.607 in the second full run (172.1 to 178.4 ps against 284.6 to 292.5 ps)
+set port_window {slow {300.0 350.0} fast {182.0 213.0}}
 
 # sinks of the core clock: flops, and the SRAM clock pins
 set sinks [dict create]
@@ -79,8 +83,9 @@ puts [format "insertion: %d sinks of clk at the slow corner, %.1f to %.1f ps (la
   [llength $sinks] [lindex $earliest 1] [lindex $worst 1] [lindex $worst 0] [lindex $earliest 0] $latest_late]
 
 # port registers at both corners
-set low_ports 0
+set outside_window 0
 foreach corner {slow fast} {
+  lassign [dict get $port_window $corner] floor ceiling
   set lowest ""
   set highest ""
   foreach name $port_registers {
@@ -89,15 +94,18 @@ foreach corner {slow fast} {
     if {$lowest eq "" || $mean < [lindex $lowest 1]} {
       set lowest [list $name $mean]
     }
-    if {$highest eq "" || $mean > $highest} {
-      set highest $mean
+    if {$highest eq "" || $mean > [lindex $highest 1]} {
+      set highest [list $name $mean]
     }
-    if {$corner eq "slow" && $mean < $port_floor_ps} {
-      incr low_ports
+    if {$mean < $floor || $mean > $ceiling} {
+      incr outside_window
+      if {$outside_window <= 10} {
+        puts [format "insertion: %s at %.1f ps, outside %.0f to %.0f ps at the %s corner" $name $mean $floor $ceiling $corner]
+      }
     }
   }
-  puts [format "insertion: %d port registers at the %s corner, %.1f to %.1f ps (earliest %s)" \
-    [llength $port_registers] $corner [lindex $lowest 1] $highest [lindex $lowest 0]]
+  puts [format "insertion: %d port registers at the %s corner, %.1f to %.1f ps (earliest %s, latest %s), window %.0f to %.0f ps" \
+    [llength $port_registers] $corner [lindex $lowest 1] [lindex $highest 1] [lindex $lowest 0] [lindex $highest 0] $floor $ceiling]
 }
 
 if {$missing > 0} {
@@ -106,7 +114,7 @@ if {$missing > 0} {
 if {$failures > 0} {
   error "insertion: $failures sinks above $limit_ps ps at the slow corner"
 }
-if {$low_ports > 0} {
-  error "insertion: $low_ports port registers below $port_floor_ps ps at the slow corner"
+if {$outside_window > 0} {
+  error "insertion: $outside_window port register clock pins outside their corner's window"
 }
 puts "insertion: pass"

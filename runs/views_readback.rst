@@ -1,0 +1,127 @@
+Hand-off views read back
+========================
+
+The hand-off views of the second full run (RTL 13f30da, flow 98795c3) were read back with
+scripts/read_views, at 4 threads a session. They come from build/fec_slice/6_final.odb (sha256
+0bb4672f692c...), the database that sign-off judged in build/signoff-full, and the netlist and SPEF
+views are byte for byte 6_final.v and 6_final_slow.spef and 6_final_fast.spef. The LEF was read with
+the technology LEF in OpenROAD 26Q2. The netlist, the SPEF and the functional SDC view were timed in
+OpenSTA 3.1.0 inside OpenROAD, one corner a session, with the kit's BUFx4 driver added at the inputs
+because the SDC view leaves it out. Each Liberty view was timed in OpenSTA 3.1.0 inside a generated
+top that holds the block as one cell, against the port budgets of the func constraint files, with
+outside clocks delayed by the mean insertion that the netlist session of the same corner measured.
+The read-back took 3 minutes and failed on the LEF and on the SDC view.
+
+doc/pin_order.csv was generated from the same database by scripts/pin_order.tcl (167 signal pins:
+32 west on M6, 27 east on M4, 108 south on M5).
+
+LEF
+---
+
+============  ======  ==============================================================================
+Check         Result  Figure
+============  ======  ==============================================================================
+pin_sides     ok      167 signal pins, symbol input and clock west, payload east, register and scan south
+pin_layers    ok      west M6, east M4, south M5
+pin_order     ok      every pin at the edge, layer and centre of doc/pin_order.csv
+obstructions  FAIL    M1 to M9 obstructed over the whole block
+supply_pins   ok      22 VDD and 22 VSS straps, all on M9, none on M8
+============  ======  ==============================================================================
+
+write_abstract_lef -bloat_occupied_layers in flow/views.tcl covers every layer that the block uses
+over its whole area, M8 and M9 included, so the obstruction on M9 also covers the supply pins. A
+trial without the option (build/views_readback/candidate) still writes the 22 M8 straps and the 44
+M9 strap shapes as obstructions, because the M8 straps are not pins. The check follows the hand-off
+rule of obstructions up to M7 with supply pins on M8 and M9, while the specification makes only the
+M9 straps supply pins, so either the M8 straps become pins and the abstract drops the supply
+obstructions on M8 and M9, or the rule is restated with M8 obstructed. Neither was done here.
+
+Netlist, SPEF and functional SDC
+--------------------------------
+
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+Corner   Setup (ps)  Sign-off    Difference  Hold (ps)   Sign-off    Difference
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+SS       +12.41      +12.41      0.00        +24.27      +29.72      -5.45
+FF       +315.31     +309.92     +5.39       +6.37       +9.54       -3.16
+TT       +217.71     +217.71     0.00        +14.09      +20.59      -6.50
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The setup figure that sign-off rests on (+12.4 ps at SS, a clock-gate enable in LDPC unit 2) is
+reproduced exactly. The hold figure (+9.5 ps at FF) is not: with the SDC view the worst hold at FF
+is +6.37 ps, 3.16 ps lower, on the path from scan_in[14] to a scan input in LDPC unit 2, and the
+setup at FF is 5.39 ps higher, on pay_ready. Only port paths move. The SDC view names, as the
+reference register of each clock's port budgets, the register nearest the mean arrival in the views
+session, and that session read the SDC before the SPEF, so it picked
+ldpc.check_nodes.phase[0].layer0[276] for clk and crossing.core_reset_sync.stage1 for reg_clk. On
+the extracted layout sign-off picks ldpc.unit[1].circulant.rotated[92] and registers.read_data[21].
+
+The same netlist and SPEF with the committed constraints/func.sdc, read after the SPEF
+(build/views_readback/committed_sdc), reproduce every figure:
+
+=======  ==========  ==========  ================================================================
+Corner   Setup (ps)  Hold (ps)   Worst hold path
+=======  ==========  ==========  ================================================================
+SS       +12.41      +29.72      scan_in[14] to ldpc.unit[2].circulant.e_line[128]
+FF       +309.92     +9.54       symbols.macro_data[21] to the wd_in[21] pin of symbols.macros[2],
+                                 an estimate, since the 64x28 has a typical-only model
+TT       +217.71     +20.59      ldpc.unit[1].circulant.e_line[494] to e_line[607]
+=======  ==========  ==========  ================================================================
+
+A trial SDC view written by a copy of flow/views.tcl that reads the SPEF before the SDC picked
+ldpc.column_count[77] and registers.read_data[21], and gave differences of -0.32 ps in hold at SS,
+-0.70 ps in setup at FF and 0.00 ps elsewhere at SS and FF, with -1.13 ps in hold at TT. One SDC
+names one reference register per clock while sign-off picks one at each corner, so the typical
+figures are shown by the check and not judged.
+
+Liberty views
+-------------
+
+Every port budget is met, setup at SS and hold at FF. The Liberty views have arcs on the same ports
+as the netlist. scan_en has none because it is a constant in func, pay_status[3] and reg_rdata[24]
+are constant, and reg_wdata[31:22], [15:14] and [7:6] are unread. The views also list VDD and VSS as
+plain input pins. Slack in ps, with the netlist's slack under the committed constraints beside it:
+
+=================  ===========  =========  ===========  =========
+Interface          Setup at SS  Netlist    Hold at FF   Netlist
+=================  ===========  =========  ===========  =========
+symbol input       384.7        340.1      49.9         24.6
+payload ready      168.4        117.1      57.8         32.1
+payload            323.0        310.8      22.6         19.4
+register input     5,646.1      5,629.6    26.6         19.6
+register output    4,580.9      4,566.3    62.0         58.3
+scan in, clk       371.7        328.6      35.6         11.2
+scan out, clk      292.0        279.3      64.8         58.9
+scan in, reg_clk   5,665.7      5,650.2    38.8         31.2
+scan out, reg_clk  4,637.8      4,625.8    73.2         68.2
+=================  ===========  =========  ===========  =========
+
+The views are optimistic on every interface, by up to 51 ps in setup (pay_ready) and 26 ps in hold
+on the clk inputs. Part of it is the on-chip variation that the netlist applies to the reference
+register's arrival, which the outside clocks of the top, set at the mean, do not carry. The rest was
+not analysed.
+
+Failing inputs
+--------------
+
+Each part was run on a copy of the views with one file spoiled, and each failed for that file:
+
+========================  ===============================================  ==================================================
+Part                      Input                                            Result
+========================  ===============================================  ==================================================
+LEF                       pay_valid moved to the west edge                 FAIL pin_sides, 1 off their edge: {pay_valid west}
+Liberty, SS               time_unit of fec_slice_slow.lib set to 10 ps     FAIL payload setup -3901.5 ps, payload_ready -526.3,
+                                                                           scan_output_clk -4211.4
+Netlist, SS               C_UNIT of the slow SPEF set to 2 PF              FAIL setup -227.16 ps, 239.57 ps from sign-off
+========================  ===============================================  ==================================================
+
+Not read back: the GDS, which sign-off reads for DRC and LVS, and the shift SDC view.
+
+Abstract fix
+------------
+
+flow/views.tcl now makes the M8 straps supply pins in its own session, which writes no database,
+and drops the M8 and M9 obstructions from the bloated abstract, since those layers hold only the
+supply mesh. It also reads the SPEF ahead of the constraints. The LEF of the same database written
+so (build/views_dev) passes every LEF check, with obstructions on M1 to M7 only and 11 VDD and 11
+VSS pins on M8 beside 22 of each on M9. The other views were not read back from that trial.
