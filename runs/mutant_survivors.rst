@@ -1,0 +1,182 @@
+Mutation survivors 18, 92, 98 and 101
+======================================
+
+The mutation check of the sign-off (``signoff run signoff/fec_slice.toml --only mutants``) passes
+both bars and leaves four survivors. None of them changes a port, so no bench case can kill them.
+Mutants 18, 98 and 101 are proved equivalent at the ports with SymbiYosys. Mutant 92 is not
+decided.
+
+The survivors
+-------------
+
+The draw is the sign-off's default, and the changes are those of its mutant list:
+
+====  =======  ===================  ===============================================================
+No.   Draw     Place                Change
+====  =======  ===================  ===============================================================
+18    all      bch_syndrome.v:86    bit 7 of ``syndrome_5`` is set in every cycle with
+                                    ``lsb_valid`` low (the hold value between codewords)
+92    control  ldpc_decoder.v:161   ``boundary_a`` loses its reset and takes ``loop_next == 10``
+                                    in reset too
+98    control  symbol_buffer.v:39   ``read_request`` is stuck at 1, so the macro of the last read
+                                    slot is read at address 0 in every idle cycle
+101   control  payload_out.v:119    ``|lsb_flip`` is stuck at 1, so an information beat without a
+                                    flip writes an empty restore entry with its beat number
+====  =======  ===================  ===============================================================
+
+::
+
+    PASS  mutants      2 of 2 items passed, 259 s
+            note: survivor 18 (all): rtl/bch_syndrome.v:86: syndromes.syndrome_5[7] stuck at 1 in 'if (lsb_valid) begin', in the logic of syndromes.syndrome_5 (Yosys's $mux, pin A, bit 7 of 9)
+            note: survivor 92 (control): rtl/ldpc_decoder.v:161: ldpc.unit[0].circulant.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of ldpc.boundary_a
+            note: survivor 98 (control): rtl/symbol_buffer.v:39: symbols.read_start stuck at 1 in 'read_start | reading', in the logic of symbols.read_request
+            note: survivor 101 (control): rtl/payload_out.v:119: '|lsb_flip' stuck at 1, in the logic of payload.flip_entry0
+
+The flattened netlist of the check shows that mutant 92 acts only on the reset of ``boundary_a``
+(``ldpc.unit[0].circulant.rst_n`` is one name of the decoder's own reset net), and that mutant 101
+acts on the condition that both restore entries share.
+
+Proofs
+------
+
+The jobs are in ``tests/formal``. A job with a mutant makes it from a copy of the RTL file with one
+``sed`` edit, checks that exactly one line changed, and compares the original with the mutant in a
+miter. The RTL is read through ``read_slang``. The clock gate is the latch model of the kit cell
+from ``tests/reset_xcheck``, so the jobs with clock gates run with ``multiclock on``, two solver
+steps per cycle, and their inputs change only on the rising edge. Every register starts at 0, as in
+the sign-off's own equivalence check, and the reset is low in the first cycles. ``scan_en`` is 0, as
+the sign-off holds it in functional mode. Every other assumption is a timing fact that another job
+proves on the original RTL:
+
+==========================================  ==================================  ==================
+Assumption                                  Reason                              Proved by
+==========================================  ==================================  ==================
+a read of the symbol buffer starts only     accepted frames are at least 67     survivor_98_timing
+after the previous search has ended         cycles apart
+no write to the slot being read in the      the slot rotation puts the next     survivor_98_timing
+cycle its read starts                       codeword in another slot
+a frame is copied to the output buffer      the copy comes 251 cycles after     survivor_98_timing
+only after 58 beats have entered its LSB    frame_done, the last beat 74 cycles
+slot since the last reset                   after it
+==========================================  ==================================  ==================
+
+The resets of the units in one miter are one signal. In the slice they are separate leaves of the
+reset tree, all loaded from copies of one trunk register at the same depth, so they are equal in
+every cycle from a start of zeros.
+
+Mutant 18 (``survivor_18``). The miter holds the deinterleaver, with its macros cut so their data is
+free, and two copies of the syndrome, solver and Chien search units, which are the only readers of
+the syndromes and the locator. ``locator_valid`` and every Chien output are compared in every
+cycle. The changed bit lives only while ``lsb_valid`` is low, the first beat of a codeword starts
+from zero, and of the four solver edges of a codeword only the first copy of S5 reaches the locator
+that the Chien search loads.
+
+Mutant 101 (``survivor_101``). Two copies of payload_out with every input free and every output
+compared in every cycle. An entry written on a beat without a flip keeps a lane mask of 0, so it
+stays free for the next flip and sets no restore bit.
+
+Mutant 98 changes the read data of the idle symbol buffer, which the reslicer registers in every
+cycle. It is proved in four jobs:
+
+* ``survivor_98_buffer``: two symbol buffers (with the macro models) and two reslicers behind one
+  Chien search. Every reslicer output is the same in both, except ``lsb_corrected`` while
+  ``lsb_valid`` is low and ``llr_write_data`` while ``llr_write_en`` is low.
+* ``survivor_98_llr``: llr_buffer gives the same outputs when ``write_data`` differs while
+  ``write_en`` is low.
+* ``survivor_98_payload``: payload_out gives the same outputs when ``lsb_corrected`` differs while
+  ``lsb_valid`` is low. Its LSB slots shift in whatever comes while the reset is low, so this holds
+  only because every slot is filled again before it is copied.
+* ``survivor_98_timing`` proves the timing facts of the table on the original RTL from the symbol
+  input to the release queue, with free pins. Its invariants give every control register on that
+  path as a function of the ages of the at most five frames in flight, which a ghost register
+  array in the wrapper keeps. It runs one solver step per cycle, because no gated register is left
+  in the cone of its assertions (the job checks that no latch remains).
+
+All six proofs are inductions of 2 to 6 steps, with the registers that may differ named in the
+invariants. Each has a negative job (``negative_*``) with a change that does show, which must end
+in FAIL with a counterexample. This shows that the miter, its assumptions and its comparison can
+fail. Where the counterexample is short enough, the negative job leaves out the induction
+invariants and fails on a compared output.
+
+Mutant 92 is not proved. In a reset that starts while ``loop_cycle`` is 9, the mutant sets
+``boundary_a`` for one cycle. This advances ``pass_a`` once and loads another rotation into every
+unit, so the LDPC datapath, which has no reset, holds other values when the reset ends. The ports
+stay the same only if nothing that a reset leaves in that datapath ever reaches them, which is the
+property that makes the original slice independent of what it held before a reset. That property
+was not proved. A miter of the whole LDPC decoder with free datapath contents was judged out of
+reach of induction and was not tried.
+
+Results
+-------
+
+``FORMAL_JOBS=3 tests/formal/run``, with a layout run sharing the machine:
+
+============================  ======  ========  ==========================================
+Job                           Result  Time (s)  Engine line
+============================  ======  ========  ==========================================
+survivor_18                   PASS    5         successful proof by k-induction
+survivor_101                  PASS    461       successful proof by k-induction
+survivor_98_buffer            PASS    788       successful proof by k-induction
+survivor_98_llr               PASS    89        successful proof by k-induction
+survivor_98_payload           PASS    223       successful proof by k-induction
+survivor_98_timing            PASS    24        successful proof by k-induction
+negative_18                   FAIL    7         syndrome_pair.sv:151 (S5 equal), step 15
+negative_101                  FAIL    4         payload_pair.sv:104 (restore entry), step 7
+negative_98_buffer            FAIL    31        buffer_pair.sv:184 (``lsb_corrected``), step 13
+negative_98_llr               FAIL    7         llr_pair.sv:42 (``llr_read_data``), step 2
+negative_98_payload           FAIL    5         payload_flush_pair.sv:159 (LSB slot), step 7
+negative_98_timing            FAIL    265       slice_timing.sv:247 (copy of an unfilled
+                                                slot), step 126
+============================  ======  ========  ==========================================
+
+::
+
+    formal: 12 passed, 0 failed
+
+    real    13m44.242s
+
+A copy of ``negative_18.sby`` under another name, given to the runner as a proof job, ended in
+``FAIL`` with a counterexample, and the runner exited 1 (``formal: 0 passed, 1 failed``).
+
+The negative jobs set bit 7 of S5 in the beats of a codeword instead of between them (18), take
+``&lsb_flip`` for ``|lsb_flip`` (101), start a read at address 1 (98, buffer), change the write data
+in every cycle (98, llr) and ``lsb_corrected`` in every cycle (98, payload), and cut
+``RELEASE_DELAY`` from 251 to 60 (98, timing). A one-off run of ``slice_timing`` with
+``MIN_SPACING`` cut from 67 to 60 failed on its read assertion (``!chien.searching``) at step 144.
+
+Differential simulation
+-----------------------
+
+``tests/differential/run`` builds the slice and a copy with one mutated module into one Verilator
+bench and compares every port in every cycle once both domains have left their first reset. The
+two copies start from their own random states, so a run also compares what the RTL does with
+different contents in every register that reset leaves alone. Each run is 300,000 cycles with
+about 3,700 frames of random symbols at 67 to 70 cycles and longer gaps, about 100 core resets of
+48 to 68 cycles at random times, random ``pay_ready`` and register traffic:
+
+========================  ========  =================  ====================================
+Copy                      Resets    Mismatching        Cycles with the mutated
+                          (3 runs)  cycles             register apart
+========================  ========  =================  ====================================
+mutant 18                 295       0                  118,465
+mutant 92                 295       0                  22
+mutant 98                 295       0                  178,662
+mutant 101                295       0                  463,623
+unchanged RTL             295       0                  (none)
+observable_18             295       10,128             901,387
+========================  ========  =================  ====================================
+
+The last copy must mismatch. Cut to 2,571 cycles it showed none, and the script failed as it
+must. Mutant 92 was set off in 22 of the 295 resets, and in 157 of 1,912 resets of 20 more runs
+(``DIFFERENTIAL_SEEDS`` 4 to 23, 6.0 million cycles), with no port difference. A bench case with
+one core reset in each of the 11 phases of the layer loop (not kept) also passed with mutant 92 on.
+This is evidence for 92, not a proof.
+
+Not checked
+-----------
+
+* Mutant 92 at the ports.
+* Start states other than zeros. The proofs start from zeros, as the sign-off's check does. From
+  any other start the leaf resets are equal five cycles later.
+* The proofs read the macro models of ``models/`` and the latch model of the clock gate, not the
+  kit's Liberty cells.
