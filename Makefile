@@ -16,7 +16,7 @@ PLATFORM_DIGEST := $(PLATFORM_DIR)/.source_digest
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 .PHONY: all setup synth synth-report check-constraints check-constraints-fails check-256x64-fails \
-        floorplan macros pins pdn scan place cts route final global-place check-floorplan check-insertion \
+        floorplan macros pins pdn scan place cts route eco final global-place check-floorplan check-insertion \
         views signoff ci clean-synth FORCE
 
 all: synth
@@ -25,7 +25,7 @@ all: synth
 # so the stages below are redone on a change of content, not of date
 define write_stamp
 @mkdir -p $(dir $@)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@{ sha256sum $(1) && echo '$(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -55,7 +55,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 synth: $(BUILD)/1_synth.v $(SYNTH_WORK)/flow_sdc.ok
 
-$(SYNTH_WORK)/inputs.stamp: FORCE
+# the platform copy comes first, because its digest is one of the inputs
+$(SYNTH_WORK)/inputs.stamp: FORCE | $(PLATFORM_DIGEST)
 	$(call write_stamp,$(SYNTH_INPUTS) $(PLATFORM_DIGEST),$(DONT_USE_CELLS))
 
 $(BUILD)/1_synth.v: $(SYNTH_WORK)/inputs.stamp $(PLATFORM_DIGEST)
@@ -177,6 +178,36 @@ scan-shift-fails:
 	! $(PYTHON_EXE) scripts/scan_shift $(SCAN_WORK)_bad/netlist.v $(SCAN_CHAINS) --work $(SCAN_WORK)_bad
 	grep -q '^chain .* FAIL' $(SCAN_WORK)_bad/scan_shift.rpt
 
+# proofs of the mutants that no bench case can catch, and a differential simulation of each
+# against the RTL (runs/mutant_survivors.rst); a negative job must fail on its counterexample
+FORMAL_JOBS ?= 3
+
+.PHONY: formal formal-fails differential differential-fails hold-split
+
+formal:
+	FORMAL_BUILD=build/formal FORMAL_JOBS=$(FORMAL_JOBS) tests/formal/run
+
+# an observable mutant given to the runner as a proof job must fail it
+formal-fails:
+	mkdir -p build/formal/bad
+	cp tests/formal/negative_18.sby build/formal/bad/observable_18.sby
+	! FORMAL_BUILD=build/formal/bad tests/formal/run build/formal/bad/observable_18.sby
+	grep -q '^FAIL' build/formal/bad/observable_18/status
+
+differential:
+	DIFFERENTIAL_BUILD=build/differential tests/differential/run
+
+# a run too short for the observable mutant to reach a port must fail
+differential-fails:
+	! DIFFERENTIAL_BUILD=build/differential_bad DIFFERENTIAL_SEEDS=1 DIFFERENTIAL_CYCLES=300 tests/differential/run observable_18
+
+# hold buffers of a database by class, unit and pair of tree leaves
+HOLD_DB ?= 6_final
+
+hold-split:
+	FEC_CHECK_DB=$(HOLD_DB) $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/hold_split.tcl \
+	  | grep '^hold_split' | tee $(BUILD)/reports/hold_split_$(HOLD_DB).rpt
+
 # physical stages, one openroad session each; a stage reads the previous database and
 # is redone when that database, its own script, flow/common.tcl or the constraints change
 
@@ -198,9 +229,10 @@ $(eval $(call stage,pins,2_2_macros.odb,2_3_pins))
 $(eval $(call stage,pdn,2_3_pins.odb,2_4_pdn))
 $(eval $(call stage,scan,2_4_pdn.odb,3_1_scan))
 $(eval $(call stage,place,3_1_scan.odb,3_3_detail_place,flow/stitch.tcl))
-$(eval $(call stage,cts,3_3_detail_place.odb,4_cts))
+$(eval $(call stage,cts,3_3_detail_place.odb,4_cts,flow/restitch.tcl))
 $(eval $(call stage,route,4_cts.odb,5_route))
-$(eval $(call stage,final,5_route.odb,6_final))
+$(eval $(call stage,eco,5_route.odb,5_2_eco))
+$(eval $(call stage,final,5_2_eco.odb,6_final))
 
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.v
 
@@ -232,11 +264,45 @@ $(VIEWS)/fec_slice_fast.lib: $(VIEWS)/fec_slice_slow.lib
 $(VIEWS)/fec_slice_typical.lib: $(VIEWS)/fec_slice_slow.lib
 	FEC_CORNERS=typical FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_typical.log
 
+# read each hand-off view back with a tool; reads the views that exist and builds none
+VIEWS_READBACK := build/views_readback
+
+.PHONY: views-readback views-readback-fails pin-order
+
+views-readback:
+	scripts/read_views --views $(VIEWS) --work $(VIEWS_READBACK)/views
+
+# pin order of the final database, written into the integration notes' table
+pin-order:
+	$(OPENROAD) -exit -no_splash scripts/pin_order.tcl
+
+# a LEF with pay_valid moved to the west edge, a slow Liberty whose time unit reads 10 ps
+# and a slow SPEF whose capacitance unit reads 2 pF must each fail for that reason
+views-readback-fails:
+	rm -rf $(VIEWS_READBACK)/bad_lef $(VIEWS_READBACK)/bad_liberty $(VIEWS_READBACK)/bad_spef
+	for case in bad_lef bad_liberty bad_spef; do mkdir -p $(VIEWS_READBACK)/$$case && ln -s $(CURDIR)/$(VIEWS)/* $(VIEWS_READBACK)/$$case/; done
+	rm $(VIEWS_READBACK)/bad_lef/fec_slice.lef
+	sed '/^  PIN pay_valid$$/,/^  END pay_valid$$/s/RECT .*/RECT  0 60.8 0.07 60.832 ;/' $(VIEWS)/fec_slice.lef > $(VIEWS_READBACK)/bad_lef/fec_slice.lef
+	! cmp -s $(VIEWS)/fec_slice.lef $(VIEWS_READBACK)/bad_lef/fec_slice.lef
+	! scripts/read_views --views $(VIEWS_READBACK)/bad_lef --work $(VIEWS_READBACK)/bad_lef/readback --only lef
+	grep -q '^FAIL pin_sides .*pay_valid west' $(VIEWS_READBACK)/bad_lef/readback/lef.log
+	rm $(VIEWS_READBACK)/bad_liberty/fec_slice_slow.lib
+	sed 's/time_unit *: "1ps"/time_unit : "10ps"/' $(VIEWS)/fec_slice_slow.lib > $(VIEWS_READBACK)/bad_liberty/fec_slice_slow.lib
+	! cmp -s $(VIEWS)/fec_slice_slow.lib $(VIEWS_READBACK)/bad_liberty/fec_slice_slow.lib
+	! scripts/read_views --views $(VIEWS_READBACK)/bad_liberty --work $(VIEWS_READBACK)/bad_liberty/readback --only "netlist liberty" --corners slow
+	grep -q '^FAIL payload ' $(VIEWS_READBACK)/bad_liberty/readback/liberty_slow.log
+	rm $(VIEWS_READBACK)/bad_spef/fec_slice_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 2 PF/' $(VIEWS)/fec_slice_slow.spef > $(VIEWS_READBACK)/bad_spef/fec_slice_slow.spef
+	! cmp -s $(VIEWS)/fec_slice_slow.spef $(VIEWS_READBACK)/bad_spef/fec_slice_slow.spef
+	! scripts/read_views --views $(VIEWS_READBACK)/bad_spef --work $(VIEWS_READBACK)/bad_spef/readback --only netlist --corners slow
+	grep -q '^FAIL setup ' $(VIEWS_READBACK)/bad_spef/readback/netlist_slow.log
+
 # the full sign-off, then the project's own checks on the final layout; every check runs,
 # and the target fails if any of them failed
 signoff: $(BUILD)/6_final.odb views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory views-readback || status=1; \
 	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	FEC_CHECK_DB=6_final FEC_SPEF=$(BUILD)/6_final_slow.spef \
@@ -244,6 +310,8 @@ signoff: $(BUILD)/6_final.odb views
 	$(PYTHON_EXE) scripts/check_no_256x64 $(BUILD)/6_final.v $(BUILD)/6_final.gds || status=1; \
 	$(PYTHON_EXE) scripts/check_slvt $(BUILD)/6_final.v || status=1; \
 	scripts/check_reset_x rtl $(XCHECK_WORK) || status=1; \
+	$(MAKE) --no-print-directory formal || status=1; \
+	$(MAKE) --no-print-directory differential || status=1; \
 	exit $$status
 
 # continuous integration: function checks, the flow through global placement with its own

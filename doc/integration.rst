@@ -33,8 +33,18 @@ SDC             one file for each mode, func and shift, without the input drivin
 Pin order       doc/pin_order.csv, generated from the final database by scripts/pin_order.tcl
 ==============  ====================================================================================
 
-The setup script that removes the withdrawn fakeram_256x64 from a run-time copy of the platform is
-handed over with the views. No 256x64 instance may appear in the netlist or the GDS.
+The setup script, flow/setup_platform.py, is handed over with the views. It copies the installed
+ASAP7 platform of OpenROAD-flow-scripts into a folder of the build and leaves out every file whose
+name holds fakeram_256x64 (its LEF, Liberty and Verilog model), together with any line of a text
+file that names it. It stops if it finds no such view, if a binary file names the macro, or if the
+copy still names it. The installed platform is never written, and every other file is copied as it
+is. An integrator runs it once before synthesis, as ``make setup`` does::
+
+    python3 flow/setup_platform.py --source $FLOW_HOME/platforms/asap7 --target build/platform/asap7
+
+and points the flow's PLATFORM_DIR at the copy. The copy carries a digest of its source and of the
+script, so a second run leaves an unchanged copy alone. No 256x64 instance may appear in the
+netlist or the GDS, and scripts/check_no_256x64 checks both in ``make signoff``.
 
 scripts/read_views reads every view except the GDS and the shift SDC back with a tool. It places
 the LEF on the technology LEF in OpenROAD, times the netlist with the SPEF and the functional SDC in

@@ -388,6 +388,9 @@ detailed_placement
 check_placement -verbose
 check_supplies 1
 
+# chains in tree-leaf order, so that most shift paths stay under one leaf
+source flow/restitch.tcl
+
 # repair against the built tree
 # the port budgets count from the mean clock arrival, so the constraints are read again
 # once the tree stands; the hold margin covers the gap to extracted parasitics

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/common.tcl
-open_stage 5_route
+open_stage 5_2_eco
 
 # filler
 # plain fillers only, because decap cells placed after routing can break spacing to the wires
