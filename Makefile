@@ -232,7 +232,10 @@ $(eval $(call stage,place,3_1_scan.odb,3_3_detail_place,flow/stitch.tcl))
 $(eval $(call stage,cts,3_3_detail_place.odb,4_cts,flow/restitch.tcl))
 $(eval $(call stage,route,4_cts.odb,5_route))
 $(eval $(call stage,eco,5_route.odb,5_2_eco))
-$(eval $(call stage,final,5_2_eco.odb,6_final))
+# FINAL_INPUT=5_route leaves the ECO stage out
+FINAL_INPUT ?= 5_2_eco
+export FEC_FINAL_INPUT := $(FINAL_INPUT)
+$(eval $(call stage,final,$(FINAL_INPUT).odb,6_final))
 
 $(BUILD)/1_synth.odb: $(BUILD)/1_synth.v
 

@@ -1,6 +1,11 @@
 set ::clock_tree_built 1
 source flow/common.tcl
-open_stage 5_2_eco
+# the ECO database, or the routed one where the ECO stage is left out
+set previous 5_2_eco
+if {[info exists ::env(FEC_FINAL_INPUT)]} {
+  set previous $::env(FEC_FINAL_INPUT)
+}
+open_stage $previous
 
 # filler
 # plain fillers only, because decap cells placed after routing can break spacing to the wires
