@@ -9,9 +9,9 @@ on reg_clk and holds 12 SRAM macros. Signals use M1 to M7, and M8 and M9 carry p
 straps as the supply pins. The outline, floorplan and clock plan are given in the fec_slice
 specification, and the ports and registers in the fec_slice interface specification.
 
-Every figure below that comes from a layout is from the second full run, on RTL 13f30da with the
-flow of 98795c3 (die 238.248 x 120.42 um). The block is not signed off, and the README lists what
-is open.
+Every figure below that comes from a layout is from the third full run, on RTL 13f30da with the
+flow of a14b429 and the routed database of a53a4f4 (die 238.248 x 120.42 um), unless a table names
+the second run (flow 98795c3). The block is not signed off, and the README lists what is open.
 
 
 Hand-off views
@@ -49,20 +49,19 @@ netlist or the GDS, and scripts/check_no_256x64 checks both in ``make signoff``.
 scripts/read_views reads every view except the GDS and the shift SDC back with a tool. It places
 the LEF on the technology LEF in OpenROAD, times the netlist with the SPEF and the functional SDC in
 OpenSTA one corner at a time against the sign-off figures, and times each Liberty view in OpenSTA
-inside a top that holds the block as one cell, against the port budgets below. The read-back of the views of
-flow 98795c3 found three limits that the integrating level must know:
+inside a top that holds the block as one cell, against the port budgets below. The read-back of the
+views of flow a14b429 gave:
 
-* The LEF obstructs every layer up to M9 over the whole block, the M9 supply pins included. The
-  chip must not route over the block on any layer, and its connection to the M9 straps must be
-  checked by hand against the pin shapes until the abstract is rewritten.
-* The SDC views count the port budgets from registers that were picked before the parasitics were
-  read. On the netlist and SPEF they give a hold slack 5.45 ps below sign-off at SS and 3.16 ps
-  below at FF, on the scan input path of chain 14. The committed constraints give the sign-off
-  figures exactly.
-* The Liberty views meet every port budget, but they are up to 51 ps more optimistic in setup at SS
-  (pay_ready) and 26 ps in hold at FF (the clk inputs) than the netlist with its SPEF. They are fit
-  for planning, and the chip's timing sign-off should use the netlist and the SPEF. They also list
-  VDD and VSS as plain input pins.
+* The LEF places every signal pin on its edge in the order of doc/pin_order.csv, obstructs M1 to M7
+  only, and gives VDD and VSS as pins on M8 (11 each) and M9 (22 each).
+* The netlist with its SPEF and the functional SDC view gives the sign-off's worst setup and hold
+  exactly at SS and TT. At FF it reads 1.33 ps more setup slack and 1.03 ps less hold slack (-2.93
+  against -1.91 ps on scan_in[13]), just over the 1 ps that the read-back allows, so that check
+  fails. The committed constraints give the sign-off figures.
+* The Liberty views meet every port budget. They are up to 51 ps more optimistic in setup at SS
+  (pay_ready) and 25 ps in hold at FF (scan_in on clk, +22.3 ps where the netlist reads -2.9 ps)
+  than the netlist with its SPEF, so they are fit for planning, and the chip's timing sign-off
+  should use the netlist and the SPEF. They also list VDD and VSS as plain input pins.
 
 The run record of the view read-back gives the figures and the failing inputs that each check was
 seen to reject.
@@ -181,18 +180,24 @@ the chip level. The insertion of clk is capped at 350 ps at the slow corner at e
 clock pin, and the port registers on clk must lie within the window of 300 to 350 ps at the slow
 corner. The equalizer and the deframer must be built to the same window.
 
-The table holds the figures of the second full run. They are remeasured by the project's insertion
-check on every new layout.
+The specification leaves the fast-corner window to integration. This block's tree gives a fast to
+slow ratio of 0.607 at the port registers, so the window at FF is 182 to 213 ps, and the project's
+insertion check holds the port registers to both windows. The table holds the figures of the third
+full run, remeasured by that check on every new layout.
 
 =====================================  ==========================  ==================
-Sinks (slow corner, flow 98795c3)      Mean insertion (ps)         Target (ps)
+Sinks (flow a14b429)                   Mean insertion (ps)         Target (ps)
 =====================================  ==========================  ==================
-Every flop and SRAM clock pin on clk   241.8 to 309.2              at most 350
-Port registers on clk                  284.6 to 292.5              300 to 350 (open)
+Every flop and SRAM clock pin on clk   238.1 to 307.6 at SS        at most 350
+Port registers on clk, SS              267.2 to 282.3              300 to 350 (open)
+Port registers on clk, FF              163.6 to 174.1              182 to 213 (open)
 =====================================  ==========================  ==================
 
-The port registers lie up to 15.4 ps below the window's floor, because the tree was balanced on
-placement estimates that lie above the extracted figures.
+The port registers lie below the window's floor, because the tree was balanced on placement
+estimates that lie 20 to 40 ps above the extracted figures. The ECO stage gives each port-register
+group one or two delay buffers, which bring them to 307.7 to 313.1 ps at SS and 186.1 to 196.6 ps
+at FF in its estimate, but its incremental route does not yet complete, so this layout does not
+hold them.
 
 
 Resets
@@ -227,8 +232,8 @@ without pay_last.
 Scan
 ====
 
-Every flop is a scan flop, and 16 chains are stitched by location with both ends near the south
-pins:
+Every flop is a scan flop. The 16 chains are stitched by location after global placement and again
+in tree-leaf order once the clock tree stands, with both ends near the south pins:
 
 =========  =======  ====================================  ====================================
 Chains     Clock    Flops                                 Ports
@@ -243,25 +248,23 @@ shift. In functional mode scan_en must be held at 0, and the views time it as a 
 runs both clocks at 10 ns. There scan_en and scan_in[0] to scan_in[14] must arrive within 4.0 ns of
 the mean clk arrival and scan_in[15] within 4.0 ns of the mean reg_clk arrival, with a minimum
 delay of 0, and the scan outputs have 5.0 ns. No capture at the functional clock rate was timed.
-In flow 98795c3, six clock-gate enables on the scan_en tree exceed the 320 ps slew limit at SS (ten
-at FF, worst 335.1 ps), which is open.
 
 
 Power and IR drop
 =================
 
 The power comes from the workload run of the testbench (functional mode, typical corner, 0.70 V)
-on the final layout of flow 98795c3. Both rails carry the same current.
+on the final layout of flow a14b429. Both rails carry the same current.
 
 =====  ==========  =============  ==================  ===========================================
 Rail   Power (mW)  Current (mA)   Static IR drop      Worst point
 =====  ==========  =============  ==================  ===========================================
-VDD    86.2        123            15.7 mV, 2.24%      64x28 macro symbols.macros[2], (111.8, 67.1) um
-VSS    86.2        123            15.5 mV, 2.21%      64x28 macro symbols.macros[0], (111.8, 53.5) um
+VDD    87.5        125            15.7 mV, 2.25%      64x28 macro symbols.macros[2], (111.8, 67.1) um
+VSS    87.5        125            15.5 mV, 2.22%      64x28 macro symbols.macros[0], (111.8, 53.5) um
 =====  ==========  =============  ==================  ===========================================
 
-Of the 86.2 mW, the SRAM macros take 57.6 mW, the clock network 9.0 mW, the registers 11.0 mW and
-the combinational cells 8.6 mW. Leakage is 1.7 mW of the total. The limit is 2.5% per rail.
+Of the 87.5 mW, the SRAM macros take 57.6 mW, the clock network 10.6 mW, the registers 11.1 mW and
+the combinational cells 8.2 mW. Leakage is 1.7 mW of the total. The limit is 2.5% per rail.
 
 The IR analysis fed each supply from all 22 of its M9 straps as ideal sources, not from bumps. The
 feed from the chip's bump pads, at the pitch, pad size and alignment given in the fec_slice
@@ -302,8 +305,9 @@ Estimates and checks not run
 These figures are estimates:
 
 * Timing through the SRAMs, whose views are typical only and carry a 10% derate at every corner.
-  The worst hold at FF (+9.5 ps, flow 98795c3) ends on the data pin of a 64x28 macro and is such an
-  estimate.
+  The worst hold at FF of the second run (+9.5 ps, flow 98795c3) ended on the data pin of a 64x28
+  macro and was such an estimate. The third run's worst hold (-1.9 ps) is a scan input path and
+  touches no macro.
 * SRAM power, and with it the total power and the IR drop. The macros have no characterized power,
   and the 57.6 mW is their kit model's figure plus the 21.0 mW that the fec_slice specification,
   section Memories, states.

@@ -25,5 +25,11 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "global route, repaired", "13f30da, flow ce4d422", "global route", "+10.7", "0", "+10.0 (fast)", "0", "", "", "route_full.rst"
    "full sign-off", "13f30da, flow ce4d422", "GDS, sign-off", "+60.8", "0", "-1.3 (fast)", "0", "0 (router), 229 M6.W.2 (deck)", "15,344 um2, 55%", "route_full.rst"
    "full sign-off, second run", "13f30da, flow 98795c3", "GDS, sign-off", "+12.4", "0", "+9.5 (fast)", "0", "0", "12,158 um2 cells, 56%", "route_full.rst"
+   "tree, chains in leaf order", "13f30da, flow a53a4f4", "clock tree", "+5.3", "0", "+14.5 (fast)", "", "", "4,430 hold buffers", "hold_buffers.rst"
+   "global route, repaired", "13f30da, flow a53a4f4", "global route", "+11.4", "0", "+13.9 (fast)", "0", "", "", "route_third.rst"
+   "detailed route, extracted", "13f30da, flow a53a4f4", "detailed route", "+29.3", "0", "+9.5 (fast)", "0", "0", "", "route_third.rst"
+   "ECO, extraction in session", "13f30da, working tree before a53a4f4", "ECO detailed route, stopped", "", "", "-1.9 (fast) before repair", "", "763,925", "", "route_third.rst"
+   "ECO, SPEF read", "13f30da, flow a53a4f4", "ECO detailed route, stopped (DRT-1231)", "", "", "+10.1 (fast, estimated where changed)", "", "1,162 at 50%", "62 cells added", "route_third.rst"
+   "full sign-off, third run, no ECO", "13f30da, flow a14b429, route a53a4f4", "GDS, sign-off", "+29.3", "0", "-1.9 (fast)", "0", "0", "11,693 um2 cells, 54.4%", "route_third.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -53,3 +53,14 @@ equivalence check between the two netlists (the old one as the final netlist, th
 synthesized one) also fails, on renamed registers that it does not partner (counters.snapshot
 against counters.snapshot_register, and 1,249 registers behind them), so it cannot decide. The bench
 passed on the old netlist in gatesim, from three random starts and from all ones.
+
+Full run on the slang netlist
+-----------------------------
+
+The third full run (runs/route_third.rst) synthesized through slang and still failed this check on
+its final netlist: 8 outputs, 15,856 registers and 116 macro inputs differ, with 247 RTL registers
+(crossing.register_slice among them) and 109 netlist registers (``_101403_`` and others, named so
+already in the synthesized netlist) unpartnered. Its equivalence check of the final netlist against
+the synthesized one passed. The pass in the table above was on the synthesized database given as the
+final one, so the front end was not the whole cause, and what the physical flow changes that the
+rtl check cannot partner was not found.

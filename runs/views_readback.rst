@@ -125,3 +125,22 @@ and drops the M8 and M9 obstructions from the bloated abstract, since those laye
 supply mesh. It also reads the SPEF ahead of the constraints. The LEF of the same database written
 so (build/views_dev) passes every LEF check, with obstructions on M1 to M7 only and 11 VDD and 11
 VSS pins on M8 beside 22 of each on M9. The other views were not read back from that trial.
+
+Third full run
+--------------
+
+``make signoff`` read back the views of flow a14b429 (routed database of a53a4f4) and failed on one
+check::
+
+    lef: ok   obstructions     routing obstructions up to M7 only
+    lef: ok   supply_pins      VSS 11 on M8, 22 on M9; VDD 11 on M8, 22 on M9
+    netlist_slow: ok   setup   +29.30 ps, sign-off   +29.30 ps, difference  +0.00 ps, ...
+    netlist_slow: ok   hold    +14.07 ps, sign-off   +14.07 ps, difference  -0.00 ps, ...
+    netlist_fast: FAIL setup  +283.11 ps, sign-off  +281.78 ps, difference  +1.33 ps, pay_ready to payload.skid_data[4]$_DFFE_PP_/D
+    netlist_fast: FAIL hold     -2.93 ps, sign-off    -1.91 ps, difference  -1.03 ps, scan_in[13] to ldpc.unit[3].circulant.e_line[232]$_DFF_P_/SI
+    liberty_fast: ok   scan_input_clk            477.6      455.4       22.3       -2.9
+    read_views: FAIL: netlist_fast
+
+The abstract fix holds on this layout. The SDC view at FF now reproduces the sign-off within
+1.33 ps, against 3.16 ps before, and at SS exactly. Why the fast view still differs by a little over
+1 ps was not examined.

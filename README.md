@@ -15,32 +15,34 @@ description, which gives everything seen at the ports, are in doc/.
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/ holds their records. The routed figures
-are from the second full run (flow 98795c3, RTL 13f30da), whose sign-off verdict was SIGNOFF FAIL
-with rtl, clocks and electrical open.
+are from the third full run (RTL 13f30da, flow a14b429, routed database of flow a53a4f4, built with
+`make signoff FINAL_INPUT=5_route`), whose sign-off verdict was SIGNOFF FAIL with rtl and slack
+open. That run's sign-off ran in a copy of the checkout, so it compared no lock.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, 98795c3 |
-| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, 98795c3 |
-| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench, gatesim) | make signoff, 98795c3 |
-| Coverage, lines and branches | 90% | pass | make signoff, 98795c3 |
-| Mutants | 85% of 30, 70% of 20 control | pass; 4 survivors listed below | make signoff, 98795c3 |
-| Cells | plan about 50,000; locked ceiling 100,000 | 63,003 and 12 macros after synthesis | make synth, c536a1e |
-| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.3%; 56.0% after routing | make signoff, 98795c3 |
-| Setup, slow corner, extracted | no violation | +12.4 ps | make signoff, 98795c3 |
-| Hold, fast corner, extracted | no violation | +9.5 ps | make signoff, 98795c3 |
-| Clock-pin slew at typical | at most 60 ps | 74.1 ps, 4 of 16,403 pins over (open) | make signoff, 98795c3 |
-| Slew limit of the cells | 320 ps | 6 clock-gate SE pins over at SS, 10 at FF, worst 335.1 ps (open) | make signoff, 98795c3 |
-| Static IR drop | at most 2.5% per rail | 2.24% VDD, 2.21% VSS | make signoff, 98795c3 |
-| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | make signoff, 98795c3 |
-| Equivalence with the synthesized netlist | proved | pass | make signoff, 98795c3 |
-| Final netlist against the RTL | proved or sampled | fails (open, cause not found) | make signoff, 98795c3 |
-| Scan chains | 16, each flushed | 16 of 16 chains shift | make signoff, 98795c3 |
-| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 241.8 to 309.2 ps (late arrival at most 331.1 ps) | make signoff, 98795c3 |
-| Port-register insertion, slow corner | 300 to 350 ps | 284.6 to 292.5 ps (open) | make signoff, 98795c3 |
-| SLVT share | at most 28% | 9.8% of 77,574 cells | make signoff, 98795c3 |
-| No 256x64 instance in netlist or GDS | none | none | make signoff, 98795c3 |
-| Reset leaves no control output unknown (four-state) | none unknown | pass | make signoff, 98795c3 |
+| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, a14b429 |
+| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, a14b429 |
+| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench, gatesim) | make signoff, a14b429 |
+| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | make signoff, a14b429 |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 98, 101 proved equivalent, 92 open | make signoff and make formal, a14b429 |
+| Cells | plan about 50,000; locked ceiling 100,000 | 62,218 and 12 macros after synthesis (see below) | make synth, a53a4f4 |
+| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 49.7%; 54.4% after routing | make signoff, a14b429 |
+| Setup, slow corner, extracted | no violation | +29.3 ps | make signoff, a14b429 |
+| Hold, fast corner, extracted | no violation | -1.9 ps at 1 of 35,645 endpoints (open) | make signoff, a14b429 |
+| Clock-pin slew at typical | at most 60 ps | 33.1 ps | make signoff, a14b429 |
+| Slew limit of the cells | 320 ps | pass | make signoff, a14b429 |
+| Static IR drop | at most 2.5% per rail | 2.25% VDD, 2.22% VSS | make signoff, a14b429 |
+| Power, workload at TT | estimate | 87.5 mW (SRAMs 57.6 mW) | make signoff, a14b429 |
+| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | make signoff, a14b429 |
+| Equivalence with the synthesized netlist | proved | pass | make signoff, a14b429 |
+| Final netlist against the RTL | proved or sampled | fails (open, cause not found) | make signoff, a14b429 |
+| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | make signoff, a14b429 |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 238.1 to 307.6 ps (late arrival at most 327.9 ps) | make signoff, a14b429 |
+| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 267.2 to 282.3 ps at SS, 163.6 to 174.1 ps at FF (open) | make signoff, a14b429 |
+| SLVT share | at most 28% | 8.2% of 68,924 cells | make signoff, a14b429 |
+| No 256x64 instance in netlist or GDS | none | none | make signoff, a14b429 |
+| Reset leaves no control output unknown (four-state) | none unknown | pass | make signoff, a14b429 |
 
 ## Status
 
@@ -49,41 +51,52 @@ report, review finding or failing test that calls for it.
 
 Closed: the specification with its review table, the reference model, the full RTL at full size
 (LDPC_UNITS fixed at 4), the self-checking testbench with coverage and mutants, constraints for
-both modes, synthesis, the floorplan, macro placement, pins, power grid, scan with 16 stitched
-chains and a scan shift simulation, placement, the designed clock tree with post-tree repair,
-routing, the GDS, the hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC per mode),
-and the full sign-off run with its record in runs/signoff.csv. Setup, hold, IR drop, DRC, LVS and
-routing pass.
+both modes, synthesis through slang, the floorplan, macro placement, pins, power grid, scan with 16
+chains stitched in tree-leaf order after the tree and a scan shift simulation, placement, the
+designed clock tree with post-tree repair, routing, the GDS, the hand-off views (LEF, Liberty for
+SS, TT and FF, netlist, SPEF, SDC per mode) with their read-back, and the full sign-off run with
+its record in runs/signoff.csv. Setup, clock-pin slew, the slew limit, IR drop, DRC, LVS and routing
+pass. The clock-pin slew and the scan_en slew of the second run were closed in the tree's
+structure (runs/route_full.rst, runs/route_third.rst).
 
 Open (each with its figure in signoff/pending). The block is not signed off.
 
-* Clock-pin slew at typical is 74.1 ps against 60 ps at 4 pins.
-* Six to ten clock-gate SE pins on the scan_en tree exceed the 320 ps slew limit.
-* The port registers get 284.6 to 292.5 ps, below the 300 ps floor of the insertion window, because
-  the tree is balanced on placement estimates about 40 ps above the extracted figures.
-* The comparison of the final netlist with the RTL fails while equivalence with the synthesized
-  netlist and the bench on both netlists pass. The cause was not found.
-* The cell count is about 26% above the plan's 50,000 (runs/synthesis_size.rst).
+* Hold at FF misses by 1.9 ps at one scan input path (scan_in[13] to the first flop of chain 13).
+* The port registers get 267.2 to 282.3 ps at the slow corner, below the 300 ps floor of the window.
+  The ECO stage (flow/eco.tcl) gives them delay buffers that reach 307.7 to 313.1 ps in its
+  estimate and repairs the hold miss, but its incremental detailed route stops on pin access
+  (DRT-1231) in this OpenROAD, so the final layout was built from the routed database without it.
+* The comparison of the final netlist with the RTL fails, while the synthesized netlist of the same
+  synthesis passed it as the final database and the equivalence of the final netlist with it
+  passes. The cause was not found (runs/rtl_front_end.rst, runs/route_third.rst).
+* Mutant 92 (the reset of LDPC unit 0's control) is not decided. Mutants 18, 98 and 101 survive the
+  sign-off's check but are proved equivalent at the ports (runs/mutant_survivors.rst).
+* The cell count, 62,218, is about 24% above the 50,000 of the requirements. The plan's estimate was
+  wrong, not the design: with LDPC_UNITS at 4 the check messages, posterior phases, extrinsic delay
+  lines and output buffer need these cells (runs/synthesis_size.rst), and no function was cut.
 * The clock trunk has double spacing but default width, since the layers allow no double width.
-* Four mutants survive: 18 (the S5 syndrome's hold value between codewords), 92 (reset of LDPC
-  unit 0's control), 98 (the symbol buffer's read request held on) and 101 (a restore record taken
-  for a beat without a flip). Directed stimulus for each was added and did not expose them. The
-  reasoning that they cannot show at the ports is written down but not proved.
-* Weakness: about 13,000 hold buffers, about half of them on scan paths between leaves of the
-  tree. Ordering each chain by leaf after the tree was not tried. IR drop has 0.26% of margin.
+* Weaknesses: IR drop has 0.25% of margin. The functional hold buffers gather on the deinterleaver's
+  SRAM inputs and the LDPC extrinsic delay lines, and placing those stages under common leaves was
+  not tried (runs/hold_buffers.rst). The ECO's incremental route costs over an hour a pass on this
+  block.
 
 ## Use
 
 Tools: the `signoff` command (the project's sign-off, installed on the build machine),
-OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
+OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), SymbiYosys with Yices, Verilator,
+Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from that command signs the block off.
 
 | Command | Does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants; synthesis; the flow through global placement with its checks; the floorplan and scan check; the early sign-off |
 | `make synth` | platform copy without fakeram_256x64, then ORFS synthesis |
-| `make place`, `make cts`, `make route`, `make final` | own stages to detailed placement (with scan stitching), the clock tree with its repair, routing and the final GDS |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | own stages to detailed placement (with scan stitching), the clock tree with its repair and the chains stitched again in tree-leaf order, routing, the ECO on the routed database, and the final GDS; `FINAL_INPUT=5_route` leaves the ECO out |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, GDS, SPEF, SDC per mode |
-| `make signoff` | the views, the full sign-off (`signoff run` with --record), then the project's checks: floorplan and scan targets, scan shift, insertion, withdrawn macro, SLVT share, four-state reset |
+| `make signoff` | the views, the full sign-off (`signoff run` with --record), then the project's checks: view read-back, floorplan and scan targets, scan shift, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation |
+| `make setup` | the setup script flow/setup_platform.py: a copy of the installed ASAP7 platform without fakeram_256x64 (the installed kit is not touched) |
+| `make formal`, `make differential` | proofs that mutants 18, 98 and 101 cannot show at the ports, and a differential simulation of each survivor against the RTL |
+| `make hold-split` | the hold buffers of a database by class, unit and pair of tree leaves |
+| `make views-readback`, `make pin-order` | every hand-off view read back by a tool; the pin order file from the final database |
 | `make scan-shift` | scan shift simulation of every chain of the final netlist |
 | `make check-insertion` | insertion at every clock sink of the tree |
 | `make -C model check cases` | reference model self-check and the bench cases |
