@@ -259,13 +259,15 @@ views: $(VIEWS)/fec_slice_fast.lib $(VIEWS)/fec_slice_typical.lib
 
 $(VIEWS)/fec_slice_slow.lib: $(BUILD)/6_final.odb flow/views.tcl
 	FEC_CORNERS=slow FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_slow.log
-	FEC_CORNERS=slow FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift.log
+	FEC_CORNERS=slow FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift_slow.log
 
 $(VIEWS)/fec_slice_fast.lib: $(VIEWS)/fec_slice_slow.lib
 	FEC_CORNERS=fast FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_fast.log
+	FEC_CORNERS=fast FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift_fast.log
 
 $(VIEWS)/fec_slice_typical.lib: $(VIEWS)/fec_slice_slow.lib
 	FEC_CORNERS=typical FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_typical.log
+	FEC_CORNERS=typical FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift_typical.log
 
 # read each hand-off view back with a tool; reads the views that exist and builds none
 VIEWS_READBACK := build/views_readback
@@ -300,6 +302,19 @@ views-readback-fails:
 	! scripts/read_views --views $(VIEWS_READBACK)/bad_spef --work $(VIEWS_READBACK)/bad_spef/readback --only netlist --corners slow
 	grep -q '^FAIL setup ' $(VIEWS_READBACK)/bad_spef/readback/netlist_slow.log
 
+# RTL and the final netlist side by side on random legal traffic of both clocks; a copy with one
+# gate in the reg_rdata cone swapped for its dual must fail on a mismatch
+LOCKSTEP_NETLIST ?= $(BUILD)/6_final.v
+LOCKSTEP_WORK := build/lockstep
+
+.PHONY: lockstep lockstep-fails
+
+lockstep:
+	$(PYTHON_EXE) tests/lockstep/run $(LOCKSTEP_NETLIST) --work $(LOCKSTEP_WORK)
+
+lockstep-fails:
+	$(PYTHON_EXE) tests/lockstep/run $(LOCKSTEP_NETLIST) --work $(LOCKSTEP_WORK) --bad
+
 # the full sign-off, then the project's own checks on the final layout; every check runs,
 # and the target fails if any of them failed
 signoff: $(BUILD)/6_final.odb views
@@ -308,6 +323,7 @@ signoff: $(BUILD)/6_final.odb views
 	$(MAKE) --no-print-directory views-readback || status=1; \
 	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory lockstep || status=1; \
 	FEC_CHECK_DB=6_final FEC_SPEF=$(BUILD)/6_final_slow.spef \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_insertion.tcl || status=1; \
 	$(PYTHON_EXE) scripts/check_no_256x64 $(BUILD)/6_final.v $(BUILD)/6_final.gds || status=1; \

@@ -28,8 +28,10 @@ Liberty         interface timing of the ports, one file for each of the SS, TT a
 Netlist         flat Verilog with scan chains and clock tree, SRAMs instantiated by their kit names
 SPEF            parasitics of the final layout, extracted with the kit's single RC set, so the slow
                 and fast files hold the same values
-SDC             one file for each mode, func and shift, without the input driving cell, which the
-                integrating level sets
+SDC             one file for each mode and corner (fec_slice_func_slow.sdc, fec_slice_shift_fast.sdc
+                and so on), without the input driving cell, which the integrating level sets; the
+                port budgets count from the register nearest the mean clock arrival, and that
+                register is not the same at every corner
 Pin order       doc/pin_order.csv, generated from the final database by scripts/pin_order.tcl
 ==============  ====================================================================================
 

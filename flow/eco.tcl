@@ -363,19 +363,34 @@ foreach net [dict values $reroute] {
 }
 note "eco: $added cells added, $resized resized, [dict size $reroute] nets routed again"
 
-# incremental route
+# global route of the changed nets; the other nets keep their guides
 global_route -end_incremental \
   -congestion_report_file $build_dir/reports/5_2_eco_congestion.rpt
+
+# detailed route of every net on the kept guides
+# an incremental detailed route of this block (third run) stopped again and again on pins
+# without access points (DRT-1231) on scan flops next to new cells, at about 20 minutes a
+# pass, because it walks the whole die in its first iteration anyway; with every signal and
+# clock wire taken up, pin access is computed for every pin, and the route repeats the
+# route stage's detailed route on the same guides
+set taken_up 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr taken_up
+  }
+}
+note "eco: wires of all $taken_up routed signal and clock nets taken up for detailed route"
 
 # the router can stop on a pin that has lost its access points (DRT-1231), also on nets
 # that were not edited; their wires are taken up too and the route is started again
 proc route_details {} {
   for {set attempt 0} {$attempt < 3} {incr attempt} {
     set failed [catch {
-      tee -variable route_log {detailed_route \
+      tee -variable route_log [list detailed_route \
         -output_drc $::build_dir/reports/5_2_eco_drc.rpt \
         -drc_report_iter_step 5 \
-        -verbose 1}
+        -verbose 1]
     } message]
     if {!$failed} {
       return

@@ -34,10 +34,15 @@ if {[llength $corners] != 1} {
   error "views: load exactly one corner, not '$corners'"
 }
 
+# constraints of the mode at this corner
+# the port budgets name, for each clock, the register nearest the mean arrival at the loaded
+# corner, and that register differs between corners, so each corner gets its own file
+set view_sdc $view_dir/fec_slice_[file rootname [file tail $mode_sdc]]_$corner.sdc
+write_sdc -no_timestamp $view_sdc
+puts "wrote $view_sdc"
+
 # shift mode gives constraints only
 if {[info exists ::env(FEC_VIEW_SDC_ONLY)]} {
-  write_sdc -no_timestamp $view_dir/fec_slice_[file rootname [file tail $mode_sdc]].sdc
-  puts "wrote $view_dir/fec_slice_[file rootname [file tail $mode_sdc]].sdc"
   exit
 }
 write_timing_model -library_name fec_slice_$corner -cell_name fec_slice $view_dir/fec_slice_$corner.lib
@@ -87,11 +92,10 @@ if {$corner eq "slow"} {
   set handle [open $view_dir/fec_slice.lef w]
   puts -nonewline $handle [join $kept "\n"]
   close $handle
-  write_sdc -no_timestamp $view_dir/fec_slice_[file rootname [file tail $mode_sdc]].sdc
   file copy -force $build_dir/6_final.v $view_dir/fec_slice.v
   file copy -force $build_dir/6_final.gds $view_dir/fec_slice.gds
   foreach spef_corner {slow fast} {
     file copy -force $build_dir/6_final_$spef_corner.spef $view_dir/fec_slice_$spef_corner.spef
   }
-  puts "wrote $view_dir/fec_slice.lef, netlist, GDS, SPEF and SDC"
+  puts "wrote $view_dir/fec_slice.lef, netlist, GDS and SPEF"
 }

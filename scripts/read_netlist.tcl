@@ -1,7 +1,7 @@
 set corner $::env(FEC_CORNER)
 set view_dir $::env(FEC_VIEWS)
 set work_dir $::env(FEC_WORK)
-set sdc_file $view_dir/fec_slice_func.sdc
+set sdc_file $view_dir/fec_slice_func_$corner.sdc
 if {[info exists ::env(FEC_SDC)]} {
   set sdc_file $::env(FEC_SDC)
 }

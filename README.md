@@ -54,7 +54,7 @@ Closed: the specification with its review table, the reference model, the full R
 both modes, synthesis through slang, the floorplan, macro placement, pins, power grid, scan with 16
 chains stitched in tree-leaf order after the tree and a scan shift simulation, placement, the
 designed clock tree with post-tree repair, routing, the GDS, the hand-off views (LEF, Liberty for
-SS, TT and FF, netlist, SPEF, SDC per mode) with their read-back, and the full sign-off run with
+SS, TT and FF, netlist, SPEF, SDC per mode and corner) with their read-back, and the full sign-off run with
 its record in runs/signoff.csv. Setup, clock-pin slew, the slew limit, IR drop, DRC, LVS and routing
 pass. The clock-pin slew and the scan_en slew of the second run were closed in the tree's
 structure (runs/route_full.rst, runs/route_third.rst).
@@ -66,9 +66,14 @@ Open (each with its figure in signoff/pending). The block is not signed off.
   The ECO stage (flow/eco.tcl) gives them delay buffers that reach 307.7 to 313.1 ps in its
   estimate and repairs the hold miss, but its incremental detailed route stops on pin access
   (DRT-1231) in this OpenROAD, so the final layout was built from the routed database without it.
-* The comparison of the final netlist with the RTL fails, while the synthesized netlist of the same
-  synthesis passed it as the final database and the equivalence of the final netlist with it
-  passes. The cause was not found (runs/rtl_front_end.rst, runs/route_third.rst).
+* The sign-off's comparison of the final netlist with the RTL (rtl) fails, and its pending row
+  reads 'tool:'. On this design its verdict follows its random draw: the synthesized netlist passes
+  with the default draw and fails with three others in the same way as the final netlist, without a
+  counterexample (runs/rtl_comparison_draw.rst). What stands in: the sign-off's equivalence of the
+  final netlist with the synthesized one (proved), the rtl pass of the synthesized netlist, the
+  sign-off's bench on the final netlist, and tests/lockstep, which simulates the RTL and the final
+  netlist side by side on random legal traffic of both clocks and compares every output on every
+  cycle (`make lockstep`). The block is not signed off while this row stands.
 * Mutant 92 (the reset of LDPC unit 0's control) is not decided. Mutants 18, 98 and 101 survive the
   sign-off's check but are proved equivalent at the ports (runs/mutant_survivors.rst).
 * The cell count, 62,218, is about 24% above the 50,000 of the requirements. The plan's estimate was
@@ -91,13 +96,14 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from that command signs 
 | `make ci` | the test command: bench, coverage and mutants; synthesis; the flow through global placement with its checks; the floorplan and scan check; the early sign-off |
 | `make synth` | platform copy without fakeram_256x64, then ORFS synthesis |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | own stages to detailed placement (with scan stitching), the clock tree with its repair and the chains stitched again in tree-leaf order, routing, the ECO on the routed database, and the final GDS; `FINAL_INPUT=5_route` leaves the ECO out |
-| `make views` | hand-off views: LEF, Liberty per corner, netlist, GDS, SPEF, SDC per mode |
-| `make signoff` | the views, the full sign-off (`signoff run` with --record), then the project's checks: view read-back, floorplan and scan targets, scan shift, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation |
+| `make views` | hand-off views: LEF, Liberty per corner, netlist, GDS, SPEF, SDC per mode and corner |
+| `make signoff` | the views, the full sign-off (`signoff run` with --record), then the project's checks: view read-back, floorplan and scan targets, scan shift, the RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation |
 | `make setup` | the setup script flow/setup_platform.py: a copy of the installed ASAP7 platform without fakeram_256x64 (the installed kit is not touched) |
 | `make formal`, `make differential` | proofs that mutants 18, 98 and 101 cannot show at the ports, and a differential simulation of each survivor against the RTL |
 | `make hold-split` | the hold buffers of a database by class, unit and pair of tree leaves |
 | `make views-readback`, `make pin-order` | every hand-off view read back by a tool; the pin order file from the final database |
 | `make scan-shift` | scan shift simulation of every chain of the final netlist |
+| `make lockstep`, `make lockstep-fails` | the RTL and the final netlist simulated side by side, every output compared on every cycle; the second target must see a netlist with one gate swapped fail |
 | `make check-insertion` | insertion at every clock sink of the tree |
 | `make -C model check cases` | reference model self-check and the bench cases |
 
