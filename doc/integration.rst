@@ -9,9 +9,9 @@ on reg_clk and holds 12 SRAM macros. Signals use M1 to M7, and M8 and M9 carry p
 straps as the supply pins. The outline, floorplan and clock plan are given in the fec_slice
 specification, and the ports and registers in the fec_slice interface specification.
 
-Every figure below that comes from a layout is from the third full run, on RTL 13f30da with the
-flow of a14b429 and the routed database of a53a4f4 (die 238.248 x 120.42 um), unless a table names
-the second run (flow 98795c3). The block is not signed off, and the README lists what is open.
+Every figure below that comes from a layout is from the fourth run, on RTL 13f30da with the routed
+database of flow a53a4f4 and the ECO stage, final stage and views of flow 32a02e6 (die 238.248 x
+120.42 um), unless a table names the second run (flow 98795c3). The block is not signed off, and the README lists what is open.
 
 
 Hand-off views
@@ -52,18 +52,16 @@ scripts/read_views reads every view except the GDS and the shift SDC back with a
 the LEF on the technology LEF in OpenROAD, times the netlist with the SPEF and the functional SDC in
 OpenSTA one corner at a time against the sign-off figures, and times each Liberty view in OpenSTA
 inside a top that holds the block as one cell, against the port budgets below. The read-back of the
-views of flow a14b429 gave:
+views of flow 32a02e6 gave:
 
 * The LEF places every signal pin on its edge in the order of doc/pin_order.csv, obstructs M1 to M7
   only, and gives VDD and VSS as pins on M8 (11 each) and M9 (22 each).
-* The netlist with its SPEF and the functional SDC view gives the sign-off's worst setup and hold
-  exactly at SS and TT. At FF it reads 1.33 ps more setup slack and 1.03 ps less hold slack (-2.93
-  against -1.91 ps on scan_in[13]), just over the 1 ps that the read-back allows, so that check
-  fails. The committed constraints give the sign-off figures.
-* The Liberty views meet every port budget. They are up to 51 ps more optimistic in setup at SS
-  (pay_ready) and 25 ps in hold at FF (scan_in on clk, +22.3 ps where the netlist reads -2.9 ps)
-  than the netlist with its SPEF, so they are fit for planning, and the chip's timing sign-off
-  should use the netlist and the SPEF. They also list VDD and VSS as plain input pins.
+* The netlist with its SPEF and the functional SDC view of the same corner gives the sign-off's
+  worst setup and hold at SS and FF within 0.01 ps (FF hold +6.14 ps against +6.15 ps).
+* The Liberty views meet every port budget. They are up to 53 ps more optimistic in setup at SS
+  (pay_ready, 157.9 against 105.2 ps) and 25 ps in hold at FF (the symbol input, 31.1 against
+  6.1 ps) than the netlist with its SPEF, so they are fit for planning, and the chip's timing
+  sign-off should use the netlist and the SPEF. They also list VDD and VSS as plain input pins.
 
 The run record of the view read-back gives the figures and the failing inputs that each check was
 seen to reject.
@@ -184,22 +182,24 @@ corner. The equalizer and the deframer must be built to the same window.
 
 The specification leaves the fast-corner window to integration. This block's tree gives a fast to
 slow ratio of 0.607 at the port registers, so the window at FF is 182 to 213 ps, and the project's
-insertion check holds the port registers to both windows. The table holds the figures of the third
-full run, remeasured by that check on every new layout.
+insertion check holds the port registers to both windows. The table holds the figures of the fourth
+run, remeasured by that check on every new layout.
 
 =====================================  ==========================  ==================
-Sinks (flow a14b429)                   Mean insertion (ps)         Target (ps)
+Sinks (flow 32a02e6)                   Mean insertion (ps)         Target (ps)
 =====================================  ==========================  ==================
-Every flop and SRAM clock pin on clk   238.1 to 307.6 at SS        at most 350
-Port registers on clk, SS              267.2 to 282.3              300 to 350 (open)
-Port registers on clk, FF              163.6 to 174.1              182 to 213 (open)
+Every flop and SRAM clock pin on clk   237.3 to 316.1 at SS        at most 350
+Port registers on clk, SS              303.3 to 316.1              300 to 350
+Port registers on clk, FF              181.7 to 188.6              182 to 213 (open)
 =====================================  ==========================  ==================
 
-The port registers lie below the window's floor, because the tree was balanced on placement
-estimates that lie 20 to 40 ps above the extracted figures. The ECO stage gives each port-register
-group one or two delay buffers, which bring them to 307.7 to 313.1 ps at SS and 186.1 to 196.6 ps
-at FF in its estimate, but its incremental route does not yet complete, so this layout does not
-hold them.
+The tree was balanced on placement estimates that lie 20 to 40 ps above the extracted figures, so
+the port registers came out of routing at 267.2 to 282.3 ps. The ECO stage gives each port-register
+group one or two delay buffers, chosen on the extracted tree for the middle of the slow-corner
+window, which brought them into it. Six symbol-input registers (sym_valid_pin, sym_sof_pin and four
+of sym_data_pin) lie 0.1 to 0.3 ps under the floor of the fast-corner window, because the buffers
+were chosen at the slow corner only. The port skew that the sign-off measures from the clock mean is
+45.2 ps at SS, against its limit of 50 ps.
 
 
 Resets
@@ -256,16 +256,16 @@ Power and IR drop
 =================
 
 The power comes from the workload run of the testbench (functional mode, typical corner, 0.70 V)
-on the final layout of flow a14b429. Both rails carry the same current.
+on the final layout of flow 32a02e6. Both rails carry the same current.
 
 =====  ==========  =============  ==================  ===========================================
 Rail   Power (mW)  Current (mA)   Static IR drop      Worst point
 =====  ==========  =============  ==================  ===========================================
-VDD    87.5        125            15.7 mV, 2.25%      64x28 macro symbols.macros[2], (111.8, 67.1) um
-VSS    87.5        125            15.5 mV, 2.22%      64x28 macro symbols.macros[0], (111.8, 53.5) um
+VDD    87.6        125            15.7 mV, 2.25%      64x28 macro symbols.macros[2], (111.8, 67.1) um
+VSS    87.6        125            15.5 mV, 2.22%      64x28 macro symbols.macros[0], (111.8, 53.5) um
 =====  ==========  =============  ==================  ===========================================
 
-Of the 87.5 mW, the SRAM macros take 57.6 mW, the clock network 10.6 mW, the registers 11.1 mW and
+Of the 87.6 mW, the SRAM macros take 57.6 mW, the clock network 10.7 mW, the registers 11.1 mW and
 the combinational cells 8.2 mW. Leakage is 1.7 mW of the total. The limit is 2.5% per rail.
 
 The IR analysis fed each supply from all 22 of its M9 straps as ideal sources, not from bumps. The
@@ -308,8 +308,8 @@ These figures are estimates:
 
 * Timing through the SRAMs, whose views are typical only and carry a 10% derate at every corner.
   The worst hold at FF of the second run (+9.5 ps, flow 98795c3) ended on the data pin of a 64x28
-  macro and was such an estimate. The third run's worst hold (-1.9 ps) is a scan input path and
-  touches no macro.
+  macro and was such an estimate. The fourth run's worst hold (+6.1 ps, sym_data[11] to its pin
+  register) touches no macro.
 * SRAM power, and with it the total power and the IR drop. The macros have no characterized power,
   and the 57.6 mW is their kit model's figure plus the 21.0 mW that the fec_slice specification,
   section Memories, states.

@@ -31,5 +31,8 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "ECO, extraction in session", "13f30da, working tree before a53a4f4", "ECO detailed route, stopped", "", "", "-1.9 (fast) before repair", "", "763,925", "", "route_third.rst"
    "ECO, SPEF read", "13f30da, flow a53a4f4", "ECO detailed route, stopped (DRT-1231)", "", "", "+10.1 (fast, estimated where changed)", "", "1,162 at 50%", "62 cells added", "route_third.rst"
    "full sign-off, third run, no ECO", "13f30da, flow a14b429, route a53a4f4", "GDS, sign-off", "+29.3", "0", "-1.9 (fast)", "0", "0", "11,693 um2 cells, 54.4%", "route_third.rst"
+   "ECO, full detailed route, first attempt", "13f30da, route a53a4f4, working tree before 32a02e6", "ECO detailed route, stopped (ODB-0269)", "", "", "+10.1 (fast, estimated where changed)", "", "11 in the sixth pass", "62 cells added", "eco_full_route.rst"
+   "rtl comparison on each stage's database", "13f30da, flow a53a4f4", "sign-off rtl only", "", "", "", "", "", "pass before the scan swap, fail after; synthesized netlist fails with --seed 2, 3, 4", "rtl_comparison_draw.rst"
+   "fourth run: ECO with full detailed route, sign-off", "13f30da, route a53a4f4, flow 32a02e6", "GDS, sign-off", "+26.8", "0", "+6.1 (fast)", "0", "0", "11,698 um2 cells, 54.4%", "eco_full_route.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -144,3 +144,24 @@ check::
 The abstract fix holds on this layout. The SDC view at FF now reproduces the sign-off within
 1.33 ps, against 3.16 ps before, and at SS exactly. Why the fast view still differs by a little over
 1 ps was not examined.
+
+Fourth run
+----------
+
+flow/views.tcl now writes the SDC view of each mode in each corner's own session, so that each
+names the reference register that is nearest the mean arrival at that corner, as the sign-off
+picks it. Read back on the third run's views first (fast view only), the FF figures equalled the
+sign-off's (setup +281.78 ps, hold -1.91 ps, difference 0.00 ps). ``scripts/read_views`` on the
+views of flow 32a02e6 (runs/eco_full_route.rst) then passed every check::
+
+    netlist_slow: ok   setup   +26.82 ps, sign-off   +26.82 ps, difference  -0.00 ps
+    netlist_slow: ok   hold    +28.41 ps, sign-off   +28.41 ps, difference  -0.00 ps
+    netlist_fast: ok   setup  +291.39 ps, sign-off  +291.39 ps, difference  -0.00 ps
+    netlist_fast: ok   hold     +6.14 ps, sign-off    +6.15 ps, difference  -0.00 ps, sym_data[11] to sym_data_pin[11]$_DFF_P_/D
+    liberty_slow: ok   payload_ready             157.9      105.2      112.6       67.7
+    liberty_fast: ok   symbol_input              494.9      468.8       31.1        6.1
+    read_views: pass
+
+The Liberty views stay optimistic by up to 53 ps in setup at SS (pay_ready) and 25 ps in hold at
+FF (symbol input) against the netlist. The cause was not analysed.
+

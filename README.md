@@ -15,34 +15,37 @@ description, which gives everything seen at the ports, are in doc/.
 ## Targets and results
 
 Figures come from the runs named in the last column; runs/ holds their records. The routed figures
-are from the third full run (RTL 13f30da, flow a14b429, routed database of flow a53a4f4, built with
-`make signoff FINAL_INPUT=5_route`), whose sign-off verdict was SIGNOFF FAIL with rtl and slack
-open. That run's sign-off ran in a copy of the checkout, so it compared no lock.
+are from the fourth run (RTL 13f30da, routed database of flow a53a4f4, ECO stage, final stage and
+views of flow 32a02e6, runs/eco_full_route.rst). Its sign-off, run in the checkout with the lock
+compared, gave SIGNOFF FAIL: rtl open under its 'tool:' row, and slack failed only because its
+pending row had nothing left to hold (the row was then removed). 26 checks passed. The sign-off
+and the project's checks of `make signoff` were run side by side with the same commands, and the
+mutant proofs and the differential simulation earlier the same day on the same RTL.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, a14b429 |
-| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, a14b429 |
-| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench, gatesim) | make signoff, a14b429 |
-| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | make signoff, a14b429 |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 98, 101 proved equivalent, 92 open | make signoff and make formal, a14b429 |
+| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, 32a02e6 |
+| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, 32a02e6 |
+| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench, gatesim) | make signoff, 32a02e6 |
+| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | make signoff, 32a02e6 |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 98, 101 proved equivalent, 92 open | make signoff and make formal, 32a02e6 |
 | Cells | plan about 50,000; locked ceiling 100,000 | 62,218 and 12 macros after synthesis (see below) | make synth, a53a4f4 |
-| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 49.7%; 54.4% after routing | make signoff, a14b429 |
-| Setup, slow corner, extracted | no violation | +29.3 ps | make signoff, a14b429 |
-| Hold, fast corner, extracted | no violation | -1.9 ps at 1 of 35,645 endpoints (open) | make signoff, a14b429 |
-| Clock-pin slew at typical | at most 60 ps | 33.1 ps | make signoff, a14b429 |
-| Slew limit of the cells | 320 ps | pass | make signoff, a14b429 |
-| Static IR drop | at most 2.5% per rail | 2.25% VDD, 2.22% VSS | make signoff, a14b429 |
-| Power, workload at TT | estimate | 87.5 mW (SRAMs 57.6 mW) | make signoff, a14b429 |
-| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | make signoff, a14b429 |
-| Equivalence with the synthesized netlist | proved | pass | make signoff, a14b429 |
-| Final netlist against the RTL | proved or sampled | fails (open, cause not found) | make signoff, a14b429 |
-| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | make signoff, a14b429 |
-| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 238.1 to 307.6 ps (late arrival at most 327.9 ps) | make signoff, a14b429 |
-| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 267.2 to 282.3 ps at SS, 163.6 to 174.1 ps at FF (open) | make signoff, a14b429 |
-| SLVT share | at most 28% | 8.2% of 68,924 cells | make signoff, a14b429 |
-| No 256x64 instance in netlist or GDS | none | none | make signoff, a14b429 |
-| Reset leaves no control output unknown (four-state) | none unknown | pass | make signoff, a14b429 |
+| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 49.7%; 54.4% after routing | make signoff, 32a02e6 |
+| Setup, slow corner, extracted | no violation | +26.8 ps | make signoff, 32a02e6 |
+| Hold, fast corner, extracted | no violation | +6.1 ps (func and shift) | make signoff, 32a02e6 |
+| Clock-pin slew at typical | at most 60 ps | 33.1 ps | make signoff, 32a02e6 |
+| Slew limit of the cells | 320 ps | pass | make signoff, 32a02e6 |
+| Static IR drop | at most 2.5% per rail | 2.25% VDD, 2.22% VSS | make signoff, 32a02e6 |
+| Power, workload at TT | estimate | 87.6 mW (SRAMs 57.6 mW) | make signoff, 32a02e6 |
+| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | make signoff, 32a02e6 |
+| Equivalence with the synthesized netlist | proved | pass | make signoff, 32a02e6 |
+| Final netlist against the RTL | proved or sampled | sign-off check open ('tool:', its verdict follows its random draw); lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles | make signoff and make lockstep, 32a02e6 |
+| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | make signoff, 32a02e6 |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 237.3 to 316.1 ps (late arrival at most 337.4 ps) | make signoff, 32a02e6 |
+| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 303.3 to 316.1 ps at SS; 181.7 to 188.6 ps at FF, 6 symbol-input registers 0.1 to 0.3 ps under the FF floor (open) | make signoff, 32a02e6 |
+| SLVT share | at most 28% | 8.2% of 68,986 cells | make signoff, 32a02e6 |
+| No 256x64 instance in netlist or GDS | none | none | make signoff, 32a02e6 |
+| Reset leaves no control output unknown (four-state) | none unknown | pass | make signoff, 32a02e6 |
 
 ## Status
 
@@ -55,17 +58,16 @@ both modes, synthesis through slang, the floorplan, macro placement, pins, power
 chains stitched in tree-leaf order after the tree and a scan shift simulation, placement, the
 designed clock tree with post-tree repair, routing, the GDS, the hand-off views (LEF, Liberty for
 SS, TT and FF, netlist, SPEF, SDC per mode and corner) with their read-back, and the full sign-off run with
-its record in runs/signoff.csv. Setup, clock-pin slew, the slew limit, IR drop, DRC, LVS and routing
-pass. The clock-pin slew and the scan_en slew of the second run were closed in the tree's
+its record in runs/signoff.csv. Setup, hold, clock-pin slew, the slew limit, IR drop, DRC, LVS and routing
+pass. The ECO stage (flow/eco.tcl) on the routed database adds delay buffers on the port-register
+branches and hold buffers, and routes the block again in detail (runs/eco_full_route.rst). The clock-pin slew and the scan_en slew of the second run were closed in the tree's
 structure (runs/route_full.rst, runs/route_third.rst).
 
 Open (each with its figure in signoff/pending). The block is not signed off.
 
-* Hold at FF misses by 1.9 ps at one scan input path (scan_in[13] to the first flop of chain 13).
-* The port registers get 267.2 to 282.3 ps at the slow corner, below the 300 ps floor of the window.
-  The ECO stage (flow/eco.tcl) gives them delay buffers that reach 307.7 to 313.1 ps in its
-  estimate and repairs the hold miss, but its incremental detailed route stops on pin access
-  (DRT-1231) in this OpenROAD, so the final layout was built from the routed database without it.
+* Six symbol-input port registers get 181.7 to 181.9 ps at the fast corner, 0.1 to 0.3 ps under
+  the 182 ps floor of the FF window that this block states (the slow-corner window is met, 303.3 to
+  316.1 ps). The ECO stage's delay buffers aim at the slow-corner window only.
 * The sign-off's comparison of the final netlist with the RTL (rtl) fails, and its pending row
   reads 'tool:'. On this design its verdict follows its random draw: the synthesized netlist passes
   with the default draw and fails with three others in the same way as the final netlist, without a
@@ -82,8 +84,9 @@ Open (each with its figure in signoff/pending). The block is not signed off.
 * The clock trunk has double spacing but default width, since the layers allow no double width.
 * Weaknesses: IR drop has 0.25% of margin. The functional hold buffers gather on the deinterleaver's
   SRAM inputs and the LDPC extrinsic delay lines, and placing those stages under common leaves was
-  not tried (runs/hold_buffers.rst). The ECO's incremental route costs over an hour a pass on this
-  block.
+  not tried (runs/hold_buffers.rst). The ECO stage routes the whole block again (1 hour 50
+  minutes), because its incremental route stopped on pin access (DRT-1231); hold at FF has 6.1 ps of
+  margin and the port registers 3.3 ps above the slow-corner floor.
 
 ## Use
 
