@@ -324,7 +324,7 @@ signoff: $(BUILD)/6_final.odb views
 	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory lockstep || status=1; \
-	FEC_CHECK_DB=6_final FEC_SPEF=$(BUILD)/6_final_slow.spef \
+	FEC_CHECK_DB=6_final FEC_SPEF=$(BUILD)/6_final_%corner%.spef \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_insertion.tcl || status=1; \
 	$(PYTHON_EXE) scripts/check_no_256x64 $(BUILD)/6_final.v $(BUILD)/6_final.gds || status=1; \
 	$(PYTHON_EXE) scripts/check_slvt $(BUILD)/6_final.v || status=1; \

@@ -190,16 +190,15 @@ Sinks (flow 32a02e6)                   Mean insertion (ps)         Target (ps)
 =====================================  ==========================  ==================
 Every flop and SRAM clock pin on clk   237.3 to 316.1 at SS        at most 350
 Port registers on clk, SS              303.3 to 316.1              300 to 350
-Port registers on clk, FF              181.7 to 188.6              182 to 213 (open)
+Port registers on clk, FF              186.4 to 193.4              182 to 213
 =====================================  ==========================  ==================
 
 The tree was balanced on placement estimates that lie 20 to 40 ps above the extracted figures, so
 the port registers came out of routing at 267.2 to 282.3 ps. The ECO stage gives each port-register
 group one or two delay buffers, chosen on the extracted tree for the middle of the slow-corner
-window, which brought them into it. Six symbol-input registers (sym_valid_pin, sym_sof_pin and four
-of sym_data_pin) lie 0.1 to 0.3 ps under the floor of the fast-corner window, because the buffers
-were chosen at the slow corner only. The port skew that the sign-off measures from the clock mean is
-45.2 ps at SS, against its limit of 50 ps.
+window, which brought them into it, and also into the fast-corner window (4.4 ps above its floor,
+read with the extracted parasitics loaded for each corner). The port skew that the sign-off
+measures from the clock mean is 45.2 ps at SS, against its limit of 50 ps.
 
 
 Resets

@@ -34,5 +34,7 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "ECO, full detailed route, first attempt", "13f30da, route a53a4f4, working tree before 32a02e6", "ECO detailed route, stopped (ODB-0269)", "", "", "+10.1 (fast, estimated where changed)", "", "11 in the sixth pass", "62 cells added", "eco_full_route.rst"
    "rtl comparison on each stage's database", "13f30da, flow a53a4f4", "sign-off rtl only", "", "", "", "", "", "pass before the scan swap, fail after; synthesized netlist fails with --seed 2, 3, 4", "rtl_comparison_draw.rst"
    "fourth run: ECO with full detailed route, sign-off", "13f30da, route a53a4f4, flow 32a02e6", "GDS, sign-off", "+26.8", "0", "+6.1 (fast)", "0", "0", "11,698 um2 cells, 54.4%", "eco_full_route.rst"
+   "insertion check, parasitics per corner", "13f30da, fourth run's layout, check of 6ca6d7c and later", "insertion check only", "", "", "", "", "", "port registers 186.4 to 193.4 ps at FF (181.7 with one corner's parasitics)", "clock_insertion_corners.rst"
+   "rtl comparison, signoff 1.6d", "13f30da, fourth run's final netlist", "sign-off rtl only", "", "", "", "", "", "fail, 247 RTL and 109 netlist registers unpartnered", "rtl_comparison_draw.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -86,5 +86,18 @@ The lockstep simulation is two-state and zero-delay, so it sees no unknown value
 metastability, both sides share the SRAM models, and logic that the traffic does not reach (such as
 counter saturation) is not compared.
 
+Tried again with signoff 1.6d
+-----------------------------
+
+``signoff run signoff/fec_slice.toml --only rtl`` with signoff 1.6d, in the checkout, on the fourth
+run's final database (route a53a4f4, ECO and final stage of flow 32a02e6), failed in the same form::
+
+    note: 247 registers of the RTL have no partner: crossing.register_slice[4], crossing.register_slice[3], ...
+    note: 109 registers of the final netlist have no partner: _101403_, _101404_, _101405_, ...
+    SIGNOFF PARTIAL fec_slice (not signed off): 0 passed; open: rtl
+
+Its points.txt lists 16,336 points that are not proved, led by reg_rdata[22] to [31] and the inputs
+of llr_store.memory.macro, as before.
+
 Not done: a proof of the final netlist against the RTL by another tool, and a search for a draw
 under which the final netlist passes.

@@ -6,7 +6,12 @@ if {[info exists ::env(FEC_CHECK_DB)]} {
 }
 open_stage $stage
 if {[info exists ::env(FEC_SPEF)]} {
-  read_spef $::env(FEC_SPEF)
+  # one read per corner: a file read without -corner reaches the first corner only, and the
+  # fast corner was then timed without the extracted wires (4 to 5 ps early at the port
+  # registers in the fourth full run); %corner% in the path stands for the corner's name
+  foreach corner $corners {
+    read_spef -corner $corner [string map [list %corner% $corner] $::env(FEC_SPEF)]
+  }
 } else {
   estimate_parasitics -placement
 }

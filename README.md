@@ -42,7 +42,7 @@ mutant proofs and the differential simulation earlier the same day on the same R
 | Final netlist against the RTL | proved or sampled | sign-off check open ('tool:', its verdict follows its random draw); lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles | make signoff and make lockstep, 32a02e6 |
 | Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | make signoff, 32a02e6 |
 | Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 237.3 to 316.1 ps (late arrival at most 337.4 ps) | make signoff, 32a02e6 |
-| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 303.3 to 316.1 ps at SS; 181.7 to 188.6 ps at FF, 6 symbol-input registers 0.1 to 0.3 ps under the FF floor (open) | make signoff, 32a02e6 |
+| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 303.3 to 316.1 ps at SS; 186.4 to 193.4 ps at FF | make signoff, 32a02e6; insertion check with parasitics per corner, 6ca6d7c and later |
 | SLVT share | at most 28% | 8.2% of 68,986 cells | make signoff, 32a02e6 |
 | No 256x64 instance in netlist or GDS | none | none | make signoff, 32a02e6 |
 | Reset leaves no control output unknown (four-state) | none unknown | pass | make signoff, 32a02e6 |
@@ -65,9 +65,6 @@ structure (runs/route_full.rst, runs/route_third.rst).
 
 Open (each with its figure in signoff/pending). The block is not signed off.
 
-* Six symbol-input port registers get 181.7 to 181.9 ps at the fast corner, 0.1 to 0.3 ps under
-  the 182 ps floor of the FF window that this block states (the slow-corner window is met, 303.3 to
-  316.1 ps). The ECO stage's delay buffers aim at the slow-corner window only.
 * The sign-off's comparison of the final netlist with the RTL (rtl) fails, and its pending row
   reads 'tool:'. On this design its verdict follows its random draw: the synthesized netlist passes
   with the default draw and fails with three others in the same way as the final netlist, without a
@@ -86,7 +83,8 @@ Open (each with its figure in signoff/pending). The block is not signed off.
   SRAM inputs and the LDPC extrinsic delay lines, and placing those stages under common leaves was
   not tried (runs/hold_buffers.rst). The ECO stage routes the whole block again (1 hour 50
   minutes), because its incremental route stopped on pin access (DRT-1231); hold at FF has 6.1 ps of
-  margin and the port registers 3.3 ps above the slow-corner floor.
+  margin and the port registers 3.3 ps above the slow-corner floor and 4.4 ps above the fast-corner
+  floor.
 
 ## Use
 
