@@ -213,14 +213,20 @@ hold-split:
 
 # $(1) script in flow/, $(2) database or netlist it reads, $(3) database it writes,
 # $(4) other scripts that it sources
+# the detailed routes of the route and ECO stages run at 12 threads, the other stages at
+# THREADS; a run repeats exactly only at the same count, so the count is part of the stamp
+STAGE_THREADS_route := 12
+STAGE_THREADS_eco := 12
+stage_threads = $(or $(STAGE_THREADS_$(1)),$(THREADS))
+
 define stage
 $(1): $(BUILD)/$(3).odb
 
 $(BUILD)/stamps/$(1).stamp: FORCE
-	$$(call write_stamp,flow/$(1).tcl flow/common.tcl $(4) $(CONSTRAINTS))
+	$$(call write_stamp,flow/$(1).tcl flow/common.tcl $(4) $(CONSTRAINTS),threads $$(call stage_threads,$(1)))
 
 $(BUILD)/$(3).odb: $(BUILD)/$(2) $(BUILD)/stamps/$(1).stamp
-	$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1).log
+	FEC_THREADS=$$(call stage_threads,$(1)) $(OPENROAD) -exit -no_splash -threads $$(call stage_threads,$(1)) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1).log
 endef
 
 $(eval $(call stage,floorplan,1_synth.v,2_1_floorplan))
@@ -315,12 +321,15 @@ lockstep:
 lockstep-fails:
 	$(PYTHON_EXE) tests/lockstep/run $(LOCKSTEP_NETLIST) --work $(LOCKSTEP_WORK) --bad
 
-# the full sign-off, then the project's own checks on the final layout; every check runs,
+# the full sign-off and, side by side with it, the project's own checks on the final layout;
+# the view read-back compares with the sign-off's slack, so it comes last; every check runs,
 # and the target fails if any of them failed
 signoff: $(BUILD)/6_final.odb views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory views-readback || status=1; \
+	rm -f build/signoff-full.log build/signoff-full.status; \
+	{ signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record > build/signoff-full.log 2>&1; \
+	  echo $$? > build/signoff-full.status; } & \
+	signoff_job=$$!; \
 	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory lockstep || status=1; \
@@ -331,6 +340,10 @@ signoff: $(BUILD)/6_final.odb views
 	scripts/check_reset_x rtl $(XCHECK_WORK) || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	$(MAKE) --no-print-directory differential || status=1; \
+	wait $$signoff_job; \
+	cat build/signoff-full.log; \
+	test "$$(cat build/signoff-full.status 2>/dev/null)" = 0 || { echo "make signoff: the sign-off run failed or left no status"; status=1; }; \
+	$(MAKE) --no-print-directory views-readback || status=1; \
 	exit $$status
 
 # continuous integration: function checks, the flow through global placement with its own

@@ -36,5 +36,7 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "fourth run: ECO with full detailed route, sign-off", "13f30da, route a53a4f4, flow 32a02e6", "GDS, sign-off", "+26.8", "0", "+6.1 (fast)", "0", "0", "11,698 um2 cells, 54.4%", "eco_full_route.rst"
    "insertion check, parasitics per corner", "13f30da, fourth run's layout, check of 6ca6d7c and later", "insertion check only", "", "", "", "", "", "port registers 186.4 to 193.4 ps at FF (181.7 with one corner's parasitics)", "clock_insertion_corners.rst"
    "rtl comparison, signoff 1.6d", "13f30da, fourth run's final netlist", "sign-off rtl only", "", "", "", "", "", "fail, 247 RTL and 109 netlist registers unpartnered", "rtl_comparison_draw.rst"
+   "ECO, incremental route, three variants of the wires taken up", "13f30da, route a53a4f4, flow 6aee6d0 with a copy of the ECO stage", "ECO detailed route, stopped (DRT-1231)", "", "", "+10.1 (fast, estimated where changed)", "", "", "62 cells added", "eco_incremental.rst"
+   "make signoff with sign-off and checks side by side", "13f30da, fourth run's layout, flow of 6aee6d0 and later", "sign-off and project checks", "+26.8", "0", "+6.1 (fast)", "0", "0", "SIGNOFF OPEN, rtl open; formal 15 of 16", "signoff_side_by_side.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -101,10 +101,32 @@ invariants and fails on a compared output.
 Mutant 92 is not proved. In a reset that starts while ``loop_cycle`` is 9, the mutant sets
 ``boundary_a`` for one cycle. This advances ``pass_a`` once and loads another rotation into every
 unit, so the LDPC datapath, which has no reset, holds other values when the reset ends. The ports
-stay the same only if nothing that a reset leaves in that datapath ever reaches them, which is the
-property that makes the original slice independent of what it held before a reset. That property
-was not proved. A miter of the whole LDPC decoder with free datapath contents was judged out of
-reach of induction and was not tried.
+stay the same only if nothing that a reset leaves in that datapath ever reaches them.
+
+``survivor_92`` tries this on the decoder alone. The miter holds the original and the mutated
+ldpc_decoder on the same free inputs with one free core reset. Both copies start from one state in
+which every register is free but the same in both, and the first reset lasts three edges.
+``llr_read_en``, ``llr_read_addr`` and ``ldpc_done`` are compared in every cycle, and
+``ldpc_decision`` and ``ldpc_corrected`` only with ``ldpc_done``, because payload_out and
+error_counters take them only then. The invariants give the pipeline stages, posterior columns and
+check-node layers that hold values of an active codeword as a function of the loop cycle and the
+state and pass of each phase, and these must be equal in both copies. The schedule facts that they
+rest on are asserted on the original and taken as part of the start state. The base case passes,
+but the induction step of one cycle did not finish in 30 minutes with Yices or with Z3, so the job
+is undecided and fails the runner. In `make formal` it is given 20 minutes and ends in TIMEOUT, a
+listed miss.
+
+``cover_92`` reaches a changed ``boundary_a`` at the first reset edge and a changed ``rotated``
+two edges later, and ``negative_92_cover`` reaches neither with an unchanged copy, so the mutant
+does act inside the miter. ``negative_92`` sets ``done`` in reset and fails on ``ldpc_done`` at step
+1. A bounded run of the same miter passed 39 solver steps (16 cycles after the first reset) in 45
+minutes, far short of the first ``ldpc_done`` after a reset, about 150 cycles after it ends, so the
+bound covers nothing that the mutant can change.
+
+At the slice, payload_out loads ``ldpc_decision`` while its reset is asserted, so the mutant could
+reach ``pay_data`` only if a frame were copied after a core reset before the first ``ldpc_done``. The
+schedule puts that copy at T + 252 and the ``ldpc_done`` of its decode by T + 226. This was not
+proved.
 
 Results
 -------
@@ -134,6 +156,22 @@ negative_98_timing            FAIL    265       slice_timing.sv:247 (copy of an 
     formal: 12 passed, 0 failed
 
     real    13m44.242s
+
+That run was made before the mutant 92 jobs existed. These were run one at a time with sby, with an
+8 GB memory limit, the proof job with a limit of 30 minutes:
+
+=================  =========  ========  ===================================================
+Job                Result     Time (s)  Engine line
+=================  =========  ========  ===================================================
+survivor_92        undecided  1800      induction step 0, waiting for the solver
+cover_92           PASS       410       covers reached, steps 1 and 5
+negative_92_cover  FAIL       371       covers unreached, depth 6
+negative_92        FAIL       11        decoder_pair.sv:147 (``ldpc_done``), step 1
+=================  =========  ========  ===================================================
+
+The runner now holds 16 jobs. In `make signoff` on the fourth run's layout (runs/signoff_side_by_side.rst)
+it gave ``formal: 15 passed, 1 failed``, with survivor_92 in TIMEOUT at 1,201 s and every other job as
+expected (cover_92 PASS in 471 s, negative_92_cover FAIL in 502 s, negative_92 FAIL in 11 s).
 
 A copy of ``negative_18.sby`` under another name, given to the runner as a proof job, ended in
 ``FAIL`` with a counterexample, and the runner exited 1 (``formal: 0 passed, 1 failed``).
@@ -176,6 +214,8 @@ Not checked
 -----------
 
 * Mutant 92 at the ports.
+* The first ldpc_done before a copy after a core reset (payload_out takes ldpc_decision during
+  reset).
 * Start states other than zeros. The proofs start from zeros, as the sign-off's check does. From
   any other start the leaf resets are equal five cycles later.
 * The proofs read the macro models of ``models/`` and the latch model of the clock gate, not the

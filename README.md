@@ -60,8 +60,15 @@ designed clock tree with post-tree repair, routing, the GDS, the hand-off views 
 SS, TT and FF, netlist, SPEF, SDC per mode and corner) with their read-back, and the full sign-off run with
 its record in runs/signoff.csv. Setup, hold, clock-pin slew, the slew limit, IR drop, DRC, LVS and routing
 pass. The ECO stage (flow/eco.tcl) on the routed database adds delay buffers on the port-register
-branches and hold buffers, and routes the block again in detail (runs/eco_full_route.rst). The clock-pin slew and the scan_en slew of the second run were closed in the tree's
-structure (runs/route_full.rst, runs/route_third.rst).
+branches and hold buffers, and routes the block again in detail (runs/eco_full_route.rst). The
+clock-pin slew and the scan_en slew of the second run were closed in the tree's structure
+(runs/route_full.rst, runs/route_third.rst). The port-register insertion is met at both corners;
+its fourth-run failure at FF came from the check, which read the parasitics for one corner only
+(runs/clock_insertion_corners.rst).
+
+Changed since the fourth run and not yet run to the end: the route and ECO stages route at 12
+threads instead of 8, so a rebuild gives a layout other than the one whose figures are shown above,
+and `make signoff` runs the sign-off side by side with the project's checks.
 
 Open (each with its figure in signoff/pending). The block is not signed off.
 
@@ -73,8 +80,11 @@ Open (each with its figure in signoff/pending). The block is not signed off.
   sign-off's bench on the final netlist, and tests/lockstep, which simulates the RTL and the final
   netlist side by side on random legal traffic of both clocks and compares every output on every
   cycle (`make lockstep`). The block is not signed off while this row stands.
-* Mutant 92 (the reset of LDPC unit 0's control) is not decided. Mutants 18, 98 and 101 survive the
-  sign-off's check but are proved equivalent at the ports (runs/mutant_survivors.rst).
+* Mutant 92 (the reset of LDPC unit 0's control) is not decided. Its proof job on the LDPC decoder
+  (survivor_92) passes the base case, but the induction step gives no answer in 30 minutes, and a
+  bounded run reaches only 16 cycles after the reset, far short of the first decode. The job stays
+  in `make formal` with a 20-minute limit and fails it. Mutants 18, 98 and 101 survive the sign-off's
+  check but are proved equivalent at the ports (runs/mutant_survivors.rst).
 * The cell count, 62,218, is about 24% above the 50,000 of the requirements. The plan's estimate was
   wrong, not the design: with LDPC_UNITS at 4 the check messages, posterior phases, extrinsic delay
   lines and output buffer need these cells (runs/synthesis_size.rst), and no function was cut.
@@ -82,7 +92,8 @@ Open (each with its figure in signoff/pending). The block is not signed off.
 * Weaknesses: IR drop has 0.25% of margin. The functional hold buffers gather on the deinterleaver's
   SRAM inputs and the LDPC extrinsic delay lines, and placing those stages under common leaves was
   not tried (runs/hold_buffers.rst). The ECO stage routes the whole block again (1 hour 50
-  minutes), because its incremental route stopped on pin access (DRT-1231); hold at FF has 6.1 ps of
+  minutes at 8 threads), because its incremental route stops on pin access (DRT-1231) however many
+  wires are taken up (runs/eco_incremental.rst); hold at FF has 6.1 ps of
   margin and the port registers 3.3 ps above the slow-corner floor and 4.4 ps above the fast-corner
   floor.
 
@@ -98,9 +109,9 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from that command signs 
 | `make synth` | platform copy without fakeram_256x64, then ORFS synthesis |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | own stages to detailed placement (with scan stitching), the clock tree with its repair and the chains stitched again in tree-leaf order, routing, the ECO on the routed database, and the final GDS; `FINAL_INPUT=5_route` leaves the ECO out |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, GDS, SPEF, SDC per mode and corner |
-| `make signoff` | the views, the full sign-off (`signoff run` with --record), then the project's checks: view read-back, floorplan and scan targets, scan shift, the RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation |
+| `make signoff` | the views, then the full sign-off (`signoff run` with --record) side by side with the project's checks: view read-back, floorplan and scan targets, scan shift, the RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation |
 | `make setup` | the setup script flow/setup_platform.py: a copy of the installed ASAP7 platform without fakeram_256x64 (the installed kit is not touched) |
-| `make formal`, `make differential` | proofs that mutants 18, 98 and 101 cannot show at the ports, and a differential simulation of each survivor against the RTL |
+| `make formal`, `make differential` | proofs that mutants 18, 98 and 101 cannot show at the ports and the undecided proof job for 92, and a differential simulation of each survivor against the RTL |
 | `make hold-split` | the hold buffers of a database by class, unit and pair of tree leaves |
 | `make views-readback`, `make pin-order` | every hand-off view read back by a tool; the pin order file from the final database |
 | `make scan-shift` | scan shift simulation of every chain of the final netlist |
