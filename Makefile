@@ -321,15 +321,18 @@ lockstep:
 lockstep-fails:
 	$(PYTHON_EXE) tests/lockstep/run $(LOCKSTEP_NETLIST) --work $(LOCKSTEP_WORK) --bad
 
-# the full sign-off and, side by side with it, the project's own checks on the final layout;
-# the view read-back compares with the sign-off's slack, so it comes last; every check runs,
-# and the target fails if any of them failed
+# the full sign-off and the mutant proofs in the background, the other project checks beside
+# them; the view read-back compares with the sign-off's slack, so it comes last; every check
+# runs, and the target fails if any of them failed
 signoff: $(BUILD)/6_final.odb views
 	status=0; \
 	rm -f build/signoff-full.log build/signoff-full.status; \
 	{ signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record > build/signoff-full.log 2>&1; \
 	  echo $$? > build/signoff-full.status; } & \
 	signoff_job=$$!; \
+	rm -f build/formal.log build/formal.status; \
+	{ $(MAKE) --no-print-directory formal > build/formal.log 2>&1; echo $$? > build/formal.status; } & \
+	formal_job=$$!; \
 	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory lockstep || status=1; \
@@ -338,8 +341,10 @@ signoff: $(BUILD)/6_final.odb views
 	$(PYTHON_EXE) scripts/check_no_256x64 $(BUILD)/6_final.v $(BUILD)/6_final.gds || status=1; \
 	$(PYTHON_EXE) scripts/check_slvt $(BUILD)/6_final.v || status=1; \
 	scripts/check_reset_x rtl $(XCHECK_WORK) || status=1; \
-	$(MAKE) --no-print-directory formal || status=1; \
 	$(MAKE) --no-print-directory differential || status=1; \
+	wait $$formal_job; \
+	cat build/formal.log; \
+	test "$$(cat build/formal.status 2>/dev/null)" = 0 || status=1; \
 	wait $$signoff_job; \
 	cat build/signoff-full.log; \
 	test "$$(cat build/signoff-full.status 2>/dev/null)" = 0 || { echo "make signoff: the sign-off run failed or left no status"; status=1; }; \
