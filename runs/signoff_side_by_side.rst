@@ -29,6 +29,7 @@ four-state reset                       pass
 mutant proofs (make formal)            15 passed, 1 failed (survivor_92, TIMEOUT at 1201 s)
 differential simulation                6 passed
 view read-back                         fail in this run, pass when run after the sign-off
+                                       (second run)
 =====================================  ==================================================
 
 The view read-back failed for all three netlist views::
@@ -40,5 +41,20 @@ written its report. The target now runs the read-back after the sign-off has end
 after the sign-off, `make views-readback` passed in 4 minutes (read_views: pass). The recipe in its
 new order was not run as a whole.
 
-The checks took about 50 minutes beside the sign-off, of which the mutant proofs took 26 (survivor_92
-alone 20), so `make signoff` now costs about 55 minutes after the views instead of about 90.
+Second run, recipe as committed
+-------------------------------
+
+The recipe was then run as a whole in its committed order (flow eb8d754: sign-off and mutant proofs
+in the background, read-back last), again with THREADS=4 on the same layout, while CI ran beside it.
+It took 40 minutes from start to end, against about 90 for the checks one after another::
+
+    SIGNOFF OPEN fec_slice (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    survivor_92                  TIMEOUT   1201 s  wrong, expected PASS  /work/main/build/formal/survivor_92.log
+    formal: 15 passed, 1 failed
+    differential: 6 passed, 0 failed
+    read_views: pass
+    make: *** [Makefile:328: signoff] Error 1
+
+Every other check passed with the figures of the table above. The sign-off exits with status 0 on
+SIGNOFF OPEN, so the target's failure came from the mutant proofs alone (survivor_92 undecided,
+runs/mutant_survivors.rst).

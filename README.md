@@ -67,8 +67,11 @@ its fourth-run failure at FF came from the check, which read the parasitics for 
 (runs/clock_insertion_corners.rst).
 
 Changed since the fourth run and not yet run to the end: the route and ECO stages route at 12
-threads instead of 8, so a rebuild gives a layout other than the one whose figures are shown above,
-and `make signoff` runs the sign-off side by side with the project's checks.
+threads instead of 8. The first two passes of the route stage's detailed route gave the same
+violations at 12 threads as at 8 (runs/route_threads.rst), but a whole run at 12 threads was not
+made, so a rebuild may give a layout other than the one whose figures are shown above. `make
+signoff` runs the sign-off and the mutant proofs in the background, beside the other checks
+(runs/signoff_side_by_side.rst).
 
 Open (each with its figure in signoff/pending). The block is not signed off.
 
