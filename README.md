@@ -16,11 +16,10 @@ description, which gives everything seen at the ports, are in doc/.
 
 Figures come from the runs named in the last column; runs/ holds their records. The routed figures
 are from the fourth run (RTL 13f30da, routed database of flow a53a4f4, ECO stage, final stage and
-views of flow 32a02e6, runs/eco_full_route.rst). Its sign-off, run in the checkout with the lock
-compared, gave SIGNOFF FAIL: rtl open under its 'tool:' row, and slack failed only because its
-pending row had nothing left to hold (the row was then removed). 26 checks passed. The sign-off
-and the project's checks of `make signoff` were run side by side with the same commands, and the
-mutant proofs and the differential simulation earlier the same day on the same RTL.
+views of flow 32a02e6, runs/eco_full_route.rst). `make signoff` of flow eb8d754 was run again on
+that layout (runs/signoff_side_by_side.rst): the sign-off, in the checkout with the lock compared,
+gave SIGNOFF OPEN with 27 checks passed and rtl open under its 'tool:' row, and every project check
+passed except the undecided proof job for mutant 92. The block is not signed off.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
