@@ -97,7 +97,12 @@ run's final database (route a53a4f4, ECO and final stage of flow 32a02e6), faile
     SIGNOFF PARTIAL fec_slice (not signed off): 0 passed; open: rtl
 
 Its points.txt lists 16,336 points that are not proved, led by reg_rdata[22] to [31] and the inputs
-of llr_store.memory.macro, as before.
+of llr_store.memory.macro, as before. The same command on the synthesized netlist as the final
+database (files.odb set to 1_synth.odb in a copy of the checkout of 7858609) passed with the default
+draw, as under the earlier version::
+
+    note: not a full proof: 3 of 50484 compare points rest on 20000 random cycles (deinterleave.bank_2.address[6], deinterleave.bank_3.address[5], deinterleave.bank_3.address[6])
+    note: nothing fails under the pending row fec_slice:rtl in signoff 1.6d: remove the row if its fault is mended
 
 Not done: a proof of the final netlist against the RTL by another tool, and a search for a draw
 under which the final netlist passes.
