@@ -9,9 +9,10 @@ on reg_clk and holds 12 SRAM macros. Signals use M1 to M7, and M8 and M9 carry p
 straps as the supply pins. The outline, floorplan and clock plan are given in the fec_slice
 specification, and the ports and registers in the fec_slice interface specification.
 
-Every figure below that comes from a layout is from the fourth run, on RTL 13f30da with the routed
-database of flow a53a4f4 and the ECO stage, final stage and views of flow 32a02e6 (die 238.248 x
-120.42 um), unless a table names the second run (flow 98795c3). The block is not signed off, and the README lists what is open.
+Every figure below that comes from a layout is from the release 1.0 run, ``make signoff`` on a clean
+checkout of 5add456 (RTL 13f30da, die 238.248 x 120.42 um). That run rebuilt the layout of the
+fourth run (routed database of flow a53a4f4, ECO stage, final stage and views of flow 32a02e6) with
+the same figures. The block is not signed off, and the README lists what is open.
 
 
 Hand-off views
@@ -52,7 +53,7 @@ scripts/read_views reads every view except the GDS and the shift SDC back with a
 the LEF on the technology LEF in OpenROAD, times the netlist with the SPEF and the functional SDC in
 OpenSTA one corner at a time against the sign-off figures, and times each Liberty view in OpenSTA
 inside a top that holds the block as one cell, against the port budgets below. The read-back of the
-views of flow 32a02e6 gave:
+release views gave:
 
 * The LEF places every signal pin on its edge in the order of doc/pin_order.csv, obstructs M1 to M7
   only, and gives VDD and VSS as pins on M8 (11 each) and M9 (22 each).
@@ -147,25 +148,26 @@ because the views' arcs are counted from the block's clock pins:
 =======  =============  ==================
 Corner   clk mean (ps)  reg_clk mean (ps)
 =======  =============  ==================
-SS       280.4          65.6
-TT       214.6          49.0
-FF       176.5          39.5
+SS       270.9          67.2
+TT       207.3          50.4
+FF       170.3          40.8
 =======  =============  ==================
 
-The worst port slack on the netlist with its SPEF and the committed constraints (flow 98795c3) is:
+The worst port slack on the release netlist with its SPEF and the committed constraints, as the
+view read-back measured it, is:
 
 =================  ================  ===============
 Interface          Setup at SS (ps)  Hold at FF (ps)
 =================  ================  ===============
-Symbol input       340.1             24.6
-Payload            310.8             19.4
-Payload ready      117.1             32.1
-Register port in   5,629.6           19.6
-Register port out  4,566.3           58.3
-Scan in, clk       328.6             11.2
-Scan out, clk      279.3             58.9
-Scan in, reg_clk   5,650.2           31.2
-Scan out, reg_clk  4,625.8           68.2
+Symbol input       373.3             6.1
+Payload            237.6             42.7
+Payload ready      105.2             20.0
+Register port in   5,646.9           17.5
+Register port out  4,576.7           54.0
+Scan in, clk       346.5             14.7
+Scan out, clk      305.2             63.6
+Scan in, reg_clk   5,678.6           20.4
+Scan out, reg_clk  4,646.9           59.7
 =================  ================  ===============
 
 pay_status[3] and reg_rdata[24] are constant 0, and reg_wdata[31:22], [15:14] and [7:6] are not read,
@@ -182,11 +184,11 @@ corner. The equalizer and the deframer must be built to the same window.
 
 The specification leaves the fast-corner window to integration. This block's tree gives a fast to
 slow ratio of 0.607 at the port registers, so the window at FF is 182 to 213 ps, and the project's
-insertion check holds the port registers to both windows. The table holds the figures of the fourth
+insertion check holds the port registers to both windows. The table holds the figures of the release
 run, remeasured by that check on every new layout.
 
 =====================================  ==========================  ==================
-Sinks (flow 32a02e6)                   Mean insertion (ps)         Target (ps)
+Sinks (release run)                    Mean insertion (ps)         Target (ps)
 =====================================  ==========================  ==================
 Every flop and SRAM clock pin on clk   237.3 to 316.1 at SS        at most 350
 Port registers on clk, SS              303.3 to 316.1              300 to 350
@@ -255,7 +257,7 @@ Power and IR drop
 =================
 
 The power comes from the workload run of the testbench (functional mode, typical corner, 0.70 V)
-on the final layout of flow 32a02e6. Both rails carry the same current.
+on the release layout. Both rails carry the same current.
 
 =====  ==========  =============  ==================  ===========================================
 Rail   Power (mW)  Current (mA)   Static IR drop      Worst point
@@ -307,7 +309,7 @@ These figures are estimates:
 
 * Timing through the SRAMs, whose views are typical only and carry a 10% derate at every corner.
   The worst hold at FF of the second run (+9.5 ps, flow 98795c3) ended on the data pin of a 64x28
-  macro and was such an estimate. The fourth run's worst hold (+6.1 ps, sym_data[11] to its pin
+  macro and was such an estimate. The release run's worst hold (+6.1 ps, sym_data[11] to its pin
   register) touches no macro.
 * SRAM power, and with it the total power and the IR drop. The macros have no characterized power,
   and the 57.6 mW is their kit model's figure plus the 21.0 mW that the fec_slice specification,

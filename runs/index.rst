@@ -39,5 +39,6 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "ECO, incremental route, three variants of the wires taken up", "13f30da, route a53a4f4, flow 6aee6d0 with a copy of the ECO stage", "ECO detailed route, stopped (DRT-1231)", "", "", "+10.1 (fast, estimated where changed)", "", "", "62 cells added", "eco_incremental.rst"
    "make signoff with sign-off and checks side by side", "13f30da, fourth run's layout, flow of 6aee6d0 and later", "sign-off and project checks", "+26.8", "0", "+6.1 (fast)", "0", "0", "SIGNOFF OPEN, rtl open; formal 15 of 16", "signoff_side_by_side.rst"
    "detailed route at 12 threads", "13f30da, tree of flow a53a4f4, flow 78d1452", "detailed route, stopped in the third pass", "", "", "", "0", "2,840 after the second pass, as at 8 threads", "", "route_threads.rst"
+   "release 1.0: make signoff on a clean clone, then the release sign-off", "13f30da, flow 5add456", "GDS, sign-off", "+26.8", "0", "+6.1 (fast)", "0", "0", "SIGNOFF OPEN (make signoff) and SIGNOFF FAIL (release bars), rtl alone; formal 15 of 16", "release_1_0.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -10,41 +10,42 @@ of layered min-sum and sends 421 information bits a frame on a 16-bit valid/read
 register port for thresholds and counters. The fec_slice specification and the interface
 description, which gives everything seen at the ports, are in doc/.
 
-![fec_slice, routed: macros blue, clock-tree cells red](doc/layout.png)
+![fec_slice, routed in the release run: macros blue, clock-tree cells red](doc/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column; runs/ holds their records. The routed figures
-are from the fourth run (RTL 13f30da, routed database of flow a53a4f4, ECO stage, final stage and
-views of flow 32a02e6, runs/eco_full_route.rst). `make signoff` of flow eb8d754 was run again on
-that layout (runs/signoff_side_by_side.rst): the sign-off, in the checkout with the lock compared,
-gave SIGNOFF OPEN with 27 checks passed and rtl open under its 'tool:' row, and every project check
-passed except the undecided proof job for mutant 92. The block is not signed off.
+Release 1.0 is commit 5add456 (doc/release.rst). Its release run, `make signoff` on a clean clone
+with an empty build folder and then `signoff run signoff/fec_slice.toml --release`
+(runs/release_1_0.rst), rebuilt the fourth run's layout exactly (RTL 13f30da, the same final DEF and
+netlist), so the figures below are the release run's. The sign-off gave SIGNOFF OPEN with 26 checks
+passed and rtl open under its 'tool:' row, and SIGNOFF FAIL under the release bars with 28 passed
+and rtl failed. Every project check passed except the undecided proof job for mutant 92. **The
+block is not signed off.**
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, 32a02e6 |
-| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, 32a02e6 |
-| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench, gatesim) | make signoff, 32a02e6 |
-| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | make signoff, 32a02e6 |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 98, 101 proved equivalent, 92 open | make signoff and make formal, 32a02e6 |
-| Cells | plan about 50,000; locked ceiling 100,000 | 62,218 and 12 macros after synthesis (see below) | make synth, a53a4f4 |
-| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 49.7%; 54.4% after routing | make signoff, 32a02e6 |
-| Setup, slow corner, extracted | no violation | +26.8 ps | make signoff, 32a02e6 |
-| Hold, fast corner, extracted | no violation | +6.1 ps (func and shift) | make signoff, 32a02e6 |
-| Clock-pin slew at typical | at most 60 ps | 33.1 ps | make signoff, 32a02e6 |
-| Slew limit of the cells | 320 ps | pass | make signoff, 32a02e6 |
-| Static IR drop | at most 2.5% per rail | 2.25% VDD, 2.22% VSS | make signoff, 32a02e6 |
-| Power, workload at TT | estimate | 87.6 mW (SRAMs 57.6 mW) | make signoff, 32a02e6 |
-| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | make signoff, 32a02e6 |
-| Equivalence with the synthesized netlist | proved | pass | make signoff, 32a02e6 |
-| Final netlist against the RTL | proved or sampled | sign-off check open ('tool:', its verdict follows its random draw); lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles | make signoff and make lockstep, 32a02e6 |
-| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | make signoff, 32a02e6 |
-| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 237.3 to 316.1 ps (late arrival at most 337.4 ps) | make signoff, 32a02e6 |
-| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 303.3 to 316.1 ps at SS; 186.4 to 193.4 ps at FF | make signoff, 32a02e6; insertion check with parasitics per corner, 6ca6d7c and later |
-| SLVT share | at most 28% | 8.2% of 68,986 cells | make signoff, 32a02e6 |
-| No 256x64 instance in netlist or GDS | none | none | make signoff, 32a02e6 |
-| Reset leaves no control output unknown (four-state) | none unknown | pass | make signoff, 32a02e6 |
+| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, release run, 5add456 |
+| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, release run, 5add456 |
+| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench, gatesim) | release run, 5add456 |
+| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | release run, 5add456 |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 98, 101 proved equivalent, 92 open | release run, 5add456 |
+| Cells | plan about 50,000; locked ceiling 100,000 | 62,137 by the sign-off's count (62,218 in the flow's synthesis report) and 12 macros (see below) | release run, 5add456 |
+| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 49.7%; 54.4% after routing | release run, 5add456 |
+| Setup, slow corner, extracted | no violation | +26.8 ps | release run, 5add456 |
+| Hold, fast corner, extracted | no violation | +6.1 ps (func and shift) | release run, 5add456 |
+| Clock-pin slew at typical | at most 60 ps | 33.1 ps | release run, 5add456 |
+| Slew limit of the cells | 320 ps | pass | release run, 5add456 |
+| Static IR drop | at most 2.5% per rail | 2.25% VDD, 2.22% VSS | release run, 5add456 |
+| Power, workload at TT | estimate | 87.6 mW (SRAMs 57.6 mW) | release run, 5add456 |
+| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | release run, 5add456 |
+| Equivalence with the synthesized netlist | proved | pass | release run, 5add456 |
+| Final netlist against the RTL | proved or sampled | sign-off check open ('tool:', its verdict follows its random draw); lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles | release run, 5add456 |
+| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | release run, 5add456 |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 237.3 to 316.1 ps (late arrival at most 337.4 ps) | release run, 5add456 |
+| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 303.3 to 316.1 ps at SS; 186.4 to 193.4 ps at FF | release run, 5add456 |
+| SLVT share | at most 28% | 8.2% of 68,986 cells | release run, 5add456 |
+| No 256x64 instance in netlist or GDS | none | none | release run, 5add456 |
+| Reset leaves no control output unknown (four-state) | none unknown | pass | release run, 5add456 |
 
 ## Status
 
@@ -65,12 +66,10 @@ clock-pin slew and the scan_en slew of the second run were closed in the tree's 
 its fourth-run failure at FF came from the check, which read the parasitics for one corner only
 (runs/clock_insertion_corners.rst).
 
-Changed since the fourth run and not yet run to the end: the route and ECO stages route at 12
-threads instead of 8. The first two passes of the route stage's detailed route gave the same
-violations at 12 threads as at 8 (runs/route_threads.rst), but a whole run at 12 threads was not
-made, so a rebuild may give a layout other than the one whose figures are shown above. `make
-signoff` runs the sign-off and the mutant proofs in the background, beside the other checks
-(runs/signoff_side_by_side.rst).
+The route and ECO stages route at 12 threads. In the release run their detailed routes took 1 hour
+34 minutes and 1 hour 14 minutes, against 2 hours and 1 hour 50 minutes at 8 threads, and gave the
+same layout. `make signoff` runs the sign-off and the mutant proofs in the background, beside the
+other checks, and took 4 hours 18 minutes from an empty build folder (runs/release_1_0.rst).
 
 Open (each with its figure in signoff/pending). The block is not signed off.
 
@@ -87,17 +86,18 @@ Open (each with its figure in signoff/pending). The block is not signed off.
   bounded run reaches only 16 cycles after the reset, far short of the first decode. The job stays
   in `make formal` with a 20-minute limit and fails it. Mutants 18, 98 and 101 survive the sign-off's
   check but are proved equivalent at the ports (runs/mutant_survivors.rst).
-* The cell count, 62,218, is about 24% above the 50,000 of the requirements. The plan's estimate was
+* The cell count, 62,137 by the sign-off's count, is about 24% above the 50,000 of the requirements. The plan's estimate was
   wrong, not the design: with LDPC_UNITS at 4 the check messages, posterior phases, extrinsic delay
   lines and output buffer need these cells (runs/synthesis_size.rst), and no function was cut.
 * The clock trunk has double spacing but default width, since the layers allow no double width.
 * Weaknesses: IR drop has 0.25% of margin. The functional hold buffers gather on the deinterleaver's
   SRAM inputs and the LDPC extrinsic delay lines, and placing those stages under common leaves was
-  not tried (runs/hold_buffers.rst). The ECO stage routes the whole block again (1 hour 50
-  minutes at 8 threads), because its incremental route stops on pin access (DRT-1231) however many
-  wires are taken up (runs/eco_incremental.rst); hold at FF has 6.1 ps of
+  not tried (runs/hold_buffers.rst). The ECO stage routes the whole block again (1 hour 14
+  minutes at 12 threads), because its incremental route stops on pin access (DRT-1231) however many
+  wires are taken up (runs/eco_incremental.rst). Hold at FF has 6.1 ps of
   margin and the port registers 3.3 ps above the slow-corner floor and 4.4 ps above the fast-corner
-  floor.
+  floor. The Liberty views are up to 53 ps optimistic in setup at SS and 25 ps in hold at FF against
+  the netlist with its SPEF (doc/integration.rst). doc/release.rst lists the weaknesses in full.
 
 ## Use
 
