@@ -112,6 +112,7 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from that command signs 
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | own stages to detailed placement (with scan stitching), the clock tree with its repair and the chains stitched again in tree-leaf order, routing, the ECO on the routed database, and the final GDS; `FINAL_INPUT=5_route` leaves the ECO out |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, GDS, SPEF, SDC per mode and corner |
 | `make signoff` | the views, then the full sign-off (`signoff run` with --record) side by side with the project's checks: view read-back, floorplan and scan targets, scan shift, the RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation |
+| `signoff run signoff/fec_slice.toml --release` | after `make signoff`, the sign-off with the release bars, under which an open item fails (release 1.0: runs/release_1_0.rst) |
 | `make setup` | the setup script flow/setup_platform.py: a copy of the installed ASAP7 platform without fakeram_256x64 (the installed kit is not touched) |
 | `make formal`, `make differential` | proofs that mutants 18, 98 and 101 cannot show at the ports and the undecided proof job for 92, and a differential simulation of each survivor against the RTL |
 | `make hold-split` | the hold buffers of a database by class, unit and pair of tree leaves |
