@@ -63,9 +63,9 @@ Open items
   the sign-off, and the lockstep simulation of the RTL and the final netlist matches on every
   output and cycle in three seeds. The item stays in signoff/pending under a 'tool:' row.
 * Mutant 92 (the reset of the LDPC decoder's boundary_a) is not decided. Its proof job passes the
-  base case, but the induction step gives no answer in 20 minutes, and a bounded run reached only
-  16 cycles after the reset (runs/mutant_survivors.rst). Mutants 18, 98 and 101 are proved
-  equivalent at the ports.
+  base case, but the induction step gives no answer in 20 minutes, PDR stopped converging, and a
+  bounded run reached only 16 cycles after the reset (runs/mutant_survivors.rst). Mutants 18, 98
+  and 101 are proved equivalent at the ports.
 * The cell count is 24% above the 50,000 of the requirements. The plan's estimate was wrong, and no
   function was cut (runs/synthesis_size.rst).
 

@@ -123,6 +123,12 @@ does act inside the miter. ``negative_92`` sets ``done`` in reset and fails on `
 minutes, far short of the first ``ldpc_done`` after a reset, about 150 cycles after it ends, so the
 bound covers nothing that the mutant can change.
 
+A third engine was tried on the same miter after the release run: ``abc pdr`` in place of
+``smtbmc yices``, with a limit of 55 minutes and 10 GB, and no other change to the job. ABC took
+the 159 assumptions as constraints and proved 23 of its at least 178 proof outputs (the last, output
+25 in frame 7, after 26 minutes). In the next 18 minutes it proved no further output, timing out on each
+in turn in frame 4, so the run was stopped as not converging. The job keeps its SMT engine.
+
 At the slice, payload_out loads ``ldpc_decision`` while its reset is asserted, so the mutant could
 reach ``pay_data`` only if a frame were copied after a core reset before the first ``ldpc_done``. The
 schedule puts that copy at T + 252 and the ``ldpc_done`` of its decode by T + 226. This was not

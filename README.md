@@ -82,8 +82,9 @@ Open (each with its figure in signoff/pending). The block is not signed off.
   netlist side by side on random legal traffic of both clocks and compares every output on every
   cycle (`make lockstep`). The block is not signed off while this row stands.
 * Mutant 92 (the reset of LDPC unit 0's control) is not decided. Its proof job on the LDPC decoder
-  (survivor_92) passes the base case, but the induction step gives no answer in 30 minutes, and a
-  bounded run reaches only 16 cycles after the reset, far short of the first decode. The job stays
+  (survivor_92) passes the base case, but the induction step gives no answer in 30 minutes, PDR
+  (abc pdr) stopped converging after 23 of its outputs, and a bounded run reaches only 16 cycles
+  after the reset, far short of the first decode. The job stays
   in `make formal` with a 20-minute limit and fails it. Mutants 18, 98 and 101 survive the sign-off's
   check but are proved equivalent at the ports (runs/mutant_survivors.rst).
 * The cell count, 62,137 by the sign-off's count, is about 24% above the 50,000 of the requirements. The plan's estimate was
