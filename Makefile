@@ -40,7 +40,7 @@ $(PLATFORM_DIGEST): FORCE
 
 SYNTH_WORK := $(CURDIR)/build/synth
 SYNTH_RESULTS := $(SYNTH_WORK)/results/asap7/fec_slice/base
-SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) flow/config.mk
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) flow/config.mk flow/synth_keep.tcl
 
 # the platform sets its own list, so DFFHQx4 (no scan twin) is barred here on the command line
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*

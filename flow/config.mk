@@ -34,3 +34,7 @@ export SYNTH_ARGS = -noabc
 
 # kept flat, because hierarchical synthesis gave 10% more cells and brought SLVT to 27%
 export SYNTH_HIERARCHICAL = 0
+
+# the reset trees' replicas, marked keep in the RTL, stay single flip-flops under their own names;
+# merged by synthesis, they left the comparison with the RTL without partners for them
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
