@@ -22,6 +22,12 @@ passed and rtl open under its 'tool:' row, and SIGNOFF FAIL under the release ba
 and rtl failed. Every project check passed except the undecided proof job for mutant 92. **The
 block is not signed off.**
 
+Since the release, synthesis keeps the reset trees' replicas as flip-flops of their own (9b2a05f).
+Their merging by Yosys was the cause of the rtl failure, not the comparison's draw: the synthesized
+and scan-stage netlists of the new synthesis pass rtl under four draws, where the old synthesis
+failed (runs/rtl_reset_replicas.rst), and the 'tool:' row is withdrawn. No full run of the new
+synthesis has landed yet, so the figures below are still the release run's.
+
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
 | Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, release run, 5add456 |
@@ -39,7 +45,7 @@ block is not signed off.**
 | Power, workload at TT | estimate | 87.6 mW (SRAMs 57.6 mW) | release run, 5add456 |
 | Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | release run, 5add456 |
 | Equivalence with the synthesized netlist | proved | pass | release run, 5add456 |
-| Final netlist against the RTL | proved or sampled | sign-off check open ('tool:', its verdict follows its random draw); lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles | release run, 5add456 |
+| Final netlist against the RTL | proved or sampled | release run: fail, from the merged reset replicas; lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles. Synthesized and scan-stage netlists with the replicas kept: pass under four draws | release run, 5add456; runs/rtl_reset_replicas.rst, 9b2a05f |
 | Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | release run, 5add456 |
 | Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 237.3 to 316.1 ps (late arrival at most 337.4 ps) | release run, 5add456 |
 | Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 303.3 to 316.1 ps at SS; 186.4 to 193.4 ps at FF | release run, 5add456 |
@@ -71,16 +77,11 @@ The route and ECO stages route at 12 threads. In the release run their detailed 
 same layout. `make signoff` runs the sign-off and the mutant proofs in the background, beside the
 other checks, and took 4 hours 18 minutes from an empty build folder (runs/release_1_0.rst).
 
-Open (each with its figure in signoff/pending). The block is not signed off.
+Open. The block is not signed off until a routed database of the new synthesis passes the sign-off.
 
-* The sign-off's comparison of the final netlist with the RTL (rtl) fails, and its pending row
-  reads 'tool:'. On this design its verdict follows its random draw: the synthesized netlist passes
-  with the default draw and fails with three others in the same way as the final netlist, without a
-  counterexample (runs/rtl_comparison_draw.rst). What stands in: the sign-off's equivalence of the
-  final netlist with the synthesized one (proved), the rtl pass of the synthesized netlist, the
-  sign-off's bench on the final netlist, and tests/lockstep, which simulates the RTL and the final
-  netlist side by side on random legal traffic of both clocks and compares every output on every
-  cycle (`make lockstep`). The block is not signed off while this row stands.
+* The comparison of the final netlist with the RTL (rtl) failed in the release run because
+  synthesis merged the reset trees' replicas. The fix (9b2a05f) passes on the synthesized and
+  scan-stage netlists; it has no pending row, and a routed database of it has not been judged yet.
 * Mutant 92 (the reset of LDPC unit 0's control) is not decided. Its proof job on the LDPC decoder
   (survivor_92) passes the base case, but the induction step gives no answer in 30 minutes, PDR
   (abc pdr) stopped converging after 23 of its outputs, and a bounded run reaches only 16 cycles
