@@ -9,10 +9,10 @@ on reg_clk and holds 12 SRAM macros. Signals use M1 to M7, and M8 and M9 carry p
 straps as the supply pins. The outline, floorplan and clock plan are given in the fec_slice
 specification, and the ports and registers in the fec_slice interface specification.
 
-Every figure below that comes from a layout is from the release 1.0 run, ``make signoff`` on a clean
-checkout of 5add456 (RTL 13f30da, die 238.248 x 120.42 um). That run rebuilt the layout of the
-fourth run (routed database of flow a53a4f4, ECO stage, final stage and views of flow 32a02e6) with
-the same figures. The block is not signed off, and the README lists what is open.
+Every figure below that comes from a layout is from the release 1.1 run, ``make signoff`` on a clean
+clone of 9b2a05f fast-forwarded to cd45d86 before any stage read the commits between (RTL 13f30da,
+die 238.248 x 120.42 um), recorded in runs/release_1_1.rst. Its sign-off gave SIGNOFF PASS; the
+README lists what is still open outside the sign-off.
 
 
 Hand-off views
@@ -58,10 +58,11 @@ release views gave:
 * The LEF places every signal pin on its edge in the order of doc/pin_order.csv, obstructs M1 to M7
   only, and gives VDD and VSS as pins on M8 (11 each) and M9 (22 each).
 * The netlist with its SPEF and the functional SDC view of the same corner gives the sign-off's
-  worst setup and hold at SS and FF within 0.01 ps (FF hold +6.14 ps against +6.15 ps).
+  worst setup and hold at SS and FF within 0.15 ps (FF hold +7.44 ps against +7.43 ps, FF setup
+  +316.85 ps against +317.00 ps).
 * The Liberty views meet every port budget. They are up to 53 ps more optimistic in setup at SS
-  (pay_ready, 157.9 against 105.2 ps) and 25 ps in hold at FF (the symbol input, 31.1 against
-  6.1 ps) than the netlist with its SPEF, so they are fit for planning, and the chip's timing
+  (pay_ready, 178.2 against 125.1 ps) and 26 ps in hold at FF (pay_ready, 42.1 against
+  16.1 ps) than the netlist with its SPEF, so they are fit for planning, and the chip's timing
   sign-off should use the netlist and the SPEF. They also list VDD and VSS as plain input pins.
 
 The run record of the view read-back gives the figures and the failing inputs that each check was
@@ -148,9 +149,9 @@ because the views' arcs are counted from the block's clock pins:
 =======  =============  ==================
 Corner   clk mean (ps)  reg_clk mean (ps)
 =======  =============  ==================
-SS       270.9          67.2
-TT       207.3          50.4
-FF       170.3          40.8
+SS       266.6          75.6
+TT       204.1          56.6
+FF       167.9          46.1
 =======  =============  ==================
 
 The worst port slack on the release netlist with its SPEF and the committed constraints, as the
@@ -159,15 +160,15 @@ view read-back measured it, is:
 =================  ================  ===============
 Interface          Setup at SS (ps)  Hold at FF (ps)
 =================  ================  ===============
-Symbol input       373.3             6.1
-Payload            237.6             42.7
-Payload ready      105.2             20.0
-Register port in   5,646.9           17.5
-Register port out  4,576.7           54.0
-Scan in, clk       346.5             14.7
-Scan out, clk      305.2             63.6
-Scan in, reg_clk   5,678.6           20.4
-Scan out, reg_clk  4,646.9           59.7
+Symbol input       372.0             11.9
+Payload            224.8             42.9
+Payload ready      125.1             16.1
+Register port in   5,631.9           18.5
+Register port out  4,567.3           50.6
+Scan in, clk       339.6             15.7
+Scan out, clk      272.5             53.5
+Scan in, reg_clk   5,643.5           31.9
+Scan out, reg_clk  4,638.0           63.3
 =================  ================  ===============
 
 pay_status[3] and reg_rdata[24] are constant 0, and reg_wdata[31:22], [15:14] and [7:6] are not read,
@@ -190,17 +191,17 @@ run, remeasured by that check on every new layout.
 =====================================  ==========================  ==================
 Sinks (release run)                    Mean insertion (ps)         Target (ps)
 =====================================  ==========================  ==================
-Every flop and SRAM clock pin on clk   237.3 to 316.1 at SS        at most 350
-Port registers on clk, SS              303.3 to 316.1              300 to 350
-Port registers on clk, FF              186.4 to 193.4              182 to 213
+Every flop and SRAM clock pin on clk   221.9 to 312.2 at SS        at most 350
+Port registers on clk, SS              304.4 to 310.7              300 to 350
+Port registers on clk, FF              187.3 to 193.3              182 to 213
 =====================================  ==========================  ==================
 
 The tree was balanced on placement estimates that lie 20 to 40 ps above the extracted figures, so
-the port registers came out of routing at 267.2 to 282.3 ps. The ECO stage gives each port-register
+the port registers came out of routing at 292.0 to 299.8 ps. The ECO stage gives each port-register
 group one or two delay buffers, chosen on the extracted tree for the middle of the slow-corner
-window, which brought them into it, and also into the fast-corner window (4.4 ps above its floor,
-read with the extracted parasitics loaded for each corner). The port skew that the sign-off
-measures from the clock mean is 45.2 ps at SS, against its limit of 50 ps.
+window, which brought them into it, 4.4 ps above its floor, and also into the fast-corner window
+(5.3 ps above its floor, read with the extracted parasitics loaded for each corner). The port skew
+that the sign-off measures from the clock mean is 44.1 ps at SS, against its limit of 50 ps.
 
 
 Resets
@@ -241,12 +242,12 @@ in tree-leaf order once the clock tree stands, with both ends near the south pin
 =========  =======  ====================================  ====================================
 Chains     Clock    Flops                                 Ports
 =========  =======  ====================================  ====================================
-0 to 14    clk      1,086 each, 1,087 in chain 7          scan_in[0:14], scan_out[0:14]
-15         reg_clk  112                                   scan_in[15], scan_out[15]
+0 to 14    clk      1,087 each, 1,088 in chain 7          scan_in[0:14], scan_out[0:14]
+15         reg_clk  113                                   scan_in[15], scan_out[15]
 =========  =======  ====================================  ====================================
 
-The scan flops have only an inverted output, so chain 7, of odd length, delivers its pattern
-inverted. scan_en drives the scan enable of every flop and clock gate, and all gated clocks run in
+The scan flops have only an inverted output, so a chain of odd length delivers its pattern
+inverted: every chain but chain 7. scan_en drives the scan enable of every flop and clock gate, and all gated clocks run in
 shift. In functional mode scan_en must be held at 0, and the views time it as a constant. Shift
 runs both clocks at 10 ns. There scan_en and scan_in[0] to scan_in[14] must arrive within 4.0 ns of
 the mean clk arrival and scan_in[15] within 4.0 ns of the mean reg_clk arrival, with a minimum
@@ -257,16 +258,16 @@ Power and IR drop
 =================
 
 The power comes from the workload run of the testbench (functional mode, typical corner, 0.70 V)
-on the release layout. Both rails carry the same current.
+on the release 1.1 layout. Both rails carry the same current.
 
 =====  ==========  =============  ==================  ===========================================
 Rail   Power (mW)  Current (mA)   Static IR drop      Worst point
 =====  ==========  =============  ==================  ===========================================
-VDD    87.6        125            15.7 mV, 2.25%      64x28 macro symbols.macros[2], (111.8, 67.1) um
-VSS    87.6        125            15.5 mV, 2.22%      64x28 macro symbols.macros[0], (111.8, 53.5) um
+VDD    86.9        124            15.7 mV, 2.24%      64x28 macro symbols.macros[1], (111.8, 60.5) um
+VSS    86.9        124            15.5 mV, 2.21%      64x28 macro symbols.macros[0], (111.8, 53.5) um
 =====  ==========  =============  ==================  ===========================================
 
-Of the 87.6 mW, the SRAM macros take 57.6 mW, the clock network 10.7 mW, the registers 11.1 mW and
+Of the 86.9 mW, the SRAM macros take 57.6 mW, the clock network 10.0 mW, the registers 11.1 mW and
 the combinational cells 8.2 mW. Leakage is 1.7 mW of the total. The limit is 2.5% per rail.
 
 The IR analysis fed each supply from all 22 of its M9 straps as ideal sources, not from bumps. The
@@ -309,8 +310,9 @@ These figures are estimates:
 
 * Timing through the SRAMs, whose views are typical only and carry a 10% derate at every corner.
   The worst hold at FF of the second run (+9.5 ps, flow 98795c3) ended on the data pin of a 64x28
-  macro and was such an estimate. The release run's worst hold (+6.1 ps, sym_data[11] to its pin
-  register) touches no macro.
+  macro and was such an estimate, and so is the release 1.1 run's worst hold (+7.4 ps, from
+  deinterleave.bank_3.address[0] to the address pin of a 128x64 macro). Its worst hold at a port
+  (+11.9 ps, the symbol input) touches no macro.
 * SRAM power, and with it the total power and the IR drop. The macros have no characterized power,
   and the 57.6 mW is their kit model's figure plus the 21.0 mW that the fec_slice specification,
   section Memories, states.

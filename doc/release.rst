@@ -1,6 +1,101 @@
 =====================
-fec_slice release 1.0
+fec_slice release 1.1
 =====================
+
+Release 1.1 of fec_slice is commit cd45d86. It holds the full-size block (LDPC_UNITS = 4) on ASAP7
+at 1.0 GHz: the RTL frozen at 13f30da, the SRAM macro models, the reference model, the testbench
+with its cases, the constraints of the functional and shift modes, the flow from synthesis to the
+final GDS with its ECO stage, the setup script flow/setup_platform.py, the project's checks, and
+the documents (the fec_slice specification, the interface specification, the integration notes
+and doc/pin_order.csv). The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the final netlist,
+SPEF, and the SDC of each mode and corner) are built by ``make views`` from the final database and
+are not committed.
+
+The block is signed off: the sign-off gives SIGNOFF PASS, and SIGNOFF PASS under the release
+bars. One project check, the proof job for mutant 92, stays undecided.
+
+Against release 1.0, synthesis keeps the replicas of the reset trees as flip-flops of their own
+(flow/synth_keep.tcl). Release 1.0 merged them, and its final netlist failed the comparison with
+the RTL (runs/rtl_reset_replicas.rst). The RTL is the same.
+
+Release run
+===========
+
+A clean clone of 9b2a05f, with an empty build folder, was built with ``make signoff``; during
+placement it was fast-forwarded to cd45d86, which changes no input of any stage (README.md, runs/
+and signoff/pending). It was then judged with ``signoff run signoff/fec_slice.toml --release``
+(runs/release_1_1.rst). The route and ECO stages ran at 12 threads and the rest at 8. The run took
+3 hours 45 minutes.
+
+=========================================  ==================================================
+Run                                        Verdict
+=========================================  ==================================================
+sign-off in ``make signoff``               SIGNOFF PASS, 28 passed
+sign-off with the release bars             SIGNOFF PASS, 29 passed
+project checks in ``make signoff``         every check passes except the proof job for mutant 92
+                                           (TIMEOUT), so the target fails
+=========================================  ==================================================
+
+Results
+=======
+
+==================================  ======================  ===================================
+Figure                              Specification           Release 1.1 run
+==================================  ======================  ===================================
+Frame interval, frame latency       67 cycles, 280 cycles   67, 280 on every frame
+Setup at SS, extracted              no violation            +23.9 ps
+Hold at FF, extracted               no violation            +7.4 ps (SRAM address pin, an
+                                                            estimate); +11.9 ps at the ports
+Clock-pin slew at TT                at most 60 ps           30.6 ps
+Port-register insertion             300 to 350 ps at SS     304.4 to 310.7 ps at SS, 187.3 to
+                                                            193.3 ps at FF (window 182 to 213 ps)
+Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS
+Power at TT, workload               estimate                86.9 mW
+Die                                 28,680 to 28,700 um2    238.25 x 120.42 um, 28,690 um2
+Cells after synthesis               about 50,000            62,948 (sign-off count), 12 macros
+Final netlist against the RTL       proved or sampled       pass, 3 of 50,427 points sampled
+DRC, LVS, routing                   clean                   pass, 0 router markers
+SLVT share                          at most 28%             9.6%
+Scan                                16 chains               16 of 16 shift
+==================================  ======================  ===================================
+
+Open items
+==========
+
+* Mutant 92 (the reset of the LDPC decoder's boundary_a) is not decided. Its proof job passes the
+  base case, but the induction step gives no answer in 20 minutes, PDR stopped converging, and a
+  bounded run reached only 16 cycles after the reset (runs/mutant_survivors.rst). Mutants 18, 98
+  and 101 are proved equivalent at the ports. The sign-off's mutants check passes.
+* The cell count is 26% above the 50,000 of the requirements. The plan's estimate was wrong, and no
+  function was cut (runs/synthesis_size.rst).
+
+Known weaknesses
+================
+
+* IR drop has 0.26% of margin, and was analysed with every M9 strap as an ideal source, not from
+  the chip's bumps.
+* Hold at FF has 7.4 ps of margin, on an SRAM address pin whose timing rests on the typical-only
+  view. The port registers lie 4.4 ps above the floor of the window at SS and 5.3 ps above it at
+  FF, and the port skew at SS is 44.1 ps against a limit of 50 ps.
+* The slew limit of the cells has 7.7 ps of margin at FF, on a scan enable pin.
+* The Liberty views are up to 53 ps optimistic in setup at SS and 26 ps in hold at FF against the
+  netlist with its SPEF, so the chip's timing sign-off should use the netlist and the SPEF.
+* Timing through the SRAMs, SRAM power, total power and IR drop rest on typical-only macro views
+  and are estimates.
+* Three address bits of deinterleaver banks 2 and 3 are compared with the RTL on 20,000 random
+  cycles, not proved.
+* The lockstep simulation is two-state and zero-delay, and runs the RTL and the netlist on the same
+  SRAM models.
+* The clock trunk has double spacing but default width, since the layers allow no double width.
+* The ECO stage routes the whole block again (1 hour 10 minutes at 12 threads), because its
+  incremental route stops on pin access (runs/eco_incremental.rst).
+* The functional hold buffers gather on the deinterleaver's SRAM inputs and the LDPC extrinsic
+  delay lines, and placing those stages under common tree leaves was not tried
+  (runs/hold_buffers.rst).
+
+
+Release 1.0
+===========
 
 Release 1.0 of fec_slice is commit 5add456. It holds the full-size block (LDPC_UNITS = 4) on ASAP7
 at 1.0 GHz: the RTL frozen at 13f30da, the SRAM macro models, the reference model, the testbench
@@ -11,11 +106,12 @@ and doc/pin_order.csv). The hand-off views (GDS, LEF, Liberty at SS, TT and FF, 
 SPEF, and the SDC of each mode and corner) are built by ``make views`` from the final database and
 are not committed.
 
-The block is not signed off. The sign-off gives SIGNOFF OPEN, and SIGNOFF FAIL under the release
-bars, on one item that stands under a 'tool:' row.
+Release 1.0 was not signed off. Its sign-off gave SIGNOFF OPEN, and SIGNOFF FAIL under the release
+bars, on one item that stood under a 'tool:' row; the cause was later found in synthesis
+(runs/rtl_reset_replicas.rst), and release 1.1 mends it.
 
-Release run
-===========
+Release 1.0 run
+---------------
 
 A clean clone of 5add456, with an empty build folder, was built with ``make signoff`` and then
 judged with ``signoff run signoff/fec_slice.toml --release`` (runs/release_1_0.rst). The route and
@@ -31,8 +127,8 @@ project checks in ``make signoff``         every check passes except the proof j
                                            (TIMEOUT), so the target fails
 =========================================  ==================================================
 
-Results
-=======
+Release 1.0 results
+-------------------
 
 ==================================  ======================  ===================================
 Figure                              Specification           Release run
@@ -52,16 +148,17 @@ SLVT share                          at most 28%             8.2%
 Scan                                16 chains               16 of 16 shift
 ==================================  ======================  ===================================
 
-Open items
-==========
+Release 1.0 open items
+----------------------
 
 * The sign-off's comparison of the final netlist with the RTL fails: 8 of 59 outputs, 15,856
   registers and 116 macro inputs differ, with 247 RTL and 109 netlist registers without a partner
-  and no counterexample. On this design the check's verdict follows its random draw: the
-  synthesized netlist passes with the default draw and fails with three others in the same way
-  (runs/rtl_comparison_draw.rst). The final netlist is proved equivalent to the synthesized one by
-  the sign-off, and the lockstep simulation of the RTL and the final netlist matches on every
-  output and cycle in three seeds. The item stays in signoff/pending under a 'tool:' row.
+  and no counterexample. At release 1.0 the check's verdict was taken to follow its random draw,
+  since the synthesized netlist passed with the default draw and failed with three others
+  (runs/rtl_comparison_draw.rst), and the item stood in signoff/pending under a 'tool:' row. That
+  diagnosis was wrong: synthesis had merged the reset trees' replicas (runs/rtl_reset_replicas.rst).
+  The final netlist was proved equivalent to the synthesized one by the sign-off, and the lockstep
+  simulation of the RTL and the final netlist matched on every output and cycle in three seeds.
 * Mutant 92 (the reset of the LDPC decoder's boundary_a) is not decided. Its proof job passes the
   base case, but the induction step gives no answer in 20 minutes, PDR stopped converging, and a
   bounded run reached only 16 cycles after the reset (runs/mutant_survivors.rst). Mutants 18, 98
@@ -69,8 +166,8 @@ Open items
 * The cell count is 24% above the 50,000 of the requirements. The plan's estimate was wrong, and no
   function was cut (runs/synthesis_size.rst).
 
-Known weaknesses
-================
+Release 1.0 weaknesses
+----------------------
 
 * IR drop has 0.25% of margin, and was analysed with every M9 strap as an ideal source, not from
   the chip's bumps.
@@ -82,7 +179,7 @@ Known weaknesses
   and are estimates.
 * The lockstep simulation is two-state and zero-delay, and runs the RTL and the netlist on the same
   SRAM models.
-* Synthesis merges the replicas of the reset tree's leaves.
+* Synthesis merges the replicas of the reset tree's leaves (mended in release 1.1).
 * The clock trunk has double spacing but default width, since the layers allow no double width.
 * The ECO stage routes the whole block again (1 hour 14 minutes at 12 threads), because its
   incremental route stops on pin access (runs/eco_incremental.rst).

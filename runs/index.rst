@@ -41,5 +41,6 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "detailed route at 12 threads", "13f30da, tree of flow a53a4f4, flow 78d1452", "detailed route, stopped in the third pass", "", "", "", "0", "2,840 after the second pass, as at 8 threads", "", "route_threads.rst"
    "release 1.0: make signoff on a clean clone, then the release sign-off", "13f30da, flow 5add456", "GDS, sign-off", "+26.8", "0", "+6.1 (fast)", "0", "0", "SIGNOFF OPEN (make signoff) and SIGNOFF FAIL (release bars), rtl alone; formal 15 of 16", "release_1_0.rst"
    "rtl comparison, reset trees' replicas kept in synthesis", "13f30da, flow 9b2a05f", "sign-off rtl only, synthesized and scan-stage databases", "", "", "", "", "", "pass under the default draw and seeds 1 to 3 (synthesized), default and seed 2 (scan stage); release synthesis fails with seed 2", "rtl_reset_replicas.rst"
+   "release 1.1: make signoff on a clean clone, then the release sign-off", "13f30da, flow 9b2a05f (clone at cd45d86)", "GDS, sign-off", "+23.9", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS (make signoff); formal 15 of 16; 11,692 um2 cells, 54.3%", "release_1_1.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

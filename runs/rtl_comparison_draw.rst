@@ -1,6 +1,10 @@
 Final netlist against the RTL: the comparison's random draw
 ==========================================================
 
+This record's diagnosis, that the comparison's verdict follows its draw and not the netlist, was
+wrong. The cause was synthesis merging the reset trees' replicas; rtl_reset_replicas.rst has the
+runs that show it and the fix. The tables below stand as the tool's lines as run.
+
 The sign-off's comparison of the final netlist with the RTL (check rtl) failed on the second and third
 full runs, while the synthesized netlist of the same synthesis passed it and the equivalence of the
 final netlist with the synthesized one (check equiv, where an undecided point fails) passed. Each

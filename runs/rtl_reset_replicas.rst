@@ -81,5 +81,15 @@ weakness; that weakness goes with the fix.
 The three address bits of deinterleaver banks 2 and 3 rest on 20,000 random cycles in every run,
 as before; the sign-off passes them with a note, and no proof of them was attempted here.
 
-Not done here: the rtl check on the routed database of this synthesis, which comes from the full
-run of 9b2a05f (runs/index.rst).
+Full run
+--------
+
+The release 1.1 run (runs/release_1_1.rst), ``make signoff`` on a clean clone of 9b2a05f with this
+synthesis, gave on its final database::
+
+    PASS  rtl          7 of 7 items passed, 962 s
+            note: compared only with scan_en = 0
+            note: not a full proof: 3 of 50427 compare points rest on 20000 random cycles (deinterleave.bank_2.address[6], deinterleave.bank_3.address[5], deinterleave.bank_3.address[6])
+
+and SIGNOFF PASS. The release sign-off on the same build gave rtl PASS as well. No other draw was
+run on the final database.

@@ -1,16 +1,16 @@
 name,figure,value
 fec_slice,bench_frame_cycles,67
 fec_slice,bench_latency_cycles,280
-fec_slice,cell_area_um2,11698.3
+fec_slice,cell_area_um2,11691.6
 fec_slice,core_area_um2,27919.8
 fec_slice,die_area_um2,28689.8
 fec_slice,excepted_endpoints,256
 fec_slice,exceptions,6
-fec_slice,hold_slack_ns,0.006145
+fec_slice,hold_slack_ns,0.007435
 fec_slice,max_delays_ns,1
 fec_slice,period_ns,1
-fec_slice,power_mw,87.5705
-fec_slice,setup_slack_ns,0.026818
-fec_slice,synth_cells,62137
-fec_slice,timed_endpoints,71448
-fec_slice,wire_length_um,431694
+fec_slice,power_mw,86.9314
+fec_slice,setup_slack_ns,0.023869
+fec_slice,synth_cells,62948
+fec_slice,timed_endpoints,71114
+fec_slice,wire_length_um,435508

@@ -10,48 +10,41 @@ of layered min-sum and sends 421 information bits a frame on a 16-bit valid/read
 register port for thresholds and counters. The fec_slice specification and the interface
 description, which gives everything seen at the ports, are in doc/.
 
-![fec_slice, routed in the release run: macros blue, clock-tree cells red](doc/layout.png)
+![fec_slice, routed in the release 1.1 run: macros blue, clock-tree cells red](doc/layout.png)
 
 ## Targets and results
 
-Release 1.0 is commit 5add456 (doc/release.rst). Its release run, `make signoff` on a clean clone
-with an empty build folder and then `signoff run signoff/fec_slice.toml --release`
-(runs/release_1_0.rst), rebuilt the fourth run's layout exactly (RTL 13f30da, the same final DEF and
-netlist), so the figures below are the release run's. The sign-off gave SIGNOFF OPEN with 26 checks
-passed and rtl open under its 'tool:' row, and SIGNOFF FAIL under the release bars with 28 passed
-and rtl failed. Every project check passed except the undecided proof job for mutant 92. **The
-block is not signed off.**
-
-Since the release, synthesis keeps the reset trees' replicas as flip-flops of their own (9b2a05f).
-Their merging by Yosys was the cause of the rtl failure, not the comparison's draw: the synthesized
-and scan-stage netlists of the new synthesis pass rtl under four draws, where the old synthesis
-failed (runs/rtl_reset_replicas.rst), and the 'tool:' row is withdrawn. No full run of the new
-synthesis has landed yet, so the figures below are still the release run's.
+Release 1.1 is commit cd45d86 (doc/release.rst). Its release run, `make signoff` on a clean clone
+with an empty build folder (runs/release_1_1.rst), gave **SIGNOFF PASS** at fec_slice with 28
+checks passed, among them the comparison of the final netlist with the RTL, and SIGNOFF PASS with 29 passed under the release bars (`signoff run signoff/fec_slice.toml --release`).
+**The block is signed off.** Every project check passed except the proof job for mutant 92, which
+stays undecided, so `make signoff` still exits with an error. The figures below are the release
+run's.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, release run, 5add456 |
-| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, release run, 5add456 |
-| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench, gatesim) | release run, 5add456 |
-| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | release run, 5add456 |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 98, 101 proved equivalent, 92 open | release run, 5add456 |
-| Cells | plan about 50,000; locked ceiling 100,000 | 62,137 by the sign-off's count (62,218 in the flow's synthesis report) and 12 macros (see below) | release run, 5add456 |
-| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 49.7%; 54.4% after routing | release run, 5add456 |
-| Setup, slow corner, extracted | no violation | +26.8 ps | release run, 5add456 |
-| Hold, fast corner, extracted | no violation | +6.1 ps (func and shift) | release run, 5add456 |
-| Clock-pin slew at typical | at most 60 ps | 33.1 ps | release run, 5add456 |
-| Slew limit of the cells | 320 ps | pass | release run, 5add456 |
-| Static IR drop | at most 2.5% per rail | 2.25% VDD, 2.22% VSS | release run, 5add456 |
-| Power, workload at TT | estimate | 87.6 mW (SRAMs 57.6 mW) | release run, 5add456 |
-| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | release run, 5add456 |
-| Equivalence with the synthesized netlist | proved | pass | release run, 5add456 |
-| Final netlist against the RTL | proved or sampled | release run: fail, from the merged reset replicas; lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles. Synthesized and scan-stage netlists with the replicas kept: pass under four draws | release run, 5add456; runs/rtl_reset_replicas.rst, 9b2a05f |
-| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | release run, 5add456 |
-| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 237.3 to 316.1 ps (late arrival at most 337.4 ps) | release run, 5add456 |
-| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 303.3 to 316.1 ps at SS; 186.4 to 193.4 ps at FF | release run, 5add456 |
-| SLVT share | at most 28% | 8.2% of 68,986 cells | release run, 5add456 |
-| No 256x64 instance in netlist or GDS | none | none | release run, 5add456 |
-| Reset leaves no control output unknown (four-state) | none unknown | pass | release run, 5add456 |
+| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, release 1.1 run, cd45d86 |
+| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, release 1.1 run, cd45d86 |
+| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench; gatesim of the synthesized and final netlists from three random starts and all ones) | release 1.1 run, cd45d86 |
+| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | release 1.1 run, cd45d86 |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 98, 101 proved equivalent, 92 open | release 1.1 run, cd45d86 |
+| Cells | plan about 50,000; locked ceiling 100,000 | 62,948 by the sign-off's count (59,647 logic cells, 16,419 registers) and 12 macros (see below) | release 1.1 run, cd45d86 |
+| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.0%; 54.3% after routing | release 1.1 run, cd45d86 |
+| Setup, slow corner, extracted | no violation | +23.9 ps | release 1.1 run, cd45d86 |
+| Hold, fast corner, extracted | no violation | +7.4 ps (func and shift; an SRAM address pin, estimate), +11.9 ps at the ports | release 1.1 run, cd45d86 |
+| Clock-pin slew at typical | at most 60 ps | 30.6 ps | release 1.1 run, cd45d86 |
+| Slew limit of the cells | 320 ps | pass, worst 312.3 ps at FF | release 1.1 run, cd45d86 |
+| Static IR drop | at most 2.5% per rail | 2.24% VDD, 2.21% VSS | release 1.1 run, cd45d86 |
+| Power, workload at TT | estimate | 86.9 mW (SRAMs 57.6 mW) | release 1.1 run, cd45d86 |
+| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | release 1.1 run, cd45d86 |
+| Equivalence with the synthesized netlist | proved | pass | release 1.1 run, cd45d86 |
+| Final netlist against the RTL | proved or sampled | pass: 50,427 points, 3 of them (deinterleaver address bits) on 20,000 random cycles; lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles | release 1.1 run, cd45d86 |
+| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | release 1.1 run, cd45d86 |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 221.9 to 312.2 ps (late arrival at most 333.0 ps) | release 1.1 run, cd45d86 |
+| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 304.4 to 310.7 ps at SS; 187.3 to 193.3 ps at FF | release 1.1 run, cd45d86 |
+| SLVT share | at most 28% | 9.6% of 69,146 cells | release 1.1 run, cd45d86 |
+| No 256x64 instance in netlist or GDS | none | none | release 1.1 run, cd45d86 |
+| Reset leaves no control output unknown (four-state) | none unknown | pass | release 1.1 run, cd45d86 |
 
 ## Status
 
@@ -60,46 +53,54 @@ report, review finding or failing test that calls for it.
 
 Closed: the specification with its review table, the reference model, the full RTL at full size
 (LDPC_UNITS fixed at 4), the self-checking testbench with coverage and mutants, constraints for
-both modes, synthesis through slang, the floorplan, macro placement, pins, power grid, scan with 16
-chains stitched in tree-leaf order after the tree and a scan shift simulation, placement, the
-designed clock tree with post-tree repair, routing, the GDS, the hand-off views (LEF, Liberty for
-SS, TT and FF, netlist, SPEF, SDC per mode and corner) with their read-back, and the full sign-off run with
-its record in runs/signoff.csv. Setup, hold, clock-pin slew, the slew limit, IR drop, DRC, LVS and routing
-pass. The ECO stage (flow/eco.tcl) on the routed database adds delay buffers on the port-register
-branches and hold buffers, and routes the block again in detail (runs/eco_full_route.rst). The
-clock-pin slew and the scan_en slew of the second run were closed in the tree's structure
-(runs/route_full.rst, runs/route_third.rst). The port-register insertion is met at both corners;
-its fourth-run failure at FF came from the check, which read the parasitics for one corner only
-(runs/clock_insertion_corners.rst).
+both modes, synthesis through slang with the reset trees' replicas kept, the floorplan, macro
+placement, pins, power grid, scan with 16 chains stitched in tree-leaf order after the tree and a
+scan shift simulation, placement, the designed clock tree with post-tree repair, routing, the ECO
+stage, the GDS, the hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC per mode and
+corner) with their read-back, and the full sign-off, SIGNOFF PASS, with its record in
+runs/signoff.csv. signoff/pending is empty.
 
-The route and ECO stages route at 12 threads. In the release run their detailed routes took 1 hour
-34 minutes and 1 hour 14 minutes, against 2 hours and 1 hour 50 minutes at 8 threads, and gave the
-same layout. `make signoff` runs the sign-off and the mutant proofs in the background, beside the
-other checks, and took 4 hours 18 minutes from an empty build folder (runs/release_1_0.rst).
+The comparison of the final netlist with the RTL, open through release 1.0, failed because synthesis
+merged the replicas of the reset trees, which the RTL marks keep; flow/synth_keep.tcl keeps them as
+flip-flops of their own (runs/rtl_reset_replicas.rst). An earlier record had taken the
+comparison's draw dependence for a tool fault, and that 'tool:' row is withdrawn. The ECO stage
+(flow/eco.tcl) on the routed database adds delay buffers on the port-register branches and hold
+buffers, and routes the block again in detail (runs/eco_full_route.rst). The clock-pin slew and the
+scan_en slew of the second run were closed in the tree's structure (runs/route_full.rst,
+runs/route_third.rst).
 
-Open. The block is not signed off until a routed database of the new synthesis passes the sign-off.
+The route and ECO stages route at 12 threads; in the release 1.1 run their detailed routes took 1
+hour 14 minutes and 1 hour 10 minutes. `make signoff` runs the sign-off and the mutant proofs in the
+background, beside the other checks, and took 3 hours 45 minutes from an empty build folder
+(runs/release_1_1.rst). Release 1.0 (5add456, runs/release_1_0.rst) had the merged replicas and
+failed the comparison with the RTL.
 
-* The comparison of the final netlist with the RTL (rtl) failed in the release run because
-  synthesis merged the reset trees' replicas. The fix (9b2a05f) passes on the synthesized and
-  scan-stage netlists; it has no pending row, and a routed database of it has not been judged yet.
-* Mutant 92 (the reset of LDPC unit 0's control) is not decided. Its proof job on the LDPC decoder
-  (survivor_92) passes the base case, but the induction step gives no answer in 30 minutes, PDR
-  (abc pdr) stopped converging after 23 of its outputs, and a bounded run reaches only 16 cycles
-  after the reset, far short of the first decode. The job stays
-  in `make formal` with a 20-minute limit and fails it. Mutants 18, 98 and 101 survive the sign-off's
-  check but are proved equivalent at the ports (runs/mutant_survivors.rst).
-* The cell count, 62,137 by the sign-off's count, is about 24% above the 50,000 of the requirements. The plan's estimate was
-  wrong, not the design: with LDPC_UNITS at 4 the check messages, posterior phases, extrinsic delay
-  lines and output buffer need these cells (runs/synthesis_size.rst), and no function was cut.
+Open:
+
+* Mutant 92 (the reset of the LDPC decoder's boundary_a) is not decided. Its proof job on the LDPC
+  decoder (survivor_92) passes the base case, but the induction step gives no answer in 30 minutes,
+  PDR (abc pdr) stopped converging after 23 of its outputs, and a bounded run reaches only 16
+  cycles after the reset, far short of the first decode. The job stays in `make formal` with a
+  20-minute limit and fails it, so `make signoff` exits with an error. The sign-off's mutants check
+  passes (85% of control mutants caught); mutants 18, 98 and 101 survive it but are proved
+  equivalent at the ports (runs/mutant_survivors.rst).
+* The cell count, 62,948 by the sign-off's count, is about 26% above the 50,000 of the
+  requirements. The plan's estimate was wrong, not the design: with LDPC_UNITS at 4 the check
+  messages, posterior phases, extrinsic delay lines and output buffer need these cells
+  (runs/synthesis_size.rst), and no function was cut.
 * The clock trunk has double spacing but default width, since the layers allow no double width.
-* Weaknesses: IR drop has 0.25% of margin. The functional hold buffers gather on the deinterleaver's
-  SRAM inputs and the LDPC extrinsic delay lines, and placing those stages under common leaves was
-  not tried (runs/hold_buffers.rst). The ECO stage routes the whole block again (1 hour 14
-  minutes at 12 threads), because its incremental route stops on pin access (DRT-1231) however many
-  wires are taken up (runs/eco_incremental.rst). Hold at FF has 6.1 ps of
-  margin and the port registers 3.3 ps above the slow-corner floor and 4.4 ps above the fast-corner
-  floor. The Liberty views are up to 53 ps optimistic in setup at SS and 25 ps in hold at FF against
-  the netlist with its SPEF (doc/integration.rst). doc/release.rst lists the weaknesses in full.
+* The comparison with the RTL rests on 20,000 random cycles for three address bits of deinterleaver
+  banks 2 and 3, as the sign-off notes; no proof of them was tried.
+* Weaknesses: IR drop has 0.26% of margin, analysed with the M9 straps as ideal sources. The
+  worst hold at FF (+7.4 ps) ends on an SRAM address pin and rests on the typical-only SRAM view.
+  The port registers lie 4.4 ps above the slow-corner floor and 5.3 ps above the fast-corner floor,
+  and the port skew is 44.1 ps against 50 ps. The slew limit has 7.7 ps of margin at FF (a scan
+  enable pin). The functional hold buffers gather on the deinterleaver's SRAM inputs and the LDPC
+  extrinsic delay lines, and placing those stages under common leaves was not tried
+  (runs/hold_buffers.rst). The ECO stage routes the whole block again, because its incremental
+  route stops on pin access (DRT-1231) however many wires are taken up (runs/eco_incremental.rst).
+  The Liberty views are up to 53 ps optimistic in setup at SS and 26 ps in hold at FF against the
+  netlist with its SPEF (doc/integration.rst). doc/release.rst lists the weaknesses in full.
 
 ## Use
 
@@ -114,7 +115,7 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from that command signs 
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | own stages to detailed placement (with scan stitching), the clock tree with its repair and the chains stitched again in tree-leaf order, routing, the ECO on the routed database, and the final GDS; `FINAL_INPUT=5_route` leaves the ECO out |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, GDS, SPEF, SDC per mode and corner |
 | `make signoff` | the views, then the full sign-off (`signoff run` with --record) side by side with the project's checks: view read-back, floorplan and scan targets, scan shift, the RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation |
-| `signoff run signoff/fec_slice.toml --release` | after `make signoff`, the sign-off with the release bars, under which an open item fails (release 1.0: runs/release_1_0.rst) |
+| `signoff run signoff/fec_slice.toml --release` | after `make signoff`, the sign-off with the release bars, under which an open item fails (release 1.1: runs/release_1_1.rst) |
 | `make setup` | the setup script flow/setup_platform.py: a copy of the installed ASAP7 platform without fakeram_256x64 (the installed kit is not touched) |
 | `make formal`, `make differential` | proofs that mutants 18, 98 and 101 cannot show at the ports and the undecided proof job for 92, and a differential simulation of each survivor against the RTL |
 | `make hold-split` | the hold buffers of a database by class, unit and pair of tree leaves |
