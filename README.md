@@ -14,10 +14,12 @@ description, which gives everything seen at the ports, are in doc/.
 
 ## Targets and results
 
-Release 1.1 is commit cd45d86 (doc/release.rst). Its release run, `make signoff` on a clean clone
-with an empty build folder (runs/release_1_1.rst), gave **SIGNOFF PASS** at fec_slice with 28
-checks passed, among them the comparison of the final netlist with the RTL, and SIGNOFF PASS with 29 passed under the release bars (`signoff run signoff/fec_slice.toml --release`).
-**The block is signed off.** Every project check passed except the proof job for mutant 92, which
+Release 1.1 is commit cd45d86 (doc/release.rst). Its release run, `make signoff` with an empty
+build folder on a clean clone of 9b2a05f that was fast-forwarded to cd45d86 before any stage read
+the files which that commit changes (runs/release_1_1.rst), gave **SIGNOFF PASS** at fec_slice
+with 28 checks passed, among them the comparison of the final netlist with the RTL, and then
+SIGNOFF PASS with 29 passed under the release bars (`signoff run signoff/fec_slice.toml
+--release`). **The block is signed off.** Every project check passed except the proof job for mutant 92, which
 stays undecided, so `make signoff` still exits with an error. The figures below are the release
 run's.
 
