@@ -40,6 +40,111 @@ proc split_group {members} {
   concat [split_group [lrange $members 0 [expr {$half - 1}]]] [split_group [lrange $members $half end]]
 }
 
+# shift-register stages of one gate on one copy
+# A register whose D comes from another register of the same gate, directly or through one
+# inverter or buffer, joins that register's unit, and a unit is split only where it exceeds the
+# group's size or span. A link between two copies carries the skew between their leaves, which
+# hold repair pays for in buffers (about 1,000 on the extrinsic delay lines and check-node layers).
+proc root_of {parents index} {
+  while {[lindex $parents $index] != $index} {
+    set index [lindex $parents $index]
+  }
+  return $index
+}
+
+proc source_register {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach source [$net getITerms] {
+    if {![$source isOutputSignal]} {
+      continue
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [$inst getName]
+    }
+    if {[string match INV* $master] || [string match BUF* $master]} {
+      set input [$inst findITerm A]
+      foreach feeder [[$input getNet] getITerms] {
+        if {[$feeder isOutputSignal] && [string match SDF* [[[$feeder getInst] getMaster] getName]]} {
+          return [[$feeder getInst] getName]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc shift_units {members} {
+  set index_of [dict create]
+  set parents {}
+  set index 0
+  foreach member $members {
+    dict set index_of [[[lindex $member 2] getInst] getName] $index
+    lappend parents $index
+    incr index
+  }
+  set index 0
+  foreach member $members {
+    set data [[[lindex $member 2] getInst] findITerm D]
+    if {$data ne "NULL"} {
+      set source [source_register $data]
+      if {$source ne "" && [dict exists $index_of $source]} {
+        set a [root_of $parents $index]
+        set b [root_of $parents [dict get $index_of $source]]
+        lset parents $a $b
+      }
+    }
+    incr index
+  }
+  set units [dict create]
+  set index 0
+  foreach member $members {
+    dict lappend units [root_of $parents $index] $member
+    incr index
+  }
+  dict values $units
+}
+
+proc split_units {units} {
+  set members [concat {*}$units]
+  set xs [lsort -integer [lmap member $members {lindex $member 0}]]
+  set ys [lsort -integer [lmap member $members {lindex $member 1}]]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $members] <= $::group_size && ($span <= $::group_span || [llength $members] == 1)} {
+    return [list $members]
+  }
+  if {[llength $units] == 1} {
+    return [split_group $members]
+  }
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed {}
+  foreach unit $units {
+    set sum 0
+    foreach member $unit {
+      incr sum [lindex $member $axis]
+    }
+    lappend keyed [list [expr {$sum / [llength $unit]}] $unit]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $members] / 2}]
+  set count 0
+  set cut 0
+  foreach entry [lrange $keyed 0 end-1] {
+    incr count [llength [lindex $entry 1]]
+    incr cut
+    if {$count >= $half} {
+      break
+    }
+  }
+  set first [lmap entry [lrange $keyed 0 [expr {$cut - 1}]] {lindex $entry 1}]
+  set second [lmap entry [lrange $keyed $cut end] {lindex $entry 1}]
+  concat [split_units $first] [split_units $second]
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -47,6 +152,8 @@ foreach inst [$block getInsts] {
   }
 }
 set copies 0
+set shift_links 0
+set split_links 0
 foreach gate $gates {
   $gate swapMaster $gate_master
   set members {}
@@ -55,7 +162,29 @@ foreach gate $gates {
       lappend members [list {*}[[$iterm getInst] getLocation] $iterm]
     }
   }
-  set groups [split_group $members]
+  set groups [split_units [shift_units $members]]
+  set group_of [dict create]
+  set index 0
+  foreach group $groups {
+    foreach member $group {
+      dict set group_of [[[lindex $member 2] getInst] getName] $index
+    }
+    incr index
+  }
+  foreach member $members {
+    set inst [[lindex $member 2] getInst]
+    set data [$inst findITerm D]
+    if {$data eq "NULL"} {
+      continue
+    }
+    set source [source_register $data]
+    if {$source ne "" && [dict exists $group_of $source]} {
+      incr shift_links
+      if {[dict get $group_of $source] != [dict get $group_of [$inst getName]]} {
+        incr split_links
+      }
+    }
+  }
   set index 0
   foreach group $groups {
     set sum_x 0
@@ -85,6 +214,7 @@ foreach gate $gates {
 }
 global_connect
 puts "clock tree: [llength $gates] clock gates, $copies copies added"
+puts "clock tree: $split_links of $shift_links register-to-register links within a gate cross its copies"
 
 # scan_en buffered again
 # the placement stage buffered scan_en before the gate copies existed, and the copies hang
