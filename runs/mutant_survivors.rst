@@ -3,8 +3,9 @@ Mutation survivors 18, 92, 98 and 101
 
 The mutation check of the sign-off (``signoff run signoff/fec_slice.toml --only mutants``) passes
 both bars and leaves four survivors. None of them changes a port, so no bench case can kill them.
-Mutants 18, 98 and 101 are proved equivalent at the ports with SymbiYosys. Mutant 92 is not
-decided.
+Mutants 18, 98 and 101 are proved equivalent at the ports with SymbiYosys. Mutant 92 is proved
+equivalent at the ports of the LDPC decoder. At the ports of the slice it also rests on one schedule
+fact that was not proved.
 
 The survivors
 -------------
@@ -43,10 +44,10 @@ The jobs are in ``tests/formal``. A job with a mutant makes it from a copy of th
 ``sed`` edit, checks that exactly one line changed, and compares the original with the mutant in a
 miter. The RTL is read through ``read_slang``. The clock gate is the latch model of the kit cell
 from ``tests/reset_xcheck``, so the jobs with clock gates run with ``multiclock on``, two solver
-steps per cycle, and their inputs change only on the rising edge. Every register starts at 0, as in
-the sign-off's own equivalence check, and the reset is low in the first cycles. ``scan_en`` is 0, as
-the sign-off holds it in functional mode. Every other assumption is a timing fact that another job
-proves on the original RTL:
+steps per cycle, and their inputs change only on the rising edge. The jobs of mutant 92 take the
+gate as an enable instead (see below). Every register starts at 0, as in the sign-off's own
+equivalence check, and the reset is low in the first cycles. ``scan_en`` is 0, as the sign-off
+holds it in functional mode. Every other assumption is proved by another job:
 
 ==========================================  ==================================  ==================
 Assumption                                  Reason                              Proved by
@@ -56,8 +57,11 @@ after the previous search has ended         cycles apart
 no write to the slot being read in the      the slot rotation puts the next     survivor_98_timing
 cycle its read starts                       codeword in another slot
 a frame is copied to the output buffer      the copy comes 251 cycles after     survivor_98_timing
-only after 58 beats have entered its LSB    frame_done, the last beat 74 cycles
-slot since the last reset                   after it
+only after 58 beats have entered its LSB    frame_done, the last beat 74
+slot since the last reset                   cycles after it
+a register behind a clock gate loads at a   the gate's latch is open while the  gate_model
+rising edge exactly when the gate's input   clock is low, so it passes the
+was high in the cycle before (mutant 92)    enable of the cycle before
 ==========================================  ==================================  ==================
 
 The resets of the units in one miter are one signal. In the slice they are separate leaves of the
@@ -92,42 +96,94 @@ cycle. It is proved in four jobs:
   array in the wrapper keeps. It runs one solver step per cycle, because no gated register is left
   in the cone of its assertions (the job checks that no latch remains).
 
-All six proofs are inductions of 2 to 6 steps, with the registers that may differ named in the
-invariants. Each has a negative job (``negative_*``) with a change that does show, which must end
-in FAIL with a counterexample. This shows that the miter, its assumptions and its comparison can
-fail. Where the counterexample is short enough, the negative job leaves out the induction
-invariants and fails on a compared output.
+The six proofs of mutants 18, 98 and 101 are inductions of 2 to 6 steps, with the registers that may
+differ named in the invariants. Each has a negative job (``negative_*``) with a change that does
+show, which must end in FAIL with a counterexample. This shows that the miter, its assumptions and
+its comparison can fail. Where the counterexample is short enough, the negative job leaves out the
+induction invariants and fails on a compared output.
 
-Mutant 92 is not proved. In a reset that starts while ``loop_cycle`` is 9, the mutant sets
-``boundary_a`` for one cycle. This advances ``pass_a`` once and loads another rotation into every
-unit, so the LDPC datapath, which has no reset, holds other values when the reset ends. The ports
-stay the same only if nothing that a reset leaves in that datapath ever reaches them.
+Mutant 92 changes what a reset leaves in the LDPC datapath. In a reset that starts while
+``loop_cycle`` is 9, the mutant sets ``boundary_a`` for one cycle. This advances ``pass_a`` once and
+loads another rotation into every unit, so the datapath, which has no reset, holds other values
+when the reset ends. The ports stay the same only if nothing that a reset leaves in that datapath
+ever reaches them.
 
-``survivor_92`` tries this on the decoder alone. The miter holds the original and the mutated
-ldpc_decoder on the same free inputs with one free core reset. Both copies start from one state in
-which every register is free but the same in both, and the first reset lasts three edges.
-``llr_read_en``, ``llr_read_addr`` and ``ldpc_done`` are compared in every cycle, and
-``ldpc_decision`` and ``ldpc_corrected`` only with ``ldpc_done``, because payload_out and
-error_counters take them only then. The invariants give the pipeline stages, posterior columns and
-check-node layers that hold values of an active codeword as a function of the loop cycle and the
-state and pass of each phase, and these must be equal in both copies. The schedule facts that they
-rest on are asserted on the original and taken as part of the start state. The base case passes,
-but the induction step of one cycle did not finish in 30 minutes with Yices or with Z3, so the job
-is undecided and fails the runner. In `make formal` it is given 20 minutes and ends in TIMEOUT, a
-listed miss.
+The miter (``decoder_pair.sv``) holds the original and the mutated ldpc_decoder on the same free
+inputs with one free core reset. Both copies start from one state in which every register is free
+but the same in both, and the first reset lasts three edges. ``llr_read_en``, ``llr_read_addr`` and
+``ldpc_done`` are compared in every cycle, and ``ldpc_decision`` and ``ldpc_corrected`` only with
+``ldpc_done``, because payload_out and error_counters take them only then. The invariants give the
+pipeline stages, posterior columns and check-node layers that hold values of an active codeword as
+a function of the loop cycle and the state and pass of each phase, and these must be equal in both
+copies. The schedule facts that they rest on are asserted on the original and taken as part of the
+start state. With the port comparisons the miter holds 181 assertions, each with a label that names
+its group.
 
-``cover_92`` reaches a changed ``boundary_a`` at the first reset edge and a changed ``rotated``
-two edges later, and ``negative_92_cover`` reaches neither with an unchanged copy, so the mutant
-does act inside the miter. ``negative_92`` sets ``done`` in reset and fails on ``ldpc_done`` at step
-1. A bounded run of the same miter passed 39 solver steps (16 cycles after the first reset) in 45
-minutes, far short of the first ``ldpc_done`` after a reset, about 150 cycles after it ends, so the
-bound covers nothing that the mutant can change.
+The miter runs on one clock. ``formalff -declockgate`` turns every register behind a clock gate
+into a register on the core clock whose enable is the gate's input (``enable | ~reset_n |
+test_enable``), and the job then checks that no latch is left. This is a model of the kit cell for
+the proof, and the RTL is read unchanged. ``gate_model`` holds one register behind the latch model
+and one behind the enable model, on the same free enable, reset, test enable and data, and proves
+their values equal in every solver step (two steps per cycle, inputs changing only on the rising
+edge). ``negative_gate_model`` takes the enable one edge late and fails at the first edge.
 
-A third engine was tried on the same miter after the release run: ``abc pdr`` in place of
-``smtbmc yices``, with a limit of 55 minutes and 10 GB, and no other change to the job. ABC took
-the 159 assumptions as constraints and proved 23 of its at least 178 proof outputs (the last, output
-25 in frame 7, after 26 minutes). In the next 18 minutes it proved no further output, timing out on each
-in turn in frame 4, so the run was stopped as not converging. The job keeps its SMT engine.
+One induction over all 181 assertions gave no answer on either clock model (see the table at the
+end of this section). The proof is therefore split into ten jobs on the same miter:
+
+========================  ===========================================================  =====
+Job                       Group asserted                                               Count
+========================  ===========================================================  =====
+survivor_92_control       ports, control registers, schedule facts, decisions and      81
+                          count, staging words
+survivor_92_unitN_read    read select, rotation, rotated posterior, old message and    5
+                          sign select of unit N (N = 0 to 3)
+survivor_92_unitN_update  e line, minima, new message and posterior columns of unit N  18
+survivor_92_layers        check-node layers                                            8
+========================  ===========================================================  =====
+
+Each job asserts its own group and assumes every other assertion as it held in the cycle before
+(``chformal -delay 1``, then ``chformal -assert2assume``), in an induction of one cycle. Together
+the ten jobs make one induction over all 181 assertions:
+
+* Base case. The delayed assumptions are off in the first cycle, so the base case of each job
+  shows its group in every start state, and the ten together show every assertion there.
+* Step. The step of a job assumes every assertion in one cycle, its own group as the induction
+  hypothesis and the others through the delayed assumptions, and shows its group in the next
+  cycle. The ten steps together show that the conjunction of all 181 is inductive.
+
+Every assertion is in exactly one group. Each job checks that the miter holds 181 labelled
+assertions and that its group has the count of the table. The delayed assumptions state nothing
+that the assertions do not, so the split adds no assumption to the miter. The jobs set
+``assume_early off``. The default preparation of SymbiYosys (``chformal -assume -early``) would
+move each delayed assumption back into the cycle that it samples, and two groups could then prove
+each other.
+
+Two jobs show that the split can fail and that its assumptions leave room for the mutant.
+``negative_92_invariant`` is survivor_92_unit0_read with ``rotated`` of unit 0 compared in every
+cycle, not only while it holds a read, and with the same comparison added once more to the layer
+group. It fails at step 3, where the rotation that the mutant loaded in reset sits in ``rotated``.
+With ``assume_early`` on, the same job passes, because the copy in the layer group is then assumed
+in the cycle in which it is checked. ``cover_92_reset`` takes every assertion as a delayed
+assumption, as the proof jobs do. It reaches a reset in which the mutant set ``boundary_a``,
+followed two cycles after the reset by a word landing in the staging register (step 5).
+
+``cover_92`` reaches a changed ``boundary_a`` at the first reset edge (step 1) and a changed
+``rotated`` two edges later (step 3), and ``negative_92_cover`` reaches neither with an unchanged
+copy in the same four steps, so the mutant does act inside the miter. ``negative_92`` sets
+``done`` in reset and fails on ``ldpc_done`` at step 1. These three compare the ports only.
+
+The same miter and assertions, before and after the split:
+
+===================================  ==========  ==========================================
+Run                                  Clock gate  Result
+===================================  ==========  ==========================================
+induction of one cycle, Yices or Z3  latch       no answer in 30 minutes
+abc pdr                              latch       stopped after 44 minutes, 23 of at least
+                                                 178 outputs proved
+bmc                                  latch       16 cycles after the reset in 45 minutes
+induction of one cycle, Yices        enable      no answer in 16 minutes, stopped
+ten jobs of one group each, Yices    enable      PASS, 149 to 321 s per job
+===================================  ==========  ==========================================
 
 At the slice, payload_out loads ``ldpc_decision`` while its reset is asserted, so the mutant could
 reach ``pay_data`` only if a frame were copied after a core reset before the first ``ldpc_done``. The
@@ -139,45 +195,51 @@ Results
 
 ``FORMAL_JOBS=3 tests/formal/run``, with a layout run sharing the machine:
 
-============================  ======  ========  ==========================================
-Job                           Result  Time (s)  Engine line
-============================  ======  ========  ==========================================
-survivor_18                   PASS    5         successful proof by k-induction
-survivor_101                  PASS    461       successful proof by k-induction
-survivor_98_buffer            PASS    788       successful proof by k-induction
-survivor_98_llr               PASS    89        successful proof by k-induction
-survivor_98_payload           PASS    223       successful proof by k-induction
-survivor_98_timing            PASS    24        successful proof by k-induction
-negative_18                   FAIL    7         syndrome_pair.sv:151 (S5 equal), step 15
-negative_101                  FAIL    4         payload_pair.sv:104 (restore entry), step 7
-negative_98_buffer            FAIL    31        buffer_pair.sv:184 (``lsb_corrected``), step 13
-negative_98_llr               FAIL    7         llr_pair.sv:42 (``llr_read_data``), step 2
-negative_98_payload           FAIL    5         payload_flush_pair.sv:159 (LSB slot), step 7
-negative_98_timing            FAIL    265       slice_timing.sv:247 (copy of an unfilled
-                                                slot), step 126
-============================  ======  ========  ==========================================
+========================  ======  ========  ==================================================
+Job                       Result  Time (s)  Engine line
+========================  ======  ========  ==================================================
+survivor_18               PASS    5         successful proof by k-induction
+survivor_101              PASS    563       successful proof by k-induction
+survivor_98_buffer        PASS    903       successful proof by k-induction
+survivor_98_llr           PASS    107       successful proof by k-induction
+survivor_98_payload       PASS    257       successful proof by k-induction
+survivor_98_timing        PASS    29        successful proof by k-induction
+survivor_92_control       PASS    149       successful proof by k-induction
+survivor_92_unit0_read    PASS    246       successful proof by k-induction
+survivor_92_unit1_read    PASS    300       successful proof by k-induction
+survivor_92_unit2_read    PASS    226       successful proof by k-induction
+survivor_92_unit3_read    PASS    321       successful proof by k-induction
+survivor_92_unit0_update  PASS    247       successful proof by k-induction
+survivor_92_unit1_update  PASS    218       successful proof by k-induction
+survivor_92_unit2_update  PASS    252       successful proof by k-induction
+survivor_92_unit3_update  PASS    208       successful proof by k-induction
+survivor_92_layers        PASS    162       successful proof by k-induction
+gate_model                PASS    1         successful proof by k-induction
+cover_92                  PASS    191       covers reached, steps 1 and 3
+cover_92_reset            PASS    326       cover reached, step 5
+negative_18               FAIL    6         syndrome_pair.sv:151 (S5 equal), step 15
+negative_101              FAIL    3         payload_pair.sv:104 (restore entry), step 7
+negative_98_buffer        FAIL    29        buffer_pair.sv:184 (``lsb_corrected``), step 13
+negative_98_llr           FAIL    7         llr_pair.sv:42 (``llr_read_data``), step 2
+negative_98_payload       FAIL    5         payload_flush_pair.sv:159 (LSB slot), step 7
+negative_98_timing        FAIL    343       slice_timing.sv:247 (copy of an unfilled slot),
+                                            step 126
+negative_92               FAIL    16        decoder_pair.sv:147 (``ldpc_done``), step 1
+negative_92_cover         FAIL    399       covers unreached, depth 4
+negative_92_invariant     FAIL    135       decoder_pair.sv:278 (``rotated`` of unit 0), step 3
+negative_gate_model       FAIL    0         gate_model.v:69 (register value), step 1
+========================  ======  ========  ==================================================
 
 ::
 
-    formal: 12 passed, 0 failed
+    formal: 29 passed, 0 failed
 
-    real    13m44.242s
+    real    38m20.106s
 
-That run was made before the mutant 92 jobs existed. These were run one at a time with sby, with an
-8 GB memory limit, the proof job with a limit of 30 minutes:
-
-=================  =========  ========  ===================================================
-Job                Result     Time (s)  Engine line
-=================  =========  ========  ===================================================
-survivor_92        undecided  1800      induction step 0, waiting for the solver
-cover_92           PASS       410       covers reached, steps 1 and 5
-negative_92_cover  FAIL       371       covers unreached, depth 6
-negative_92        FAIL       11        decoder_pair.sv:147 (``ldpc_done``), step 1
-=================  =========  ========  ===================================================
-
-The runner now holds 16 jobs. In `make signoff` on the fourth run's layout (runs/signoff_side_by_side.rst)
-it gave ``formal: 15 passed, 1 failed``, with survivor_92 in TIMEOUT at 1,201 s and every other job as
-expected (cover_92 PASS in 471 s, negative_92_cover FAIL in 502 s, negative_92 FAIL in 11 s).
+Every mutant 92 job sets a limit of 1,200 s. Its proof jobs took at most 321 s, and its slowest job
+(negative_92_cover) 399 s. Before these jobs, `make signoff` on the fourth run's layout
+(runs/signoff_side_by_side.rst) gave ``formal: 15 passed, 1 failed``, with survivor_92 in TIMEOUT at
+1,201 s.
 
 A copy of ``negative_18.sby`` under another name, given to the runner as a proof job, ended in
 ``FAIL`` with a counterexample, and the runner exited 1 (``formal: 0 passed, 1 failed``).
@@ -214,15 +276,15 @@ The last copy must mismatch. Cut to 2,571 cycles it showed none, and the script 
 must. Mutant 92 was set off in 22 of the 295 resets, and in 157 of 1,912 resets of 20 more runs
 (``DIFFERENTIAL_SEEDS`` 4 to 23, 6.0 million cycles), with no port difference. A bench case with
 one core reset in each of the 11 phases of the layer loop (not kept) also passed with mutant 92 on.
-This is evidence for 92, not a proof.
+For 92 this is evidence at the ports of the slice, where the proof stops at the decoder.
 
 Not checked
 -----------
 
-* Mutant 92 at the ports.
-* The first ldpc_done before a copy after a core reset (payload_out takes ldpc_decision during
-  reset).
+* Mutant 92 at the ports of the slice. It needs the first ldpc_done after a core reset to come
+  before the first copy of a frame, because payload_out takes ldpc_decision during reset.
 * Start states other than zeros. The proofs start from zeros, as the sign-off's check does. From
   any other start the leaf resets are equal five cycles later.
 * The proofs read the macro models of ``models/`` and the latch model of the clock gate, not the
-  kit's Liberty cells.
+  kit's Liberty cells. The jobs of mutant 92 read the enable model, which gate_model compares with
+  the latch model only.

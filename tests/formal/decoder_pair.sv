@@ -1,21 +1,21 @@
 module decoder_pair (
+  input         clk,
   input         rst_n,
   input         llr_word_ready,
   input  [5:0]  llr_word_addr,
   input  [63:0] llr_read_data
 );
 
-  wire clk;
-  wire starting;
+  // reset for the first three edges
+  logic [1:0] age = 2'd0;
 
-  formal_clock clock (
-    .inputs   ({184'd0, rst_n, llr_word_ready, llr_word_addr, llr_read_data}),
-    .clk      (clk),
-    .starting (starting)
-  );
+  always_ff @(posedge clk) begin
+    if (age != 2'd3)
+      age <= age + 2'd1;
+  end
 
   always_comb begin
-    if (starting)
+    if (age != 2'd3)
       assume (!rst_n);
   end
 
@@ -142,12 +142,12 @@ module decoder_pair (
 
   // ports as the slice reads them, the decisions and count only with ldpc_done
   always_comb begin
-    assert (read_en[0] == read_en[1]);
-    assert (read_addr[0] == read_addr[1]);
-    assert (done[0] == done[1]);
+    port_read_en: assert (read_en[0] == read_en[1]);
+    port_read_addr: assert (read_addr[0] == read_addr[1]);
+    port_done: assert (done[0] == done[1]);
     if (done[0]) begin
-      assert (decision[0] == decision[1]);
-      assert (corrected[0] == corrected[1]);
+      port_decision: assert (decision[0] == decision[1]);
+      port_corrected: assert (corrected[0] == corrected[1]);
     end
   end
 
@@ -157,6 +157,19 @@ module decoder_pair (
     cover (!`SAME(boundary_a));
     cover (!`SAME(unit[0].circulant.rotated));
   end
+`endif
+
+`ifdef COVER_AFTER_RESET
+  // a word lands after a reset in which the mutant acted
+  logic acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!`SAME(boundary_a))
+      acted <= 1'b1;
+  end
+
+  always_comb
+    cover (acted && rst_n && original.data_valid);
 `endif
 
 `ifndef OUTPUTS_ONLY
@@ -179,113 +192,131 @@ module decoder_pair (
 
   // control, the same in both except where the reset of boundary_a or a free pass_a can show
   always_comb begin
-    assert (`SAME(pending));
-    assert (`SAME(pending_slot));
-    assert (`SAME(filled));
-    assert (`SAME(staging_full));
-    assert (`SAME(read_enable));
-    assert (`SAME(read_address));
-    assert (`SAME(data_valid));
-    assert (`SAME(data_column));
-    assert (`SAME(loop_cycle));
-    assert (`SAME(boundary_a) || (cycle == 4'd0 && !active_a && !active_b && !original.staging_full));
-    assert (`SAME(boundary_b));
-    assert (`SAME(boundary));
-    assert (`SAME(active_a));
-    assert (`SAME(active_b));
-    assert (`SAME(pass_a) || !active_a);
-    assert (`SAME(pass_b));
-    assert (`SAME(read_phase));
-    assert (`SAME(read_slot));
-    assert (`SAME(read_first) || !live(0, 2));
-    assert (`SAME(fetch_phase));
-    assert (`SAME(fetch_slot));
-    assert (`SAME(write_enable));
-    assert (`SAME(write_phase));
-    assert (`SAME(write_column) || !live(7, 9));
-    assert (`SAME(store_enable));
-    assert (`SAME(pipeline_enable));
-    assert (`SAME(captured));
-    assert (`SAME(counted));
-    assert (`SAME(done));
-    assert (`SAME(channel[0].value));
-    assert (`SAME(channel[1].value));
+    control_pending: assert (`SAME(pending));
+    control_pending_slot: assert (`SAME(pending_slot));
+    control_filled: assert (`SAME(filled));
+    control_staging_full: assert (`SAME(staging_full));
+    control_read_enable: assert (`SAME(read_enable));
+    control_read_address: assert (`SAME(read_address));
+    control_data_valid: assert (`SAME(data_valid));
+    control_data_column: assert (`SAME(data_column));
+    control_loop_cycle: assert (`SAME(loop_cycle));
+    control_boundary_a: assert (`SAME(boundary_a) ||
+                                (cycle == 4'd0 && !active_a && !active_b && !original.staging_full));
+    control_boundary_b: assert (`SAME(boundary_b));
+    control_boundary: assert (`SAME(boundary));
+    control_active_a: assert (`SAME(active_a));
+    control_active_b: assert (`SAME(active_b));
+    control_pass_a: assert (`SAME(pass_a) || !active_a);
+    control_pass_b: assert (`SAME(pass_b));
+    control_read_phase: assert (`SAME(read_phase));
+    control_read_slot: assert (`SAME(read_slot));
+    control_read_first: assert (`SAME(read_first) || !live(0, 2));
+    control_fetch_phase: assert (`SAME(fetch_phase));
+    control_fetch_slot: assert (`SAME(fetch_slot));
+    control_write_enable: assert (`SAME(write_enable));
+    control_write_phase: assert (`SAME(write_phase));
+    control_write_column: assert (`SAME(write_column) || !live(7, 9));
+    control_store_enable: assert (`SAME(store_enable));
+    control_pipeline_enable: assert (`SAME(pipeline_enable));
+    control_captured: assert (`SAME(captured));
+    control_counted: assert (`SAME(counted));
+    control_done: assert (`SAME(done));
+    control_channel0_value: assert (`SAME(channel[0].value));
+    control_channel1_value: assert (`SAME(channel[1].value));
   end
 
   // decisions and count from the capture to ldpc_done
   always_comb begin
     if (original.captured)
-      assert (`SAME(decision_value) && `SAME(column_count));
+      count_captured: assert (`SAME(decision_value) && `SAME(column_count));
     if (original.counted)
-      assert (`SAME(decision_value) && `SAME(quarter_count));
+      count_counted: assert (`SAME(decision_value) && `SAME(quarter_count));
     if (original.done)
-      assert (`SAME(decision_value) && `SAME(total_count));
+      count_done: assert (`SAME(decision_value) && `SAME(total_count));
   end
 
   // schedule of the original, taken as part of the start state
-  `define SCHEDULE(fact) if (first) assume (fact); else assert (fact);
+  `define SCHEDULE(label, fact) if (first) assume (fact); else label: assert (fact);
 
   always_comb begin
-    `SCHEDULE(cycle <= 4'd10)
-    `SCHEDULE(original.boundary_a == (cycle == 4'd10))
-    `SCHEDULE(original.boundary_b == (cycle == 4'd4))
-    `SCHEDULE(cycle == 4'd0 && !active_a && !active_b || original.boundary == (cycle == 4'd10 || cycle == 4'd4))
-    `SCHEDULE(!active_a || pass_a <= 4'd11)
-    `SCHEDULE(!active_b || pass_b <= 4'd11)
-    `SCHEDULE(original.pipeline_enable == (active_a || active_b))
-    `SCHEDULE(original.write_enable == live(7, 9))
-    `SCHEDULE(!original.write_enable || original.write_phase == between(cycle, 1, 3))
-    `SCHEDULE(original.store_enable == {active_b && cycle_b == 4'd5, active_a && cycle_a == 4'd5})
-    `SCHEDULE(!(active_a && cycle_a <= 4'd2) || !original.read_phase && original.read_slot == cycle_a[1:0] &&
+    `SCHEDULE(schedule_cycle, cycle <= 4'd10)
+    `SCHEDULE(schedule_boundary_a, original.boundary_a == (cycle == 4'd10))
+    `SCHEDULE(schedule_boundary_b, original.boundary_b == (cycle == 4'd4))
+    `SCHEDULE(schedule_boundary,
+              cycle == 4'd0 && !active_a && !active_b || original.boundary == (cycle == 4'd10 || cycle == 4'd4))
+    `SCHEDULE(schedule_pass_a, !active_a || pass_a <= 4'd11)
+    `SCHEDULE(schedule_pass_b, !active_b || pass_b <= 4'd11)
+    `SCHEDULE(schedule_pipeline_enable, original.pipeline_enable == (active_a || active_b))
+    `SCHEDULE(schedule_write_enable, original.write_enable == live(7, 9))
+    `SCHEDULE(schedule_write_phase, !original.write_enable || original.write_phase == between(cycle, 1, 3))
+    `SCHEDULE(schedule_store_enable,
+              original.store_enable == {active_b && cycle_b == 4'd5, active_a && cycle_a == 4'd5})
+    `SCHEDULE(schedule_read_a,
+              !(active_a && cycle_a <= 4'd2) || !original.read_phase && original.read_slot == cycle_a[1:0] &&
               original.read_first == (pass_a < 4'd4))
-    `SCHEDULE(!(active_b && cycle_b <= 4'd2) || original.read_phase && original.read_slot == cycle_b[1:0] &&
+    `SCHEDULE(schedule_read_b,
+              !(active_b && cycle_b <= 4'd2) || original.read_phase && original.read_slot == cycle_b[1:0] &&
               original.read_first == (pass_b < 4'd4))
-    `SCHEDULE(!(active_a && between(cycle_a, 6, 8)) || !original.fetch_phase)
-    `SCHEDULE(!(active_b && between(cycle_b, 6, 8)) || original.fetch_phase)
+    `SCHEDULE(schedule_fetch_a, !(active_a && between(cycle_a, 6, 8)) || !original.fetch_phase)
+    `SCHEDULE(schedule_fetch_b, !(active_b && between(cycle_b, 6, 8)) || original.fetch_phase)
   end
 
   // staging words
   for (genvar word = 0; word < 16; word++) begin : staging_check
     always_comb
-      assert (`SAME(staging_word[word].word));
+      staging_same: assert (`SAME(staging_word[word].word));
   end
 
   // circulant units, each pipeline stage while it holds a read of an active phase
   for (genvar u = 0; u < 4; u++) begin : unit_check
     always_comb begin
-      assert (`SAME(unit[u].circulant.sign_select));
-      assert (live(0, 2) ? `SAME(unit[u].circulant.read_select) : 1'b1);
-      assert (live(0, 2) ? `SAME(unit[u].circulant.rotate_amount) : 1'b1);
-      assert (live(1, 3) ? `SAME(unit[u].circulant.rotated) : 1'b1);
-      assert (live(1, 3) ? `SAME(unit[u].circulant.old_value) : 1'b1);
-      assert (live(5, 5) ? `SAME(unit[u].circulant.min1_value) : 1'b1);
-      assert (live(5, 5) ? `SAME(unit[u].circulant.min2_value) : 1'b1);
-      assert (live(5, 5) ? `SAME(unit[u].circulant.index_value) : 1'b1);
-      assert (live(7, 9) ? `SAME(unit[u].circulant.new_value) : 1'b1);
+      unit_sign_select: assert (`SAME(unit[u].circulant.sign_select));
+      unit_read_select: assert (live(0, 2) ? `SAME(unit[u].circulant.read_select) : 1'b1);
+      unit_rotate_amount: assert (live(0, 2) ? `SAME(unit[u].circulant.rotate_amount) : 1'b1);
+`ifdef STRICT_ROTATED
+      unit_rotated: assert (`SAME(unit[u].circulant.rotated));
+`else
+      unit_rotated: assert (live(1, 3) ? `SAME(unit[u].circulant.rotated) : 1'b1);
+`endif
+      unit_old_value: assert (live(1, 3) ? `SAME(unit[u].circulant.old_value) : 1'b1);
+      unit_min1_value: assert (live(5, 5) ? `SAME(unit[u].circulant.min1_value) : 1'b1);
+      unit_min2_value: assert (live(5, 5) ? `SAME(unit[u].circulant.min2_value) : 1'b1);
+      unit_index_value: assert (live(5, 5) ? `SAME(unit[u].circulant.index_value) : 1'b1);
+      unit_new_value: assert (live(7, 9) ? `SAME(unit[u].circulant.new_value) : 1'b1);
 
-      `SCHEDULE(!(active_a || active_b) || original.unit[u].circulant.sign_select == (cycle == 4'd4))
-      `SCHEDULE(!(active_a && cycle_a <= 4'd2) || original.unit[u].circulant.read_select[7:4] == 4'd0)
-      `SCHEDULE(!(active_b && cycle_b <= 4'd2) || original.unit[u].circulant.read_select[3:0] == 4'd0)
+      `SCHEDULE(schedule_sign_select,
+                !(active_a || active_b) || original.unit[u].circulant.sign_select == (cycle == 4'd4))
+      `SCHEDULE(schedule_read_select_a,
+                !(active_a && cycle_a <= 4'd2) || original.unit[u].circulant.read_select[7:4] == 4'd0)
+      `SCHEDULE(schedule_read_select_b,
+                !(active_b && cycle_b <= 4'd2) || original.unit[u].circulant.read_select[3:0] == 4'd0)
     end
 
     for (genvar stage = 1; stage <= 6; stage++) begin : stage_check
       always_comb begin
         if (live(stage + 1, stage + 3))
-          assert (original.unit[u].circulant.e_line[112 * (stage - 1) +: 112] ==
-                  mutant.unit[u].circulant.e_line[112 * (stage - 1) +: 112]);
+          unit_e_line: assert (original.unit[u].circulant.e_line[112 * (stage - 1) +: 112] ==
+                               mutant.unit[u].circulant.e_line[112 * (stage - 1) +: 112]);
       end
     end
 
     for (genvar c = 0; c < 4; c++) begin : column_check
       always_comb begin
         if (active_a)
-          assert (`SAME(unit[u].circulant.column[c].value));
+          column_a: assert (`SAME(unit[u].circulant.column[c].value));
         if (active_b)
-          assert (`SAME(unit[u].circulant.column[c + 4].value));
+          column_b: assert (`SAME(unit[u].circulant.column[c + 4].value));
       end
     end
   end
 
+`ifdef STRICT_ROTATED
+  // the same fact in a second group, where it is assumed only one cycle late
+  always_comb
+    layer_rotated: assert (`SAME(unit[0].circulant.rotated));
+
+`endif
   // check-node layers stored since the copy, layer 3 the newest
   function automatic logic stored(input logic active, input logic [3:0] local_cycle, input logic [3:0] pass,
                                   input int layer);
@@ -294,21 +325,21 @@ module decoder_pair (
 
   always_comb begin
     if (stored(active_a, cycle_a, pass_a, 0))
-      assert (`SAME(check_nodes.phase[0].layer0));
+      layer_0_0: assert (`SAME(check_nodes.phase[0].layer0));
     if (stored(active_a, cycle_a, pass_a, 1))
-      assert (`SAME(check_nodes.phase[0].layer1));
+      layer_0_1: assert (`SAME(check_nodes.phase[0].layer1));
     if (stored(active_a, cycle_a, pass_a, 2))
-      assert (`SAME(check_nodes.phase[0].layer2));
+      layer_0_2: assert (`SAME(check_nodes.phase[0].layer2));
     if (stored(active_a, cycle_a, pass_a, 3))
-      assert (`SAME(check_nodes.phase[0].layer3));
+      layer_0_3: assert (`SAME(check_nodes.phase[0].layer3));
     if (stored(active_b, cycle_b, pass_b, 0))
-      assert (`SAME(check_nodes.phase[1].layer0));
+      layer_1_0: assert (`SAME(check_nodes.phase[1].layer0));
     if (stored(active_b, cycle_b, pass_b, 1))
-      assert (`SAME(check_nodes.phase[1].layer1));
+      layer_1_1: assert (`SAME(check_nodes.phase[1].layer1));
     if (stored(active_b, cycle_b, pass_b, 2))
-      assert (`SAME(check_nodes.phase[1].layer2));
+      layer_1_2: assert (`SAME(check_nodes.phase[1].layer2));
     if (stored(active_b, cycle_b, pass_b, 3))
-      assert (`SAME(check_nodes.phase[1].layer3));
+      layer_1_3: assert (`SAME(check_nodes.phase[1].layer3));
   end
 `endif
 
