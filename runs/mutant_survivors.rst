@@ -4,8 +4,8 @@ Mutation survivors 18, 92, 98 and 101
 The mutation check of the sign-off (``signoff run signoff/fec_slice.toml --only mutants``) passes
 both bars and leaves four survivors. None of them changes a port, so no bench case can kill them.
 Mutants 18, 98 and 101 are proved equivalent at the ports with SymbiYosys. Mutant 92 is proved
-equivalent at the ports of the LDPC decoder. At the ports of the slice it also rests on one schedule
-fact that was not proved.
+equivalent at the ports of the LDPC decoder, and a proof of the slice's schedule carries this to the
+ports of the slice.
 
 The survivors
 -------------
@@ -185,10 +185,63 @@ induction of one cycle, Yices        enable      no answer in 16 minutes, stoppe
 ten jobs of one group each, Yices    enable      PASS, 149 to 321 s per job
 ===================================  ==========  ==========================================
 
-At the slice, payload_out loads ``ldpc_decision`` while its reset is asserted, so the mutant could
-reach ``pay_data`` only if a frame were copied after a core reset before the first ``ldpc_done``. The
-schedule puts that copy at T + 252 and the ``ldpc_done`` of its decode by T + 226. This was not
-proved.
+At the slice, payload_out loads ``ldpc_decision`` into ``decision`` through a clock gate that is
+open while its reset is asserted. After a core reset ``decision`` therefore holds what the decoder
+gave during the reset, which the mutant changes. From then on it loads only with ``ldpc_done``,
+where the miter shows ``ldpc_decision`` equal. ``pay_data`` is the same in both if every frame is
+copied to the output buffer (``copy_now``) after an ``ldpc_done`` since the last reset.
+error_counters takes ``ldpc_corrected`` only with ``ldpc_done`` and clears that register in reset,
+so it needs nothing beyond the miter.
+
+The six ``survivor_92_slice`` jobs prove this on the original RTL. They read ``slice_timing.sv``
+with ``DECODER`` defined, which adds llr_buffer and ldpc_decoder to the wrapper of
+survivor_98_timing, and a flag that is cleared in reset and set by ``ldpc_done``. The check
+``decision_copy`` asserts the flag in every cycle with ``copy_now``. ``ldpc_done`` is the same in
+both copies of the decoder, so the flag is too, and one copy of the slice is enough. More ghost
+registers give each frame in flight whether it has been copied into a phase, which phase, and its
+age at the last boundary of that phase. The invariants give the staging fill, the copy and the
+passes as functions of the frame ages (cycles since the sof was accepted):
+
+=================================  ==========
+Event                              Age
+=================================  ==========
+LLR word w ready                   85 + 4w
+staging register full              148
+copied into a free phase           148 to 158
+last boundary of the phase         280 to 290
+``ldpc_done``                      283 to 293
+copy to the output buffer          314
+=================================  ==========
+
+The first ``ldpc_done`` after a reset thus comes at least 21 cycles before the first copy. A full
+staging register waits at most 10 cycles, because the older of the two frames before it leaves its
+phase by its age 290, which is at most age 156 of the waiting frame. The macros are cut, so their
+read data is free. The decoder datapath lies outside the cone of every check and is removed before
+the proof (the jobs check that no latch, and so no gated register, is left). The proof therefore
+holds for any LLR values.
+
+==========================  =================================================  =========  =====
+Job                         Group asserted                                     Induction  Count
+==========================  =================================================  =========  =====
+survivor_92_slice_frames    the invariants of survivor_98_timing               3 cycles   79
+survivor_92_slice_staging   layer loop, LLR words, staging fill                1 cycle    29
+survivor_92_slice_decision  wait for a phase, capture to ``ldpc_done``, flag,  1 cycle    33
+                            active phases, ``decision_copy``
+survivor_92_slice_phase_a   cycles left in phase a                             1 cycle    5
+survivor_92_slice_phase_b   cycles left in phase b                             1 cycle    5
+survivor_92_slice_unique    at most one frame in each phase                    1 cycle    10
+==========================  =================================================  =========  =====
+
+The frames job removes every other check and assumes nothing. The other five assume every other
+check as it held in the cycle before, with ``assume_early off``, as the decoder jobs do, so the six
+make one induction over all 161 checks. One job over all of them gave no answer in 20 minutes
+(Yices, induction of one cycle), and abc pdr none in 8 minutes. The two phase groups in one job
+gave none in two minutes, where each takes about 20 s alone.
+
+``negative_92_slice`` cuts ``RELEASE_DELAY`` from 251 to 100, so a frame is copied at age 163,
+and keeps only ``decision_copy``. It fails on that check. ``cover_92_slice`` reaches a copy with
+the flag set. To keep the search short, it assumes back-to-back frames and no reset after the
+first.
 
 Results
 -------
@@ -241,6 +294,37 @@ Every mutant 92 job sets a limit of 1,200 s. Its proof jobs took at most 321 s, 
 (runs/signoff_side_by_side.rst) gave ``formal: 15 passed, 1 failed``, with survivor_92 in TIMEOUT at
 1,201 s.
 
+The slice jobs of mutant 92 were run later on their own, with survivor_98_timing and
+negative_98_timing because they share its wrapper (``FORMAL_JOBS=3 tests/formal/run`` with these
+ten jobs, a layout run sharing the machine):
+
+==========================  ======  ========  ================================================
+Job                         Result  Time (s)  Engine line
+==========================  ======  ========  ================================================
+survivor_92_slice_frames    PASS    30        successful proof by k-induction
+survivor_92_slice_staging   PASS    12        successful proof by k-induction
+survivor_92_slice_decision  PASS    17        successful proof by k-induction
+survivor_92_slice_phase_a   PASS    24        successful proof by k-induction
+survivor_92_slice_phase_b   PASS    23        successful proof by k-induction
+survivor_92_slice_unique    PASS    10        successful proof by k-induction
+cover_92_slice              PASS    85        cover reached, step 317
+negative_92_slice           FAIL    24        slice_timing.sv:319 (``decision_copy``), step 164
+survivor_98_timing          PASS    26        successful proof by k-induction
+negative_98_timing          FAIL    245       slice_timing.sv:293 (copy of an unfilled slot),
+                                              step 126
+==========================  ======  ========  ================================================
+
+::
+
+    formal: 10 passed, 0 failed
+
+    real    5m4.425s
+
+Each slice job sets a limit of 1,200 s. The check of ``negative_98_timing`` moved from line 247 to
+line 293 of the wrapper, and it fails at the same step as before. Setting the wait bound of
+``decoder_waiting`` to 150 instead of 158 in a one-off run of survivor_92_slice_decision ended in a
+failed induction on that check, so the bound is not vacuous.
+
 A copy of ``negative_18.sby`` under another name, given to the runner as a proof job, ended in
 ``FAIL`` with a counterexample, and the runner exited 1 (``formal: 0 passed, 1 failed``).
 
@@ -276,13 +360,15 @@ The last copy must mismatch. Cut to 2,571 cycles it showed none, and the script 
 must. Mutant 92 was set off in 22 of the 295 resets, and in 157 of 1,912 resets of 20 more runs
 (``DIFFERENTIAL_SEEDS`` 4 to 23, 6.0 million cycles), with no port difference. A bench case with
 one core reset in each of the 11 phases of the layer loop (not kept) also passed with mutant 92 on.
-For 92 this is evidence at the ports of the slice, where the proof stops at the decoder.
+For 92 this agrees with the proofs.
 
 Not checked
 -----------
 
-* Mutant 92 at the ports of the slice. It needs the first ldpc_done after a core reset to come
-  before the first copy of a frame, because payload_out takes ldpc_decision during reset.
+* Mutant 92 at the ports of the slice is an argument over two proofs, not one miter. The slice
+  jobs check the original RTL only. That the flag is the same with the mutant, and that
+  ``decision`` is equal once the flag is set, follow from the decoder miter and the enable model of
+  the clock gate. The error counters rest on the same argument.
 * Start states other than zeros. The proofs start from zeros, as the sign-off's check does. From
   any other start the leaf resets are equal five cycles later.
 * The proofs read the macro models of ``models/`` and the latch model of the clock gate, not the

@@ -173,6 +173,10 @@ module slice_timing (
   wire [1:0]  bch_count;
   wire        status_input_error;
   wire        status_startup;
+  wire        llr_write_en;
+  wire [5:0]  llr_write_addr;
+  wire [63:0] llr_write_mask;
+  wire [63:0] llr_write_data;
 
   reslicer reslice (
     .clk                 (clk),
@@ -198,13 +202,55 @@ module slice_timing (
     .bch_count           (bch_count),
     .status_input_error  (status_input_error),
     .status_startup      (status_startup),
-    .llr_write_en        (),
-    .llr_write_addr      (),
-    .llr_write_mask      (),
-    .llr_write_data      ()
+    .llr_write_en        (llr_write_en),
+    .llr_write_addr      (llr_write_addr),
+    .llr_write_mask      (llr_write_mask),
+    .llr_write_data      (llr_write_data)
   );
 
+  wire         ldpc_done;
+  wire [191:0] ldpc_decision;
+
+`ifdef DECODER
+  wire        llr_word_ready;
+  wire [5:0]  llr_word_addr;
+  wire        llr_read_en;
+  wire [5:0]  llr_read_addr;
+  wire [63:0] llr_read_data;
+
+  llr_buffer llr_store (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .write_en       (llr_write_en),
+    .write_addr     (llr_write_addr),
+    .write_mask     (llr_write_mask),
+    .write_data     (llr_write_data),
+    .llr_word_ready (llr_word_ready),
+    .llr_word_addr  (llr_word_addr),
+    .llr_read_en    (llr_read_en),
+    .llr_read_addr  (llr_read_addr),
+    .llr_read_data  (llr_read_data)
+  );
+
+  ldpc_decoder ldpc (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .llr_word_ready (llr_word_ready),
+    .llr_word_addr  (llr_word_addr),
+    .llr_read_en    (llr_read_en),
+    .llr_read_addr  (llr_read_addr),
+    .llr_read_data  (llr_read_data),
+    .ldpc_done      (ldpc_done),
+    .ldpc_decision  (ldpc_decision),
+    .ldpc_corrected ()
+  );
+`else
   // the ldpc side does not take part in the release timing
+  assign ldpc_done = 1'b0;
+  assign ldpc_decision = 192'd0;
+`endif
+
   payload_out payload (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -218,8 +264,8 @@ module slice_timing (
     .bch_fail           (bch_fail),
     .status_input_error (status_input_error),
     .status_startup     (status_startup),
-    .ldpc_done          (1'b0),
-    .ldpc_decision      (192'd0),
+    .ldpc_done          (ldpc_done),
+    .ldpc_decision      (ldpc_decision),
     .pay_ready          (pay_ready),
     .pay_data           (),
     .pay_valid          (),
@@ -255,6 +301,33 @@ module slice_timing (
       assert (!(codeword_valid && symbols.frame_slot == symbols.read_target));
     end
   end
+
+`ifdef DECODER
+  // the decision register takes ldpc_decision while the reset is asserted, so a copy must come
+  // after an ldpc_done since the last reset
+  reg decision_loaded = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      decision_loaded <= 1'b0;
+    else if (ldpc_done)
+      decision_loaded <= 1'b1;
+  end
+
+  always_comb begin
+    if (payload.copy_now)
+      decision_copy: assert (decision_loaded);
+  end
+
+`ifdef COVER_ONLY
+  // a copy after a decode, on back-to-back frames without a later reset to keep the search short
+  always_comb begin
+    if (warmup == 2'd3)
+      assume (rst_n && in_valid && in_sof == !symbol_input.active);
+    cover (payload.copy_now && decision_loaded);
+  end
+`endif
+`endif
 
 `ifndef OUTPUTS_ONLY
   // the invariants below hold from the first reset edge on
@@ -433,6 +506,205 @@ module slice_timing (
       end
     end
   end
+`ifdef DECODER
+  // decoder side of each frame: copied into a phase, which phase, and the age at its last boundary
+  localparam int STAGED = 148;
+
+  reg       copied [FRAMES];
+  reg       phase_b [FRAMES];
+  reg [8:0] finish [FRAMES];
+
+  function automatic logic taken(input int f);
+    return ldpc.copy && live[f] && !copied[f] && age[f] >= 9'(STAGED);
+  endfunction
+
+  always @(posedge clk) begin
+    for (int f = 0; f < FRAMES; f++) begin
+      if (symbol_input.start) begin
+        if (f == 0) begin
+          copied[0] <= 1'b0;
+        end else begin
+          copied[f] <= copied[f - 1] || taken(f - 1);
+          phase_b[f] <= taken(f - 1) ? ldpc.copy_b : phase_b[f - 1];
+          finish[f] <= taken(f - 1) ? age[f - 1] + 9'd132 : finish[f - 1];
+        end
+      end else begin
+        copied[f] <= copied[f] || taken(f);
+        phase_b[f] <= taken(f) ? ldpc.copy_b : phase_b[f];
+        finish[f] <= taken(f) ? age[f] + 9'd132 : finish[f];
+      end
+    end
+  end
+
+  // cycles to the next boundary of a phase, and to the first boundary at which it can take a
+  // codeword
+  function automatic logic [3:0] to_boundary(input logic [3:0] target);
+    return ldpc.loop_cycle <= target ? target - ldpc.loop_cycle : target + 4'd11 - ldpc.loop_cycle;
+  endfunction
+
+  function automatic logic [8:0] until_free(input logic active, input logic [3:0] pass,
+                                            input logic [3:0] target);
+    return 9'(to_boundary(target)) + (active ? 9'd11 * 9'(4'd11 - pass) : 9'd0);
+  endfunction
+
+  // llr words of a frame: word w is ready at age 85 + 4w, read one cycle later, lands one more
+  // cycle later and is in filled after that
+  function automatic logic [15:0] first_words(input logic [8:0] count);
+    return count >= 9'd16 ? 16'hffff : (16'd1 << count[3:0]) - 16'd1;
+  endfunction
+
+  function automatic logic [15:0] word_mask(input logic valid, input logic [3:0] word);
+    return valid ? 16'd1 << word : 16'd0;
+  endfunction
+
+  logic        filling;
+  logic [8:0]  fill_age;
+  logic        staged;
+  logic [15:0] arrived;
+  logic [15:0] reading;
+  logic [15:0] landing;
+  logic [8:0]  free_a;
+  logic [8:0]  free_b;
+  logic [8:0]  free;
+  logic        held_a;
+  logic        held_b;
+
+  always_comb begin
+    filling = 1'b0;
+    fill_age = 9'd0;
+    staged = 1'b0;
+    held_a = 1'b0;
+    held_b = 1'b0;
+    for (int f = 0; f < FRAMES; f++) begin
+      if (live[f] && age[f] >= 9'd85 && age[f] < 9'(STAGED)) begin
+        filling = 1'b1;
+        fill_age = age[f];
+      end
+      if (live[f] && !copied[f] && age[f] >= 9'(STAGED))
+        staged = 1'b1;
+      if (live[f] && copied[f] && age[f] <= finish[f]) begin
+        if (phase_b[f])
+          held_b = 1'b1;
+        else
+          held_a = 1'b1;
+      end
+    end
+    arrived = filling ? first_words((fill_age - 9'd82) >> 2) : 16'd0;
+    reading = word_mask(ldpc.read_enable, ldpc.read_address[3:0]);
+    landing = word_mask(ldpc.data_valid, ldpc.data_column);
+    free_a = until_free(ldpc.active_a, ldpc.pass_a, 4'd10);
+    free_b = until_free(ldpc.active_b, ldpc.pass_b, 4'd4);
+    free = free_b < free_a ? free_b : free_a;
+  end
+
+  // layer loop and llr words
+  always_comb begin
+    if (settled) begin
+      decoder_loop_cycle: assert (ldpc.loop_cycle <= 4'd10);
+      decoder_loop_boundary_a: assert (ldpc.boundary_a == (ldpc.loop_cycle == 4'd10));
+      decoder_loop_boundary_b: assert (ldpc.boundary_b == (ldpc.loop_cycle == 4'd4));
+      decoder_loop_pass_a: assert (!ldpc.active_a || ldpc.pass_a <= 4'd11);
+      decoder_loop_pass_b: assert (!ldpc.active_b || ldpc.pass_b <= 4'd11);
+
+      decoder_llr_write: assert (reslice.llr_write_en == during(81, 144));
+      if (during(81, 144)) begin
+        decoder_llr_address: assert (reslice.llr_write_addr[3:0] == 4'(offset(81, 144) / 4));
+        decoder_llr_last: assert (reslice.llr_write_mask[48] == (offset(81, 144) % 4 == 3));
+      end
+      decoder_llr_ready: assert (llr_store.llr_word_ready ==
+                                 (during(85, 145) && offset(85, 145) % 4 == 0));
+      if (llr_store.llr_word_ready)
+        decoder_llr_word: assert (llr_store.llr_word_addr[3:0] == 4'(offset(85, 145) / 4));
+    end
+  end
+
+  // staging words of the frame being filled, held back while the one before waits for a phase
+  always_comb begin
+    if (settled) begin
+      decoder_staging_full: assert (ldpc.staging_full == &ldpc.filled);
+      decoder_staging_frame: assert (ldpc.staging_full == staged);
+      if (staged) begin
+        decoder_staging_held: assert (ldpc.filled == 16'hffff && ldpc.pending == arrived);
+        decoder_staging_held_idle: assert (!ldpc.read_enable && !ldpc.data_valid);
+      end else if (!filling) begin
+        decoder_staging_empty: assert (ldpc.filled == 16'd0 && ldpc.pending == 16'd0);
+        decoder_staging_empty_idle: assert (!ldpc.read_enable && !ldpc.data_valid);
+      end else begin
+        decoder_staging_words: assert ((ldpc.filled | ldpc.pending | reading | landing) == arrived);
+        decoder_staging_pending: assert ((ldpc.filled & ldpc.pending) == 16'd0);
+        decoder_staging_reading: assert (((ldpc.filled | ldpc.pending) & reading) == 16'd0);
+        decoder_staging_landing: assert (((ldpc.filled | ldpc.pending | reading) & landing) ==
+                                         16'd0);
+        if (fill_age == 9'd93)
+          decoder_staging_drain_1: assert ((ldpc.pending & ~16'h0002) == 16'd0);
+        if (fill_age == 9'd94)
+          decoder_staging_drain_2: assert ((ldpc.pending & ~16'h0004) == 16'd0);
+        if (fill_age >= 9'd95)
+          decoder_staging_drained: assert (ldpc.pending == 16'd0);
+        if (fill_age == 9'd96)
+          decoder_staging_gap: assert (!ldpc.read_enable);
+        if (fill_age >= 9'd97) begin
+          decoder_staging_filled: assert (ldpc.filled == first_words((fill_age - 9'd84) >> 2));
+          decoder_staging_read: assert (ldpc.read_enable ==
+                                        (fill_age <= 9'd146 && fill_age[1:0] == 2'd2));
+          if (ldpc.read_enable)
+            decoder_staging_read_word: assert (ldpc.read_address[3:0] ==
+                                               4'((fill_age - 9'd86) >> 2));
+          decoder_staging_land: assert (ldpc.data_valid ==
+                                        (fill_age <= 9'd147 && fill_age[1:0] == 2'd3));
+          if (ldpc.data_valid)
+            decoder_staging_land_word: assert (ldpc.data_column == 4'((fill_age - 9'd87) >> 2));
+        end
+      end
+    end
+  end
+
+  // a staged codeword is copied by age 158, because the older of the two frames before it has
+  // finished by then, and a phase holds its frame until the frame's last boundary
+  for (genvar f = 0; f < FRAMES; f++) begin : frame_check
+    always_comb begin
+      if (settled && live[f]) begin
+        if (!copied[f] && age[f] >= 9'd100)
+          decoder_waiting: assert (10'(age[f]) + 10'(free) <= 10'd158);
+
+        if (copied[f]) begin
+          decoder_finish: assert (finish[f] >= 9'd280 && finish[f] <= 9'd290 &&
+                                  age[f] + 9'd132 > finish[f]);
+          if (age[f] <= finish[f] && phase_b[f])
+            phase_b_remaining: assert (ldpc.active_b &&
+                                       finish[f] == age[f] + until_free(1'b1, ldpc.pass_b, 4'd4));
+          if (age[f] <= finish[f] && !phase_b[f])
+            phase_a_remaining: assert (ldpc.active_a &&
+                                       finish[f] == age[f] + until_free(1'b1, ldpc.pass_a, 4'd10));
+          if (age[f] == finish[f] + 9'd1)
+            decoder_captured: assert (ldpc.captured);
+          if (age[f] == finish[f] + 9'd2)
+            decoder_counted: assert (ldpc.counted);
+          if (age[f] == finish[f] + 9'd3)
+            decoder_done: assert (ldpc.done);
+          if (age[f] >= finish[f] + 9'd4)
+            decoder_loaded: assert (decision_loaded);
+        end
+      end
+    end
+
+    for (genvar other = f + 1; other < FRAMES; other++) begin : pair_check
+      always_comb begin
+        if (settled && live[f] && copied[f] && age[f] <= finish[f] &&
+            live[other] && copied[other] && age[other] <= finish[other])
+          phase_unique: assert (phase_b[other] != phase_b[f]);
+      end
+    end
+  end
+
+  // every active phase holds a frame
+  always_comb begin
+    if (settled) begin
+      decoder_active_a: assert (ldpc.active_a == held_a);
+      decoder_active_b: assert (ldpc.active_b == held_b);
+    end
+  end
+`endif
 `endif
 
 endmodule
