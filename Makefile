@@ -219,11 +219,17 @@ STAGE_THREADS_route := 12
 STAGE_THREADS_eco := 12
 stage_threads = $(or $(STAGE_THREADS_$(1)),$(THREADS))
 
+# shift chains of one clock gate kept on one gate copy (runs/hold_buffers.rst), off by default
+# because the layout built with it missed setup at SS on the output-slot gate enables
+SHIFT_UNITS ?= 0
+export FEC_SHIFT_UNITS := $(SHIFT_UNITS)
+STAGE_OPTIONS_cts = shift_units $(SHIFT_UNITS)
+
 define stage
 $(1): $(BUILD)/$(3).odb
 
 $(BUILD)/stamps/$(1).stamp: FORCE
-	$$(call write_stamp,flow/$(1).tcl flow/common.tcl $(4) $(CONSTRAINTS),threads $$(call stage_threads,$(1)))
+	$$(call write_stamp,flow/$(1).tcl flow/common.tcl $(4) $(CONSTRAINTS),$$(strip threads $$(call stage_threads,$(1)) $$(STAGE_OPTIONS_$(1))))
 
 $(BUILD)/$(3).odb: $(BUILD)/$(2) $(BUILD)/stamps/$(1).stamp
 	FEC_THREADS=$$(call stage_threads,$(1)) $(OPENROAD) -exit -no_splash -threads $$(call stage_threads,$(1)) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1).log

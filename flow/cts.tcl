@@ -40,7 +40,7 @@ proc split_group {members} {
   concat [split_group [lrange $members 0 [expr {$half - 1}]]] [split_group [lrange $members $half end]]
 }
 
-# shift-register stages of one gate on one copy
+# shift-register stages of one gate on one copy, where FEC_SHIFT_UNITS is 1
 # A register whose D comes from another register of the same gate, directly or through one
 # inverter or buffer, joins that register's unit, and a unit is split only where it exceeds the
 # group's size or span. A link between two copies carries the skew between their leaves, which
@@ -151,6 +151,10 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
+set keep_chains 0
+if {[info exists ::env(FEC_SHIFT_UNITS)]} {
+  set keep_chains $::env(FEC_SHIFT_UNITS)
+}
 set copies 0
 set shift_links 0
 set split_links 0
@@ -162,7 +166,11 @@ foreach gate $gates {
       lappend members [list {*}[[$iterm getInst] getLocation] $iterm]
     }
   }
-  set groups [split_units [shift_units $members]]
+  if {$keep_chains} {
+    set groups [split_units [shift_units $members]]
+  } else {
+    set groups [split_group $members]
+  }
   set group_of [dict create]
   set index 0
   foreach group $groups {
