@@ -12,7 +12,8 @@ SPEF, and the SDC of each mode and corner) are built by ``make views`` from the 
 are not committed.
 
 The block is signed off: the sign-off gives SIGNOFF PASS, and SIGNOFF PASS under the release
-bars. One project check, the proof job for mutant 92, stays undecided.
+bars. One project check, the proof job for mutant 92, was undecided in the release run. It has
+been closed on the main branch since then (see After release 1.1).
 
 Against release 1.0, synthesis keeps the replicas of the reset trees as flip-flops of their own
 (flow/synth_keep.tcl). Release 1.0 merged them, and its final netlist failed the comparison with
@@ -93,6 +94,22 @@ Known weaknesses
   delay lines, and placing those stages under common tree leaves was not tried
   (runs/hold_buffers.rst).
 
+
+After release 1.1
+=================
+
+Two changes followed release 1.1 on the main branch. Neither changes the layout that the flow
+builds, and no release run was made from them.
+
+* Mutant 92 is proved equivalent at the ports of the LDPC decoder, and at the slice it is proved
+  that no frame is copied to the output buffer after a core reset before the first ``ldpc_done``
+  (4418d48, runs/mutant_survivors.rst). ``make formal`` passes with 37 of 37 jobs, so the open item
+  on mutant 92 is closed on the main branch. Two steps that join the decoder and slice proofs are
+  argued, not checked by one job.
+* The tree stage can keep each shift chain of a clock gate on one gate copy (``SHIFT_UNITS=1``).
+  A full run with it cut the final layout's hold buffers from 4,608 to 3,375, but missed setup at
+  SS by 15.3 ps on the output-slot gate enables and drew 88.0 mW against 86.9 mW, so the option is
+  off and the tree stage rebuilds the release 1.1 tree (runs/hold_buffers.rst).
 
 Release 1.0
 ===========

@@ -88,4 +88,103 @@ The buffers fell by 64% and the cell area by 465 um2, but power and IR drop did 
 buffers' leakage was 12.7 uW of the 1.7 mW of leakage, and their switching only follows the scan
 data, which the workload holds still. The longer chains add wire on scan links instead. The total
 rose by 1.3 mW, and the clock network's share rose from 9.0 to 10.6 mW, which was not broken down
-further. The split of the final layout by class was not run.
+further. The split of that layout by class was not run.
+
+Shift chains under one gate copy
+--------------------------------
+
+RTL 13f30da. The tree stage splits each clock gate into copies of at most 12 registers within
+24 um, and it cut the registers by place alone. A shift chain under one gate, such as a bit of an
+extrinsic delay line (``e_line``, six stages) or of the check-node layers (``layer0`` to ``layer2``),
+then spread over several copies, and each link between two copies carried the skew between their
+leaves into hold repair. With ``SHIFT_UNITS=1`` the stage joins a register to the unit of the
+register of the same gate that drives its D, directly or through one inverter or buffer, and cuts
+between units, so a unit is split only where it exceeds the group's size or span (flow/cts.tcl).
+
+The run was ``make signoff`` on a clean clone of ae35e48, where the cut by units was the only one,
+with an empty build folder, from 16:15 to 20:47 (the ECO stage's detailed route took 1 hour
+30 minutes). The clone was fast-forwarded to 65dda55, which changes only the proof jobs, while
+the route stage ran. Synthesis and placement gave the same databases as the release 1.1 run, byte
+for byte. The tree stage printed::
+
+    clock tree: 75 clock gates, 2044 copies added
+    clock tree: 320 of 5525 register-to-register links within a gate cross its copies
+    [INFO RSZ-0032] Inserted 3142 hold buffers.
+
+The same step with the cut by place, stopped after the copies on the same placement, gave 1,801
+copies and 2,613 links across copies.
+
+=======================================  ======================  ======================
+Figure                                   release 1.1 (by place)  shift-chain run
+=======================================  ======================  ======================
+gate copies                              1,801                   2,044
+hold buffers at the tree                 4,423                   3,142
+of them functional, flop D               1,800                   641
+hold buffers in the final layout         4,608                   3,375
+of them functional, flop D               1,901                   749
+of them SRAM input                       1,095                   1,046
+of them scan                             1,611                   1,578
+hold buffer area, final                  335.9 um2               246.0 um2
+setup at SS, tree (estimated)            +6.8 ps                 +8.7 ps
+setup at SS, global route repaired       +4.5 ps                 +7.3 ps
+setup at SS, routed and extracted        +24.8 ps                -5.3 ps
+setup at SS, after the ECO (sign-off)    +23.9 ps                -15.3 ps
+hold at FF (sign-off)                    +7.4 ps                 +8.0 ps
+power, workload at TT (sign-off)         86.9 mW                 88.0 mW
+of it clock network                      10.0 mW                 11.2 mW
+of it combinational                      8.2 mW                  8.1 mW
+static IR drop, VDD / VSS (sign-off)     2.24% / 2.21%           2.24% / 2.22%
+wire length                              435,508 um              441,607 um
+=======================================  ======================  ======================
+
+The hold buffers on flop inputs fell by 61% in the final layout and the extrinsic delay lines and
+check-node layers left the list. The SRAM-input buffers stayed, because they pay for the 50 ps hold
+time of the SRAM view at every corner, with the SRAM clock balanced to the registers. Power rose by
+1.1 mW: the 243 further gate copies and their leaf wires added 1.1 mW to the clock network, and the
+hold buffers that went away switched little in the workload. IR drop did not change, and its
+worst point lies at an SRAM in both runs.
+
+The sign-off gave ``SIGNOFF FAIL fec_slice (not signed off): 27 passed; failed: slack``, with
+``-0.015275 ns (at least 0), _103032_/QN to payload.out_slot[1].gate.icg_2/ENA; 6 of 35727
+endpoints miss, by 0.07667 ns in all`` at SS. The worst path runs from one of the flip-flops that
+synthesis leaves without a register name (not traced) through the output buffer's load and shift
+decode to the enables of the clock gate copies of ``payload.out_slot[1]``::
+
+    _103032_/CLK (SDFHx1_ASAP7_75t_L)                         0.3006
+    _061162_/Y (OR3x2_ASAP7_75t_SL)          fanout 13       0.6645
+    wire8611/Y (BUFx16f_ASAP7_75t_R)         fanout 47       0.8651
+    _102805_/Y (OR3x4_ASAP7_75t_SL)                          0.9909
+    wire4645/Y (BUFx16f_ASAP7_75t_R)         fanout 18       1.1127
+    payload.out_slot[1].gate.icg_2/ENA (ICGx5_ASAP7_75t_L)   1.1417 arrival
+    payload.out_slot[1].gate.icg_2/CLK                       1.2114, setup 55.1 ps
+                                                             -0.0153 slack (VIOLATED)
+
+The gate copies sit one level above the registers in the tree (211 ps at SS against about 300 ps
+at the registers), so their enable has about 90 ps less than a register input. The same endpoints
+had +23.9 ps in release 1.1. Against that path, the launching flip-flop's clock comes 19 ps later
+(300.6 against 281.5 ps) and the decode and enable tree take 19 ps longer (841 against 822 ps),
+while the gate copy's required time is the same (1,126 against 1,127 ps). The cut by units leaves these gates' groups as they were, since
+their stages pass through the load multiplexer and form no units (the 64 copies of
+``payload.out_slot[1].gate`` have the same registers in both tree databases, and a few stand on
+other sites after legalization). The 243 further copies elsewhere change the tree, the legalized
+places and the routes around them, and the enable's buffer tree and wires change with them. The
+ECO stage's setup repair read +11.0 ps with the changed nets estimated from placement,
+and the extracted layout after its full detailed route read -15.3 ps, against -5.3 ps before the
+ECO. So the ECO's estimate on this enable tree was 26 ps optimistic.
+
+The flow keeps the cut by place (``SHIFT_UNITS`` is 0 by default), and with it the tree stage
+rebuilt the release 1.1 tree database byte for byte from the release 1.1 placement. The cut by
+units is not adopted until the output-slot enables close with it. Two causes can be worked on: the
+enable has 90 ps less than a register input, which a later clock at these gate copies or a faster
+decode would recover, and the ECO's repair judges this tree on placement estimates.
+
+``make signoff`` exited with an error on the sign-off alone. Every project check of the run
+passed: floorplan and scan, scan shift (16 of 16 chains), lockstep (3 of 3 seeds), insertion at
+both corners (port registers at 307.7 to 312.1 ps at SS and 189.7 to 194.3 ps at FF), withdrawn
+macro, SLVT share (9.7%), four-state reset, differential simulation (6 of 6), formal (29 of 29, the
+decoder proofs of 65dda55) and view read-back.
+
+Not done: no repair of the output-slot enables was tried on this layout, and no other draw or
+thread count was run. The run's runs/signoff.csv was not committed, because that file keeps the
+figures of the release run.
+

@@ -42,5 +42,8 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "release 1.0: make signoff on a clean clone, then the release sign-off", "13f30da, flow 5add456", "GDS, sign-off", "+26.8", "0", "+6.1 (fast)", "0", "0", "SIGNOFF OPEN (make signoff) and SIGNOFF FAIL (release bars), rtl alone; formal 15 of 16", "release_1_0.rst"
    "rtl comparison, reset trees' replicas kept in synthesis", "13f30da, flow 9b2a05f", "sign-off rtl only, synthesized and scan-stage databases", "", "", "", "", "", "pass under the default draw and seeds 1 to 3 (synthesized), default and seed 2 (scan stage); release synthesis fails with seed 2", "rtl_reset_replicas.rst"
    "release 1.1: make signoff on a clean clone, then the release sign-off", "13f30da, flow 9b2a05f (clone at cd45d86)", "GDS, sign-off", "+23.9", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS (make signoff); formal 15 of 16; 11,692 um2 cells, 54.3%", "release_1_1.rst"
+   "shift chains on one gate copy: make signoff on a clean clone", "13f30da, flow ae35e48", "GDS, sign-off", "-15.3", "-76.7", "+8.0 (fast)", "0", "0", "SIGNOFF FAIL (slack); 3,375 hold buffers against 4,608; 88.0 mW", "hold_buffers.rst"
+   "tree stage with the cut by place, release 1.1 placement", "13f30da, flow ce3afa4", "clock tree", "+6.8", "0", "+11.8 (fast)", "", "", "4_cts.odb equal to the release 1.1 one", "hold_buffers.rst"
+   "mutant 92 proofs at the decoder and the slice", "13f30da, tests 4418d48", "formal", "", "", "", "", "", "formal 37 of 37", "mutant_survivors.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -325,6 +325,13 @@ line 293 of the wrapper, and it fails at the same step as before. Setting the wa
 ``decoder_waiting`` to 150 instead of 158 in a one-off run of survivor_92_slice_decision ended in a
 failed induction on that check, so the bound is not vacuous.
 
+The whole set of 37 jobs at 4418d48, ``FORMAL_JOBS=6 tests/formal/run`` beside the end of a layout
+run, gave every verdict as expected::
+
+    formal: 37 passed, 0 failed
+
+    real    23m26.015s
+
 A copy of ``negative_18.sby`` under another name, given to the runner as a proof job, ended in
 ``FAIL`` with a counterexample, and the runner exited 1 (``formal: 0 passed, 1 failed``).
 
