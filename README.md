@@ -24,7 +24,9 @@ proof job for mutant 92, which was undecided, so its `make signoff` exited with 
 has since been replaced by proofs at the LDPC decoder and at the slice that pass (`make formal` at
 4418d48: 37 of 37, runs/mutant_survivors.rst). The flow is that of the release but for an option
 of the tree stage, which is off, and with it off the tree stage rebuilt the release's tree database
-byte for byte (runs/hold_buffers.rst). The figures below are the release run's.
+byte for byte (runs/hold_buffers.rst). No `make signoff` from a clean checkout has been run since
+these proofs landed, so no single run has yet shown SIGNOFF PASS with every project check passing.
+The figures below are the release run's.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
