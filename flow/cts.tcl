@@ -454,6 +454,11 @@ proc median_insertion {pins} {
 # the tree builder balances the root nets to the gates' clock pins, so registers
 # without a gate come early by the gate's own delay; delay buffers, about 30 ps
 # each at the slow corner, go in front of their subtree
+# one buffer for each full 30 ps of the gap, never one that overshoots it: the
+# ungated registers launch the gates' enables, which are timed at the gate's clock pin
+# one gate delay ahead of its registers, so each picosecond that the buffers add past the
+# gap comes off those enables (a gap of 18.8 ps rounded up to one buffer cost the
+# output-slot enables about 19 ps in the shift-chain run)
 set gated {}
 set ungated {}
 foreach pin [all_registers -clock_pins -clock clk] {
@@ -467,7 +472,7 @@ set gap [expr {[median_insertion $gated] - [median_insertion $ungated]}]
 set delay_buffers 0
 foreach iterm [$clock_net getITerms] {
   if {[llength [leaf_nets [[[$iterm getInst] findITerm Y] getNet] SDF*]] > 0} {
-    delay_chain $clock_net [list $iterm] [expr {max(0, round($gap / 30.0))}]
+    delay_chain $clock_net [list $iterm] [expr {max(0, int(floor($gap / 30.0)))}]
   }
 }
 puts [format "clock tree: ungated registers %.1f ps ahead of gated ones, %d delay buffers" $gap $delay_buffers]

@@ -163,7 +163,7 @@ The gate copies sit one level above the registers in the tree (211 ps at SS agai
 at the registers), so their enable has about 90 ps less than a register input. The same endpoints
 had +23.9 ps in release 1.1. Against that path, the launching flip-flop's clock comes 19 ps later
 (300.6 against 281.5 ps) and the decode and enable tree take 19 ps longer (841 against 822 ps),
-while the gate copy's required time is the same (1,126 against 1,127 ps). The cut by units leaves these gates' groups as they were, since
+while the gate copy's required time is the same (1,126 against 1,127 ps). (The cause of the later clock was found afterwards: see Delay buffers on the ungated registers below.) The cut by units leaves these gates' groups as they were, since
 their stages pass through the load multiplexer and form no units (the 64 copies of
 ``payload.out_slot[1].gate`` have the same registers in both tree databases, and a few stand on
 other sites after legalization). The 243 further copies elsewhere change the tree, the legalized
@@ -188,3 +188,55 @@ Not done: no repair of the output-slot enables was tried on this layout, and no 
 thread count was run. The run's runs/signoff.csv was not committed, because that file keeps the
 figures of the release run.
 
+
+Delay buffers on the ungated registers
+--------------------------------------
+
+RTL 13f30da. The tree stage levels the registers without a clock gate with the gated ones by delay
+buffers of about 30 ps in front of their subtree, and it took the number of buffers as the gap
+divided by 30 ps, rounded to the nearest whole number. The two tree stages printed::
+
+    release 1.1:       clock tree: ungated registers 13.8 ps ahead of gated ones, 0 delay buffers
+    shift-chain run:   clock tree: ungated registers 18.8 ps ahead of gated ones, 1 delay buffers
+
+So in the shift-chain run every ungated register was clocked one buffer later, about 11 ps past
+the gated ones instead of 19 ps ahead of them. The launching flip-flop of the failing output-slot
+enables is such a register: its clock path in the sign-off's report runs through the one delay
+buffer (``clkbuf_delay_0``), which release 1.1 does not have. That accounts for the 19 ps later
+launch found above, and it also moved the port registers above 300 ps at the tree, so that none
+got a leaf buffer of its own (release 1.1: 11). An enable is timed at its gate's clock pin, one gate
+delay ahead of the gate's registers, and is launched by ungated registers, so every picosecond
+that the delay buffers add past the gap is taken from the enables.
+
+The tree stage now takes one buffer for each full 30 ps of the gap (flow/cts.tcl), so it never
+places ungated registers after the gated ones. The tree stage and the first part of the route stage
+(global route and its repair, the script stopped before ``write_stage``, at 8 threads, on the
+release 1.1 placement) were run on three trees:
+
+===========================================  ================  ================  ================
+Figure                                       cut by place,     shift chains,     shift chains,
+                                             either rounding   rounded to        rounded down
+                                             (release 1.1)     nearest (run)
+===========================================  ================  ================  ================
+ungated registers ahead of gated ones        13.8 ps           18.8 ps           18.8 ps
+delay buffers                                0                 1                 0
+port registers on leaf buffers of their own  11 groups         0                 11 groups
+hold buffers at the tree                     4,423             3,142             3,390
+setup at SS, tree (estimated)                +6.8 ps           +8.7 ps           +6.6 ps
+hold at FF, tree (estimated)                 +11.8 ps          +13.8 ps          +14.8 ps
+setup at SS, global route repaired           +4.5 ps           +7.3 ps           +3.1 ps
+hold at FF, global route repaired            +15.0 ps          +15.0 ps          +14.8 ps
+launching clock of ``_103031_``, global      322.1 ps          342.1 ps          321.7 ps
+route
+worst output-slot enable, global route       +9.4 ps           +9.0 ps           +5.6 ps
+repaired                                                       (out_slot[1])     (out_slot[0])
+===========================================  ================  ================  ================
+
+The global-route figures of the first two trees equal those of the route stages of release 1.1
+and of the shift-chain run (made at 12 threads). Rounded down, the launching clock is back at the
+release's, but the repair at global route brings every tree to a few picoseconds of slack on these
+enables, so the estimate cannot tell whether the 20 ps come back after detailed routing and
+extraction, where release 1.1 gained 20 ps on its estimate and the shift-chain run lost 13. The
+detailed route and the sign-off with the shift chains rounded down were not run. With the cut by
+place the gap stays under 30 ps, and the tree stage with the new rule rebuilt the release 1.1 tree
+database byte for byte (the same MD5 digest as that of release 1.1's 4_cts.odb).

@@ -103,7 +103,11 @@ Open:
   layers, whose shift chains the tree stage spreads over several gate copies. Keeping each chain
   on one copy (`SHIFT_UNITS=1`) cut the hold buffers of the final layout from 4,608 to 3,375, but
   that layout missed setup at SS by 15.3 ps on the output-slot gate enables and drew 1.1 mW more,
-  so the flow keeps the cut by place (runs/hold_buffers.rst). The ECO stage routes the whole block again, because its incremental
+  so the flow keeps the cut by place (runs/hold_buffers.rst). Part of that miss came from the tree
+  stage's delay buffer on the ungated registers, which launch those enables: a gap of 18.8 ps was
+  rounded up to one 30 ps buffer. The stage now rounds down, which leaves the default tree as it
+  was (byte for byte) and gives the shift-chain tree its launch clock back at global route; that
+  tree has not been routed in detail or signed off. The ECO stage routes the whole block again, because its incremental
   route stops on pin access (DRT-1231) however many wires are taken up (runs/eco_incremental.rst).
   The Liberty views are up to 53 ps optimistic in setup at SS and 26 ps in hold at FF against the
   netlist with its SPEF (doc/integration.rst). doc/release.rst lists the weaknesses in full.
