@@ -11,8 +11,10 @@ specification, and the ports and registers in the fec_slice interface specificat
 
 Every figure below that comes from a layout is from the release 1.1 run, ``make signoff`` on a clean
 clone of 9b2a05f fast-forwarded to cd45d86 before any stage read the commits between (RTL 13f30da,
-die 238.248 x 120.42 um), recorded in runs/release_1_1.rst. Its sign-off gave SIGNOFF PASS; the
-README lists what is still open outside the sign-off.
+die 238.248 x 120.42 um), recorded in runs/release_1_1.rst. The release 1.2 run (190280e,
+runs/release_1_2.rst) rebuilt that layout exactly, with the same final DEF, netlist and sign-off
+figures, so the figures hold for release 1.2 too. Both sign-offs gave SIGNOFF PASS; the README lists
+what is still open outside the sign-off.
 
 
 Hand-off views

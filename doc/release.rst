@@ -1,6 +1,117 @@
 =====================
-fec_slice release 1.1
+fec_slice release 1.2
 =====================
+
+Release 1.2 of fec_slice is commit 190280e. It holds the full-size block (LDPC_UNITS = 4) on ASAP7
+at 1.0 GHz: the RTL frozen at 13f30da, the SRAM macro models, the reference model, the testbench
+with its cases, the constraints of the functional and shift modes, the flow from synthesis to the
+final GDS with its ECO stage, the setup script flow/setup_platform.py, the project's checks, and
+the documents (the fec_slice specification, the interface specification, the integration notes
+and doc/pin_order.csv). The hand-off views (GDS, LEF, Liberty at SS, TT and FF, the final netlist,
+SPEF, and the SDC of each mode and corner) are built by ``make views`` from the final database and
+are not committed.
+
+The block is signed off: the sign-off gives SIGNOFF PASS, and SIGNOFF PASS under the release
+bars, and every project check of ``make signoff`` passes, among them the proofs that mutants 18,
+92, 98 and 101 cannot show at the ports.
+
+Against release 1.1 (cd45d86), release 1.2 adds the proofs of mutant 92 at the LDPC decoder and at
+the slice (runs/mutant_survivors.rst) and an option of the tree stage that is off
+(``SHIFT_UNITS``, runs/hold_buffers.rst). The RTL, the constraints, the sign-off configuration and
+the layout are the same: the release run rebuilt release 1.1's final DEF and netlist byte for byte,
+and KLayout's comparison finds the GDS identical.
+
+Release run
+===========
+
+A clean clone of 190280e, with an empty build folder, was built with ``make signoff`` and then
+judged with ``signoff run signoff/fec_slice.toml --release`` (runs/release_1_2.rst). The route and
+ECO stages ran at 12 threads and the rest at 8. The run took 4 hours 35 minutes, with other jobs sharing the machine during the route and ECO
+stages; the release sign-off took 23 minutes.
+
+=========================================  ==================================================
+Run                                        Verdict
+=========================================  ==================================================
+sign-off in ``make signoff``               SIGNOFF PASS, 28 passed
+sign-off with the release bars             SIGNOFF PASS, 29 passed
+project checks in ``make signoff``         every check passes, formal 37 of 37
+=========================================  ==================================================
+
+Results
+=======
+
+The figures are those of release 1.1, since the layout is the same.
+
+==================================  ======================  ===================================
+Figure                              Specification           Release 1.2 run
+==================================  ======================  ===================================
+Frame interval, frame latency       67 cycles, 280 cycles   67, 280 on every frame
+Setup at SS, extracted              no violation            +23.9 ps
+Hold at FF, extracted               no violation            +7.4 ps (SRAM address pin, an
+                                                            estimate); +11.9 ps at the ports
+Clock-pin slew at TT                at most 60 ps           30.6 ps
+Port-register insertion             300 to 350 ps at SS     304.4 to 310.7 ps at SS, 187.3 to
+                                                            193.3 ps at FF (window 182 to 213 ps)
+Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS
+Power at TT, workload               estimate                86.9 mW
+Die                                 28,680 to 28,700 um2    238.25 x 120.42 um, 28,690 um2
+Cells after synthesis               about 50,000            62,948 (sign-off count), 12 macros
+Final netlist against the RTL       proved or sampled       pass, 3 of 50,427 points sampled
+Mutants                             85% of 30, 70% of 20    96.7% and 85%; the four survivors
+                                    control                 proved equivalent at the ports
+DRC, LVS, routing                   clean                   pass, 0 router markers
+SLVT share                          at most 28%             9.6%
+Scan                                16 chains               16 of 16 shift
+==================================  ======================  ===================================
+
+Open items
+==========
+
+* The cell count is 26% above the 50,000 of the requirements. The plan's estimate was wrong, and no
+  function was cut (runs/synthesis_size.rst).
+* Nothing is pending in the sign-off (signoff/pending is empty).
+
+Known weaknesses
+================
+
+* IR drop has 0.26% of margin, and was analysed with every M9 strap as an ideal source, not from
+  the chip's bumps.
+* Hold at FF has 7.4 ps of margin, on an SRAM address pin whose timing rests on the typical-only
+  view. The port registers lie 4.4 ps above the floor of the window at SS and 5.3 ps above it at
+  FF, and the port skew at SS is 44.1 ps against a limit of 50 ps.
+* The slew limit of the cells has 7.7 ps of margin at FF, on a scan enable pin.
+* The worst setup path (+23.9 ps) ends on the enables of the output-slot clock gates, which are
+  timed at the gates' clock pins, about 90 ps ahead of the registers.
+* The Liberty views are up to 53 ps optimistic in setup at SS and 26 ps in hold at FF against the
+  netlist with its SPEF, so the chip's timing sign-off should use the netlist and the SPEF.
+* Timing through the SRAMs, SRAM power, total power and IR drop rest on typical-only macro views
+  and are estimates.
+* Three address bits of deinterleaver banks 2 and 3 are compared with the RTL on 20,000 random
+  cycles, not proved.
+* Two steps that join the proofs of mutant 92 at the decoder and at the slice are argued, not
+  checked by one job.
+* The lockstep simulation is two-state and zero-delay, and runs the RTL and the netlist on the same
+  SRAM models.
+* The clock trunk has double spacing but default width, since the layers allow no double width.
+* The ECO stage routes the whole block again (about 1 hour 10 to 25 minutes at 12 threads), because
+  its incremental route stops on pin access (runs/eco_incremental.rst).
+* The functional hold buffers gather on the deinterleaver's SRAM inputs, which pay for the SRAM
+  view's 50 ps hold time, and on the LDPC extrinsic delay lines and check-node layers. Keeping each
+  shift chain on one gate copy cut them, but that layout missed setup (runs/hold_buffers.rst).
+* No sign-off was run with another draw (--seed) on the final database.
+
+After release 1.2
+=================
+
+The tree stage now puts a delay buffer on the ungated registers only for each full 30 ps of their
+gap to the gated ones (4b2d366). With the default options the gap is 13.8 ps and the tree stage
+rebuilt the release tree database byte for byte; with ``SHIFT_UNITS=1`` it takes away the buffer
+that launched the output-slot enables about 20 ps late in the shift-chain run. That tree was run
+through global route, not routed in detail or signed off (runs/hold_buffers.rst).
+
+Release 1.1
+===========
+
 
 Release 1.1 of fec_slice is commit cd45d86. It holds the full-size block (LDPC_UNITS = 4) on ASAP7
 at 1.0 GHz: the RTL frozen at 13f30da, the SRAM macro models, the reference model, the testbench
@@ -19,8 +130,8 @@ Against release 1.0, synthesis keeps the replicas of the reset trees as flip-flo
 (flow/synth_keep.tcl). Release 1.0 merged them, and its final netlist failed the comparison with
 the RTL (runs/rtl_reset_replicas.rst). The RTL is the same.
 
-Release run
-===========
+Release 1.1 run
+---------------
 
 A clean clone of 9b2a05f, with an empty build folder, was built with ``make signoff``; during
 placement it was fast-forwarded to cd45d86, which changes no input of any stage (README.md, runs/
@@ -37,8 +148,8 @@ project checks in ``make signoff``         every check passes except the proof j
                                            (TIMEOUT), so the target fails
 =========================================  ==================================================
 
-Results
-=======
+Release 1.1 results
+-------------------
 
 ==================================  ======================  ===================================
 Figure                              Specification           Release 1.1 run
@@ -60,8 +171,8 @@ SLVT share                          at most 28%             9.6%
 Scan                                16 chains               16 of 16 shift
 ==================================  ======================  ===================================
 
-Open items
-==========
+Release 1.1 open items
+----------------------
 
 * Mutant 92 (the reset of the LDPC decoder's boundary_a) is not decided. Its proof job passes the
   base case, but the induction step gives no answer in 20 minutes, PDR stopped converging, and a
@@ -70,8 +181,8 @@ Open items
 * The cell count is 26% above the 50,000 of the requirements. The plan's estimate was wrong, and no
   function was cut (runs/synthesis_size.rst).
 
-Known weaknesses
-================
+Release 1.1 weaknesses
+----------------------
 
 * IR drop has 0.26% of margin, and was analysed with every M9 strap as an ideal source, not from
   the chip's bumps.
@@ -96,7 +207,7 @@ Known weaknesses
 
 
 After release 1.1
-=================
+-----------------
 
 Two changes followed release 1.1 on the main branch. Neither changes the layout that the flow
 builds, and no release run was made from them.

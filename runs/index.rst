@@ -45,7 +45,8 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "shift chains on one gate copy: make signoff on a clean clone", "13f30da, flow ae35e48", "GDS, sign-off", "-15.3", "-76.7", "+8.0 (fast)", "0", "0", "SIGNOFF FAIL (slack); 3,375 hold buffers against 4,608; 88.0 mW", "hold_buffers.rst"
    "tree stage with the cut by place, release 1.1 placement", "13f30da, flow ce3afa4", "clock tree", "+6.8", "0", "+11.8 (fast)", "", "", "4_cts.odb equal to the release 1.1 one", "hold_buffers.rst"
    "mutant 92 proofs at the decoder and the slice", "13f30da, tests 4418d48", "formal", "", "", "", "", "", "formal 37 of 37", "mutant_survivors.rst"
-   "tree stage, ungated delay rounded down, shift chains", "13f30da, flow of this change", "global route, repaired", "+3.1", "0", "+14.8 (fast)", "0", "", "3,390 hold buffers at the tree; 0 delay buffers (1 before)", "hold_buffers.rst"
-   "tree stage, ungated delay rounded down, cut by place", "13f30da, flow of this change", "clock tree", "+6.8", "0", "+11.8 (fast)", "", "", "4_cts.odb equal to the release 1.1 one", "hold_buffers.rst"
+   "release 1.2: make signoff on a clean clone, then the release sign-off", "13f30da, flow 190280e", "GDS, sign-off", "+23.9", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS (make signoff and release bars); every project check passes, formal 37 of 37; layout equal to release 1.1", "release_1_2.rst"
+   "tree stage, ungated delay rounded down, shift chains", "13f30da, flow 4b2d366", "global route, repaired", "+3.1", "0", "+14.8 (fast)", "0", "", "3,390 hold buffers at the tree; 0 delay buffers (1 before)", "hold_buffers.rst"
+   "tree stage, ungated delay rounded down, cut by place", "13f30da, flow 4b2d366", "clock tree", "+6.8", "0", "+11.8 (fast)", "", "", "4_cts.odb equal to the release 1.1 one", "hold_buffers.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -10,48 +10,45 @@ of layered min-sum and sends 421 information bits a frame on a 16-bit valid/read
 register port for thresholds and counters. The fec_slice specification and the interface
 description, which gives everything seen at the ports, are in doc/.
 
-![fec_slice, routed in the release 1.1 run: macros blue, clock-tree cells red](doc/layout.png)
+![fec_slice, routed in the release 1.2 run: macros blue, clock-tree cells red](doc/layout.png)
 
 ## Targets and results
 
-Release 1.1 is commit cd45d86 (doc/release.rst). Its release run, `make signoff` with an empty
-build folder on a clean clone of 9b2a05f that was fast-forwarded to cd45d86 before any stage read
-the files which that commit changes (runs/release_1_1.rst), gave **SIGNOFF PASS** at fec_slice
-with 28 checks passed, among them the comparison of the final netlist with the RTL, and then
-SIGNOFF PASS with 29 passed under the release bars (`signoff run signoff/fec_slice.toml
---release`). **The block is signed off.** Every project check of that run passed except the
-proof job for mutant 92, which was undecided, so its `make signoff` exited with an error. That job
-has since been replaced by proofs at the LDPC decoder and at the slice that pass (`make formal` at
-4418d48: 37 of 37, runs/mutant_survivors.rst). The flow is that of the release but for an option
-of the tree stage, which is off, and with it off the tree stage rebuilt the release's tree database
-byte for byte (runs/hold_buffers.rst). No `make signoff` from a clean checkout has been run since
-these proofs landed, so no single run has yet shown SIGNOFF PASS with every project check passing.
-The figures below are the release run's.
+Release 1.2 is commit 190280e (doc/release.rst). Its release run, `make signoff` with an empty
+build folder on a clean clone of that commit (runs/release_1_2.rst), gave **SIGNOFF PASS** at
+fec_slice with 28 checks passed, among them the comparison of the final netlist with the RTL, and
+every project check of the target passed, the proofs of all four surviving mutants among them.
+`signoff run signoff/fec_slice.toml --release` on the same build then gave SIGNOFF PASS with 29
+passed. **The block is signed off.** The run rebuilt the layout of release 1.1 (cd45d86) exactly: the
+same final DEF and netlist, and a GDS that KLayout's comparison finds identical. The figures below
+are the release 1.2 run's. Since 190280e the tree stage rounds down the delay that it puts on the
+ungated registers; with the default options the tree stage rebuilt the same tree database byte for
+byte (runs/hold_buffers.rst).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, release 1.1 run, cd45d86 |
-| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, release 1.1 run, cd45d86 |
-| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench; gatesim of the synthesized and final netlists from three random starts and all ones) | release 1.1 run, cd45d86 |
-| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | release 1.1 run, cd45d86 |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 98 and 101 proved equivalent at the ports; 92 proved after the release | release 1.1 run, cd45d86; proofs of 92 at 4418d48 |
-| Cells | plan about 50,000; locked ceiling 100,000 | 62,948 by the sign-off's count (59,647 logic cells, 16,419 registers) and 12 macros (see below) | release 1.1 run, cd45d86 |
-| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.0%; 54.3% after routing | release 1.1 run, cd45d86 |
-| Setup, slow corner, extracted | no violation | +23.9 ps | release 1.1 run, cd45d86 |
-| Hold, fast corner, extracted | no violation | +7.4 ps (func and shift; an SRAM address pin, estimate), +11.9 ps at the ports | release 1.1 run, cd45d86 |
-| Clock-pin slew at typical | at most 60 ps | 30.6 ps | release 1.1 run, cd45d86 |
-| Slew limit of the cells | 320 ps | pass, worst 312.3 ps at FF | release 1.1 run, cd45d86 |
-| Static IR drop | at most 2.5% per rail | 2.24% VDD, 2.21% VSS | release 1.1 run, cd45d86 |
-| Power, workload at TT | estimate | 86.9 mW (SRAMs 57.6 mW) | release 1.1 run, cd45d86 |
-| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | release 1.1 run, cd45d86 |
-| Equivalence with the synthesized netlist | proved | pass | release 1.1 run, cd45d86 |
-| Final netlist against the RTL | proved or sampled | pass: 50,427 points, 3 of them (deinterleaver address bits) on 20,000 random cycles; lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles | release 1.1 run, cd45d86 |
-| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | release 1.1 run, cd45d86 |
-| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 221.9 to 312.2 ps (late arrival at most 333.0 ps) | release 1.1 run, cd45d86 |
-| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 304.4 to 310.7 ps at SS; 187.3 to 193.3 ps at FF | release 1.1 run, cd45d86 |
-| SLVT share | at most 28% | 9.6% of 69,146 cells | release 1.1 run, cd45d86 |
-| No 256x64 instance in netlist or GDS | none | none | release 1.1 run, cd45d86 |
-| Reset leaves no control output unknown (four-state) | none unknown | pass | release 1.1 run, cd45d86 |
+| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, release 1.2 run, 190280e |
+| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, release 1.2 run, 190280e |
+| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench; gatesim of the synthesized and final netlists from three random starts and all ones) | release 1.2 run, 190280e |
+| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | release 1.2 run, 190280e |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 92, 98 and 101 proved equivalent at the ports (`make formal`, 37 of 37 jobs) | release 1.2 run, 190280e |
+| Cells | plan about 50,000; locked ceiling 100,000 | 62,948 by the sign-off's count (59,647 logic cells, 16,419 registers) and 12 macros (see below) | release 1.2 run, 190280e |
+| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.0%; 54.3% after routing | release 1.2 run, 190280e |
+| Setup, slow corner, extracted | no violation | +23.9 ps | release 1.2 run, 190280e |
+| Hold, fast corner, extracted | no violation | +7.4 ps (func and shift; an SRAM address pin, estimate), +11.9 ps at the ports | release 1.2 run, 190280e |
+| Clock-pin slew at typical | at most 60 ps | 30.6 ps | release 1.2 run, 190280e |
+| Slew limit of the cells | 320 ps | pass, worst 312.3 ps at FF | release 1.2 run, 190280e |
+| Static IR drop | at most 2.5% per rail | 2.24% VDD, 2.21% VSS | release 1.2 run, 190280e |
+| Power, workload at TT | estimate | 86.9 mW (SRAMs 57.6 mW) | release 1.2 run, 190280e |
+| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | release 1.2 run, 190280e |
+| Equivalence with the synthesized netlist | proved | pass | release 1.2 run, 190280e |
+| Final netlist against the RTL | proved or sampled | pass: 50,427 points, 3 of them (deinterleaver address bits) on 20,000 random cycles; lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles | release 1.2 run, 190280e |
+| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | release 1.2 run, 190280e |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 221.9 to 312.2 ps (late arrival at most 333.0 ps) | release 1.2 run, 190280e |
+| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 304.4 to 310.7 ps at SS; 187.3 to 193.3 ps at FF | release 1.2 run, 190280e |
+| SLVT share | at most 28% | 9.6% of 69,146 cells | release 1.2 run, 190280e |
+| No 256x64 instance in netlist or GDS | none | none | release 1.2 run, 190280e |
+| Reset leaves no control output unknown (four-state) | none unknown | pass | release 1.2 run, 190280e |
 
 ## Status
 
@@ -78,8 +75,10 @@ runs/route_third.rst).
 
 The route and ECO stages route at 12 threads; in the release 1.1 run their detailed routes took 1
 hour 14 minutes and 1 hour 10 minutes. `make signoff` runs the sign-off and the mutant proofs in the
-background, beside the other checks, and took 3 hours 45 minutes from an empty build folder
-(runs/release_1_1.rst). Release 1.0 (5add456, runs/release_1_0.rst) had the merged replicas and
+background, beside the other checks, and took 3 hours 45 minutes from an empty build folder in the
+release 1.1 run (runs/release_1_1.rst) and 4 hours 35 minutes in the release 1.2 run, which shared
+the machine with other jobs during routing (runs/release_1_2.rst). Release 1.1 (cd45d86) was signed
+off too, but one of its proof jobs, that of mutant 92, was undecided. Release 1.0 (5add456, runs/release_1_0.rst) had the merged replicas and
 failed the comparison with the RTL.
 
 Open:
@@ -107,8 +106,10 @@ Open:
   stage's delay buffer on the ungated registers, which launch those enables: a gap of 18.8 ps was
   rounded up to one 30 ps buffer. The stage now rounds down, which leaves the default tree as it
   was (byte for byte) and gives the shift-chain tree its launch clock back at global route; that
-  tree has not been routed in detail or signed off. The ECO stage routes the whole block again, because its incremental
-  route stops on pin access (DRT-1231) however many wires are taken up (runs/eco_incremental.rst).
+  tree has not been routed in detail or signed off. The ECO stage routes the whole block again,
+  because its incremental route stops on pin access (DRT-1231) however many wires are taken up
+  (runs/eco_incremental.rst). No sign-off has been run with another draw (--seed) on the final
+  database.
   The Liberty views are up to 53 ps optimistic in setup at SS and 26 ps in hold at FF against the
   netlist with its SPEF (doc/integration.rst). doc/release.rst lists the weaknesses in full.
 
@@ -125,7 +126,7 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from that command signs 
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | own stages to detailed placement (with scan stitching), the clock tree with its repair and the chains stitched again in tree-leaf order, routing, the ECO on the routed database, and the final GDS; `FINAL_INPUT=5_route` leaves the ECO out, and `SHIFT_UNITS=1` keeps shift chains on one clock gate copy (not adopted, runs/hold_buffers.rst) |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, GDS, SPEF, SDC per mode and corner |
 | `make signoff` | the views, then the full sign-off (`signoff run` with --record) side by side with the project's checks: view read-back, floorplan and scan targets, scan shift, the RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation |
-| `signoff run signoff/fec_slice.toml --release` | after `make signoff`, the sign-off with the release bars, under which an open item fails (release 1.1: runs/release_1_1.rst) |
+| `signoff run signoff/fec_slice.toml --release` | after `make signoff`, the sign-off with the release bars, under which an open item fails (release 1.2: runs/release_1_2.rst) |
 | `make setup` | the setup script flow/setup_platform.py: a copy of the installed ASAP7 platform without fakeram_256x64 (the installed kit is not touched) |
 | `make formal`, `make differential` | proofs that mutants 18, 92, 98 and 101 cannot show at the ports, and a differential simulation of each survivor against the RTL |
 | `make hold-split` | the hold buffers of a database by class, unit and pair of tree leaves |
