@@ -98,7 +98,9 @@ Known weaknesses
 * The functional hold buffers gather on the deinterleaver's SRAM inputs, which pay for the SRAM
   view's 50 ps hold time, and on the LDPC extrinsic delay lines and check-node layers. Keeping each
   shift chain on one gate copy cut them, but that layout missed setup (runs/hold_buffers.rst).
-* No sign-off was run with another draw (--seed) on the final database.
+* A sign-off with another draw (--seed 2) on the release build passed (29), but its mutants check
+  left five survivors of that draw (4, 12, 91, 101 and 104 of seed 2) that no test kills and no
+  proof explains yet (runs/release_1_2.rst).
 
 After release 1.2
 =================

@@ -46,6 +46,7 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "tree stage with the cut by place, release 1.1 placement", "13f30da, flow ce3afa4", "clock tree", "+6.8", "0", "+11.8 (fast)", "", "", "4_cts.odb equal to the release 1.1 one", "hold_buffers.rst"
    "mutant 92 proofs at the decoder and the slice", "13f30da, tests 4418d48", "formal", "", "", "", "", "", "formal 37 of 37", "mutant_survivors.rst"
    "release 1.2: make signoff on a clean clone, then the release sign-off", "13f30da, flow 190280e", "GDS, sign-off", "+23.9", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS (make signoff and release bars); every project check passes, formal 37 of 37; layout equal to release 1.1", "release_1_2.rst"
+   "sign-off with --seed 2 on the release 1.2 build", "13f30da, flow 190280e", "sign-off", "+23.9", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS, 29; mutants 93.3% and 85%, five survivors of that draw open", "release_1_2.rst"
    "tree stage, ungated delay rounded down, shift chains", "13f30da, flow 4b2d366", "global route, repaired", "+3.1", "0", "+14.8 (fast)", "0", "", "3,390 hold buffers at the tree; 0 delay buffers (1 before)", "hold_buffers.rst"
    "tree stage, ungated delay rounded down, cut by place", "13f30da, flow 4b2d366", "clock tree", "+6.8", "0", "+11.8 (fast)", "", "", "4_cts.odb equal to the release 1.1 one", "hold_buffers.rst"
 

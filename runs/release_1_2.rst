@@ -125,9 +125,21 @@ cones were read, not proved equal to the named registers; the sign-off's compari
 partners all registers and passes. Which synthesis pass made the copies was not found, since the
 synthesis log does not name them.
 
-Not done
---------
+Another draw
+------------
 
-No sign-off was run with another draw (--seed) on the final database: the one started on the
-release 1.1 build was stopped when memory ran short during this run's ECO stage, before its rtl and
-mutants checks had ended.
+After the release sign-off, ``signoff run signoff/fec_slice.toml --seed 2 --out
+build/signoff-seed2 -j 6`` was run on the same build (02:28 to 03:01, beside a CI run on a clean
+clone of 49918c6, which passed). It gave ``SIGNOFF PASS fec_slice: 29 passed``, with the same
+figures. The deck ran on other windows of the die and passed. The rtl check passed with the same
+three sampled points. The mutants check passed with another draw, 93.3% of 30 (28 caught) and 85%
+of 20 control (17 caught), and left five survivors that are not the four of the default draw::
+
+    survivor 4 (all): rtl/payload_out.v:161: bit 1 of a constant inverted in 'restore0[9:4] == BEAT', in the logic of payload.restore_mask (Yosys's $eq, pin B, bit 1 of 5)
+    survivor 12 (all): rtl/reslicer.v:48: reslice.llr_write_en stuck at 1
+    survivor 91 (control): rtl/symbol_buffer.v:99: symbols.macros[1].reads stuck at 1
+    survivor 101 (control): rtl/ldpc_unit.v:185: ldpc.unit[0].circulant.index_value[14] inverted (Yosys's $dff, pin Q, bit 14 of 32)
+    survivor 104 (control): rtl/bch_syndrome.v:63: the value after 'if (!rst_n) begin' stuck at 1, in the logic of syndromes.lsb_valid
+
+These five have no test that kills them and no proof that they cannot show at the ports; they are
+listed as open test work. Nothing was read of them beyond these lines.

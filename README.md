@@ -93,6 +93,10 @@ Open:
 * The proof of mutant 92 at the slice checks the original RTL. That its flag is the same with the
   mutant, and that the decisions are equal once it is set, follow from the decoder proof and the
   clock-gate model and are argued, not checked by one job (runs/mutant_survivors.rst).
+* A sign-off with another draw (`--seed 2`) on the release 1.2 build passed (29 passed), but its
+  mutants check left five survivors of that draw (payload restore mask, reslicer LLR write enable,
+  the reads signal of a symbol-buffer SRAM, an LDPC circulant index bit, the BCH syndrome valid reset) that no test
+  kills and no proof explains yet (runs/release_1_2.rst).
 * Weaknesses: IR drop has 0.26% of margin, analysed with the M9 straps as ideal sources. The
   worst hold at FF (+7.4 ps) ends on an SRAM address pin and rests on the typical-only SRAM view.
   The port registers lie 4.4 ps above the slow-corner floor and 5.3 ps above the fast-corner floor,
@@ -108,8 +112,7 @@ Open:
   was (byte for byte) and gives the shift-chain tree its launch clock back at global route; that
   tree has not been routed in detail or signed off. The ECO stage routes the whole block again,
   because its incremental route stops on pin access (DRT-1231) however many wires are taken up
-  (runs/eco_incremental.rst). No sign-off has been run with another draw (--seed) on the final
-  database.
+  (runs/eco_incremental.rst).
   The Liberty views are up to 53 ps optimistic in setup at SS and 26 ps in hold at FF against the
   netlist with its SPEF (doc/integration.rst). doc/release.rst lists the weaknesses in full.
 
