@@ -68,6 +68,7 @@
       "+test=input_errors",
       "+test=registers",
       "+test=bch_limits",
+      "+test=ldpc_limits",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both"

@@ -243,7 +243,8 @@ def failing_pattern(flips, outside):
 # failed frames whose restore depends on the beats that carried flips, around passing ones
 FAILING_PLAN = [((83, 84), (300,)), ((), (300,)), ((130,), (280, 450)), ((8, 9, 10), ()),
                 ((101, 102), (400,)), ((), (266, 301)), ((0, 228), (260,)), ((33,), (500,)),
-                ((5, 200), (350,)), ((120, 124), (270,)), ((60,), ()), ((224, 227), (310,))]
+                ((5, 200), (350,)), ((120, 124), (270,)), ((60,), ()), ((224, 227), (310,)),
+                ((107,), (290,)), ((99, 150), (330,))]
 
 
 def bch_limits():
@@ -283,6 +284,13 @@ def check_bch_plan(scenario, built):
                 "wrong": not result.failed and result.roots != expected}[outcome]
         if not good:
             raise CaseError("bch_limits: codeword %d is not %s" % (record.tx_codeword, outcome))
+
+
+# noise at the limit of three min-sum iterations, where a wrong message in any row changes decisions
+def ldpc_limits():
+    scenario = Scenario("ldpc_limits", 11, 12.0)
+    steady(scenario, FIRST_SOF, 32 + 16, SPACING)
+    return scenario
 
 
 # a core reset cycle that splits no codeword on the payload port (pay_ready high)
@@ -387,6 +395,7 @@ RUNS = {
     "input_errors": input_errors,
     "registers": registers,
     "bch_limits": bch_limits,
+    "ldpc_limits": ldpc_limits,
     "reset_core": reset_core,
     "reset_reg": reset_reg,
     "reset_both": reset_both,
