@@ -270,7 +270,7 @@ survivor_92_layers        PASS    162       successful proof by k-induction
 gate_model                PASS    1         successful proof by k-induction
 cover_92                  PASS    191       covers reached, steps 1 and 3
 cover_92_reset            PASS    326       cover reached, step 5
-negative_18               FAIL    6         syndrome_pair.sv:151 (S5 equal), step 15
+negative_18               FAIL    6         syndrome_pair.sv:152 (S5 equal), step 15
 negative_101              FAIL    3         payload_pair.sv:104 (restore entry), step 7
 negative_98_buffer        FAIL    29        buffer_pair.sv:184 (``lsb_corrected``), step 13
 negative_98_llr           FAIL    7         llr_pair.sv:42 (``llr_read_data``), step 2

@@ -136,10 +136,11 @@ module syndrome_pair (
   end
 
 `ifndef OUTPUTS_ONLY
-  // induction invariants: S5 and the solver registers that carry it may differ outside the cycles
-  // in which they are used, every other register is the same in both
   `define SAME(name) (decoder[0].name == decoder[1].name)
 
+`ifndef ALL_SYNDROMES
+  // induction invariants: S5 and the solver registers that carry it may differ outside the cycles
+  // in which they are used, every other register is the same in both
   always_comb begin
     if (deinterleave.out_valid && deinterleave.out_index != 6'd0)
       assert (syndromes_original.lsb_valid);
@@ -194,6 +195,52 @@ module syndrome_pair (
     assert (`SAME(solver.l1_product));
     assert (`SAME(solver.fifth_product));
   end
+`else
+  // induction invariants: the mutant may accumulate in cycles where the original does not, so all
+  // three syndromes and every solver register may differ outside the cycles in which they are used
+  always_comb begin
+    if (deinterleave.out_valid && deinterleave.out_index != 6'd0)
+      assert (syndromes_original.lsb_valid);
+
+    if (syndromes_original.lsb_last)
+      assert (syndromes_original.lsb_valid && !syndromes_original.lsb_first);
+
+    if ((syndromes_original.lsb_valid && !syndromes_original.lsb_first) || syndrome_valid[0])
+      assert (syndrome_1[0] == syndrome_1[1] && syndrome_3[0] == syndrome_3[1] && syndrome_5[0] == syndrome_5[1]);
+
+    if (syndromes_original.lsb_valid)
+      assert (syndromes_mutant.lsb_valid);
+
+    assert (syndromes_original.lsb == syndromes_mutant.lsb);
+    assert (syndromes_original.lsb_first == syndromes_mutant.lsb_first);
+    assert (syndromes_original.lsb_last == syndromes_mutant.lsb_last);
+    assert (syndrome_valid[0] == syndrome_valid[1]);
+  end
+
+  always_comb begin
+    if (decoder[0].solver.stage_1)
+      assert (`SAME(solver.s1_a) && `SAME(solver.s3_a) && `SAME(solver.s5_a) && `SAME(solver.s1_square_a) &&
+              `SAME(solver.cube_product) && `SAME(solver.s3_product));
+
+    if (decoder[0].solver.stage_2)
+      assert (`SAME(solver.s1_b) && `SAME(solver.s5_b) && `SAME(solver.s1_square_b) && `SAME(solver.cube_b) &&
+              `SAME(solver.d_b) && `SAME(solver.l2_b) && `SAME(solver.zero_b));
+
+    if (decoder[0].solver.stage_3)
+      assert (`SAME(solver.s1_c) && `SAME(solver.s5_c) && `SAME(solver.d_c) && `SAME(solver.l2_c) &&
+              `SAME(solver.zero_c) && `SAME(solver.l1_product) && `SAME(solver.l3_product) &&
+              `SAME(solver.fifth_product));
+
+    if (locator_valid[0])
+      assert (locator_0[0] == locator_0[1] && locator_1[0] == locator_1[1] && locator_2[0] == locator_2[1] &&
+              locator_3[0] == locator_3[1] && locator_degree[0] == locator_degree[1] &&
+              locator_fail[0] == locator_fail[1]);
+
+    assert (`SAME(solver.stage_1));
+    assert (`SAME(solver.stage_2));
+    assert (`SAME(solver.stage_3));
+  end
+`endif
 
   always_comb begin
     assert (`SAME(chien.searching));
