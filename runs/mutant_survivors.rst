@@ -1,11 +1,13 @@
-Mutation survivors 18, 92, 98 and 101
-======================================
+Mutation survivors
+==================
 
 The mutation check of the sign-off (``signoff run signoff/fec_slice.toml --only mutants``) passes
 both bars and leaves four survivors. None of them changes a port, so no bench case can kill them.
 Mutants 18, 98 and 101 are proved equivalent at the ports with SymbiYosys. Mutant 92 is proved
 equivalent at the ports of the LDPC decoder, and a proof of the slice's schedule carries this to the
-ports of the slice.
+ports of the slice. The second draw (``--seed 2``) left five survivors of its own. Two of them
+changed the ports and are now caught by bench cases, and three are proved equivalent (see Second
+draw).
 
 The survivors
 -------------
@@ -359,6 +361,9 @@ mutant 18                 295       0                  118,465
 mutant 92                 295       0                  22
 mutant 98                 295       0                  178,662
 mutant 101                295       0                  463,623
+mutant 12, second draw    295       0                  221,846
+mutant 91, second draw    295       0                  426,513
+mutant 104, second draw   295       0                  205,030
 unchanged RTL             295       0                  (none)
 observable_18             295       10,128             901,387
 ========================  ========  =================  ====================================
@@ -367,7 +372,166 @@ The last copy must mismatch. Cut to 2,571 cycles it showed none, and the script 
 must. Mutant 92 was set off in 22 of the 295 resets, and in 157 of 1,912 resets of 20 more runs
 (``DIFFERENTIAL_SEEDS`` 4 to 23, 6.0 million cycles), with no port difference. A bench case with
 one core reset in each of the 11 phases of the layer loop (not kept) also passed with mutant 92 on.
-For 92 this agrees with the proofs.
+For 92 this agrees with the proofs. The copies of the second draw were run with the script of 87fc3a5,
+``tests/differential/run seed2_12 seed2_91 seed2_104``. They hold the changes of the check's
+netlist, so ``lsb_valid`` is 1 in every cycle in the copy of 104.
+
+Second draw
+-----------
+
+``signoff run signoff/fec_slice.toml --seed 2`` draws 50 other mutants. On the release 1.2 build it
+passed both bars (93.3% and 85%) and left five survivors. Two of them change the ports and are now
+caught by new bench cases. The other three are proved equivalent at the ports:
+
+====  =======  ===================  =========================================  ===================
+No.   Draw     Place                Change                                     Answer
+====  =======  ===================  =========================================  ===================
+4     all      payload_out.v:161    bit 107 (beat 26, lane 3) of the restore   bench, bch_limits
+                                    mask compares entry 0's beat with 24
+                                    instead of 26
+12    all      reslicer.v:48        ``llr_write_en`` is 1 in every cycle, so   proof
+                                    the LLR buffer is written in every cycle
+91    control  symbol_buffer.v:99   macro 1 of the symbol buffer is enabled    proof
+                                    in every cycle outside reset
+101   control  ldpc_unit.v:185      bit 0 of row 7's index in unit 0's         bench, ldpc_limits
+                                    partial minimum is inverted
+104   control  bch_syndrome.v:63    ``lsb_valid`` of the syndrome unit is 1    proof
+                                    in every cycle
+====  =======  ===================  =========================================  ===================
+
+The changes were read from the netlist that the check simulated (``mutated.v`` in its mutants
+folder). There the mutants of 12, 91 and 104 act on the register's output or on its data input
+after the reset is folded in, so they act outside reset too. Their jobs therefore edit two or three
+lines of the RTL, and each checks the count with ``diff``.
+
+Bench cases
+~~~~~~~~~~~
+
+Mutant 4. No failed frame of bch_limits had a restore entry on beat 24 or 26 with lane 3. The case
+now ends with two more failed frames, whose searches flip bit 107 alone, and bits 99 and 150. With
+the mutant the first keeps bit 107 flipped and the second flips it as well::
+
+    BENCH FAIL: 2 errors, first: codeword 24 (release 56, T 3915, last word cycle 4195): word 6 expected 1106 got 1906
+
+Mutant 101. Bits 15 and 14 of ``index_value`` name which of unit 0's three edges holds the smallest
+magnitude of check row 7. With bit 14 inverted, min2 goes to the wrong edge when unit 0 holds the
+row's minimum, or to no edge at all. At the noise of the other cases (sigma 6) three min-sum
+iterations reach the same decisions with or without the error. A one-off copy of the reference
+model's layer pass with the same change (not kept) changed the decisions of 0 of 200 codewords at
+sigma 8, 7 of 200 at 10 and 63 of 200 at 12. The new case ldpc_limits sends 16 codewords at sigma
+12 after the 32 start-up codewords::
+
+    BENCH FAIL: 6 errors, first: codeword 3 (release 35, T 2508, last word cycle 2788): word 19 expected 5625 got 5621
+
+A first version of the case, with 24 codewords in all, sent no codeword after the start-up ones and
+did not catch the mutant.
+
+With both cases, ``signoff run signoff/fec_slice.toml --seed 2 --only design,bench,coverage,mutants``
+at 703ebaa gave 96.7% (29 of 30) and 90% (18 of 20), with survivors 12, 91 and 104. The default
+draw on the same commit gave 96.7% and 85%, with the same four survivors as before. Coverage is
+99.6% of lines and 99.3% of branches under both.
+
+Proofs
+~~~~~~
+
+The jobs follow the method above. Two assumptions are new:
+
+==========================================  ==================================  ====================
+Assumption                                  Reason                              Proved by
+==========================================  ==================================  ====================
+the checks of the survivor_92_slice jobs    proved there; none depends on the   survivor_92_slice_*
+hold in every cycle (mutant 12)             logic that the mutant 12 jobs add
+the core reset is held for at least four    rst_n is held for at least 48       requirement
+cycles (mutant 12)                          cycles (integration notes, Resets)
+==========================================  ==================================  ====================
+
+Mutant 12 (``survivor_seed2_12_*``). The reslicer writes the LLR buffer in every cycle. Outside a
+codeword the write address and mask follow ``lsb_index``, which is 0 between searches because the
+Chien search's beat counter wraps to 0. The extra write therefore lands in quarter 0 of word 0 of
+the slot that the next codeword fills, and ``write_mask[48]`` stays 0, so ``llr_word_ready`` does not
+rise. In the first three cycles of a core reset the index registers still hold old values, and the
+extra write can reach any word. The jobs read ``slice_timing.sv`` with ``DECODER`` and
+``LLR_MUTANT``, which adds the mutated reslicer and a second LLR buffer on the decoder's read port.
+The search's flips and status are cut, because both reslicers take them alike and no check of the
+survivor_92_slice jobs depends on them. Every reslicer port except ``llr_write_en``, and
+``llr_word_ready``, ``llr_word_addr`` and ``llr_read_data`` of the buffer, are compared in every
+cycle. A ghost array marks each quarter that the mutant wrote and the original did not since its
+own last write, and the two memories may differ only in marked quarters. The invariants give the
+original's write port as a function of the frame ages, keep every quarter that a frame has written
+unmarked until age 147, and let the decoder read only completed words of the frame being filled.
+So no read meets a marked word, and no extra write meets the word being read in the same cycle.
+The 89 checks are split into seven inductions of one cycle (control 18, read 2, clean 5, and 16
+memory words for each LLR slot), since the 64 memory checks in one job took 997 s; each job
+assumes the other groups as they held in the cycle before. ``negative_seed2_12`` runs the same
+miter but allows resets of three cycles. It fails on ``llr_word_ready``: a reset that starts at beat
+3 of a search leaves ``lsb_index`` at 3 when it ends, and the mutated buffer raises
+``llr_word_ready`` one cycle later. A one-off run of the control job with the minimum reset set to
+3 ended in a failed induction, so the reset assumption is not vacuous.
+
+Mutant 91 (``survivor_seed2_91_*``). Macro 1 of the symbol buffer reads at ``read_address`` in
+every cycle in which it is not written. Its address, write strobe and write data are those of the
+original, so only its read data changes, and ``read_data`` takes it only while macro 1 holds the
+read slot. The miter (``buffer_read_pair.sv``) holds the units of survivor_98_buffer and compares
+the same outputs, so survivor_98_llr, survivor_98_payload and survivor_98_timing carry the result
+to the ports as for mutant 98. It runs one solver step per cycle. The Chien search is one copy
+shared by both sides, so the jobs cut its gated registers, which leaves its flips and result free
+and no gated register in the miter (the jobs check that no latch remains). The invariants close
+over one cycle: the macro enables are equal except where macro 1 of the original is idle, the read
+data of macros 0 and 2 is equal in every cycle, the read data of macro 1 is equal with
+``flip_valid`` while it holds the read slot, every memory word is equal, and the read slot is
+enabled throughout a search. One induction over all 248 checks gave no answer within 17 minutes, so
+the proof is split as for mutant 92: ``survivor_seed2_91_macro0``, ``_macro1`` and ``_macro2``
+each assert the 64 words of one macro, and ``survivor_seed2_91_control`` asserts the other 56
+checks, the port comparisons among them. ``buffer_pair.sv``'s own invariants, adapted, also
+passed in one job but took 962 to 1,088 s. ``negative_seed2_91`` holds the reads of macro 0 at 0
+instead and fails on ``lsb_corrected`` at step 7.
+
+Mutant 104 (``survivor_seed2_104``). The syndrome unit adds a beat in every cycle. The job reads
+syndrome_pair.sv with ``ALL_SYNDROMES`` defined, which puts in place invariants of its own: the
+mutant's ``lsb_valid`` may be set where the original's is clear, and the three syndromes and every
+solver register may differ outside the cycles that use them. The syndromes must be equal while a
+beat other than a first beat is added and with ``syndrome_valid``, each solver stage must be equal
+with its stage flag, and the locator with ``locator_valid``. A beat with an index other than 0
+follows a valid beat of the original, so every codeword starts from zero in both copies, and every
+Chien search register is equal in every cycle. ``negative_seed2_104`` sets ``lsb_last`` in every
+cycle in the same way and fails on ``locator_valid`` at step 15.
+
+The whole set with the jobs of the second draw, before the change to negative_92_slice below,
+``FORMAL_JOBS=3 tests/formal/run`` beside a layout run, gave every verdict as expected::
+
+    formal: 52 passed, 0 failed
+
+    real    47m11.962s
+
+=========================  ======  ========  ===================================================
+Job                        Result  Time (s)  Engine line
+=========================  ======  ========  ===================================================
+survivor_seed2_12_control  PASS    58        successful proof by k-induction
+survivor_seed2_12_read     PASS    65        successful proof by k-induction
+survivor_seed2_12_clean    PASS    61        successful proof by k-induction
+survivor_seed2_12_slot0    PASS    76        successful proof by k-induction
+survivor_seed2_12_slot1    PASS    76        successful proof by k-induction
+survivor_seed2_12_slot2    PASS    79        successful proof by k-induction
+survivor_seed2_12_slot3    PASS    77        successful proof by k-induction
+survivor_seed2_91_control  PASS    31        successful proof by k-induction
+survivor_seed2_91_macro0   PASS    48        successful proof by k-induction
+survivor_seed2_91_macro1   PASS    58        successful proof by k-induction
+survivor_seed2_91_macro2   PASS    47        successful proof by k-induction
+survivor_seed2_104         PASS    8         successful proof by k-induction
+negative_seed2_12          FAIL    154       slice_timing_short.sv:426 (``mutant_port_ready``),
+                                             step 88
+negative_seed2_91          FAIL    21        buffer_read_pair.sv:182 (``lsb_corrected``), step 7
+negative_seed2_104         FAIL    7         syndrome_pair.sv:129 (``locator_valid``), step 15
+=========================  ======  ========  ===================================================
+
+The jobs that read the changed wrappers kept their verdicts: survivor_18 and negative_18
+(syndrome_pair.sv, which now fails on line 152 at the same step), and the slice jobs of mutant 92
+with survivor_98_timing and negative_98_timing (slice_timing.sv, same lines and steps). Without
+``LLR_MUTANT`` the slice jobs read the wrapper as before.
+
+negative_92_slice kept only the decision check with ``chformal -remove``, which also took away one
+of the wrapper's two assumptions. It now removes the other assertions alone (``chformal -assert
+-remove``) and still fails, on ``decision_copy`` at step 166 instead of 164 (21 s, run on its own).
 
 Not checked
 -----------
@@ -376,6 +540,10 @@ Not checked
   jobs check the original RTL only. That the flag is the same with the mutant, and that
   ``decision`` is equal once the flag is set, follow from the decoder miter and the enable model of
   the clock gate. The error counters rest on the same argument.
+* Mutant 12 at the ports of the slice. Its miter holds one LDPC decoder, fed by the original
+  buffer. That the mutant slice's decoder and ports match follows from the decoder's three inputs
+  being equal in every cycle, not from a second decoder in the miter. Mutant 91 rests on the same
+  chain of jobs as mutant 98.
 * Start states other than zeros. The proofs start from zeros, as the sign-off's check does. From
   any other start the leaf resets are equal five cycles later.
 * The proofs read the macro models of ``models/`` and the latch model of the clock gate, not the

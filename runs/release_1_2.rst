@@ -141,5 +141,6 @@ of 20 control (17 caught), and left five survivors that are not the four of the 
     survivor 101 (control): rtl/ldpc_unit.v:185: ldpc.unit[0].circulant.index_value[14] inverted (Yosys's $dff, pin Q, bit 14 of 32)
     survivor 104 (control): rtl/bch_syndrome.v:63: the value after 'if (!rst_n) begin' stuck at 1, in the logic of syndromes.lsb_valid
 
-These five have no test that kills them and no proof that they cannot show at the ports; they are
-listed as open test work. Nothing was read of them beyond these lines.
+At the time of this run these five had no test that killed them and no proof that they cannot show
+at the ports. Since then, new bench cases catch mutants 4 and 101, and mutants 12, 91 and 104 are
+proved equivalent at the ports (runs/mutant_survivors.rst, section Second draw).

@@ -329,6 +329,106 @@ module slice_timing (
 `endif
 `endif
 
+`ifdef LLR_MUTANT
+  // the mutated reslicer and a second llr buffer on the same inputs and the same decoder reads
+  localparam int MIN_RESET = 4;
+
+  wire        mutated_lsb_valid;
+  wire [5:0]  mutated_lsb_index;
+  wire [3:0]  mutated_lsb_corrected;
+  wire [3:0]  mutated_lsb_flip;
+  wire        mutated_bch_done;
+  wire        mutated_bch_fail;
+  wire [1:0]  mutated_bch_count;
+  wire        mutated_input_error;
+  wire        mutated_startup;
+  wire        mutated_write_en;
+  wire [5:0]  mutated_write_addr;
+  wire [63:0] mutated_write_mask;
+  wire [63:0] mutated_write_data;
+
+  reslicer_mutant mutant_reslice (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .flip_valid          (flip_valid),
+    .flip_index          (flip_index),
+    .flip                (flip),
+    .symbols             (buffered_symbols),
+    .threshold_slice     (buffered_slice),
+    .threshold_inner     (buffered_inner),
+    .threshold_outer     (buffered_outer),
+    .search_done         (search_done),
+    .search_fail         (search_fail),
+    .search_count        (search_count),
+    .context_startup     (buffered_startup),
+    .context_input_error (buffered_input_error),
+    .lsb_valid           (mutated_lsb_valid),
+    .lsb_index           (mutated_lsb_index),
+    .lsb_corrected       (mutated_lsb_corrected),
+    .lsb_flip            (mutated_lsb_flip),
+    .bch_done            (mutated_bch_done),
+    .bch_fail            (mutated_bch_fail),
+    .bch_count           (mutated_bch_count),
+    .status_input_error  (mutated_input_error),
+    .status_startup      (mutated_startup),
+    .llr_write_en        (mutated_write_en),
+    .llr_write_addr      (mutated_write_addr),
+    .llr_write_mask      (mutated_write_mask),
+    .llr_write_data      (mutated_write_data)
+  );
+
+  wire        mutated_word_ready;
+  wire [5:0]  mutated_word_addr;
+  wire [63:0] mutated_read_data;
+
+  llr_buffer mutant_store (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .write_en       (mutated_write_en),
+    .write_addr     (mutated_write_addr),
+    .write_mask     (mutated_write_mask),
+    .write_data     (mutated_write_data),
+    .llr_word_ready (mutated_word_ready),
+    .llr_word_addr  (mutated_word_addr),
+    .llr_read_en    (llr_read_en),
+    .llr_read_addr  (llr_read_addr),
+    .llr_read_data  (mutated_read_data)
+  );
+
+  // consecutive reset cycles before this one, up to MIN_RESET
+  reg [2:0] reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= 3'd0;
+    else if (reset_cycles != 3'(MIN_RESET))
+      reset_cycles <= reset_cycles + 3'd1;
+  end
+
+  // the core reset is held for at least 48 cycles, and the proof needs MIN_RESET of them
+  always_comb begin
+    if (rst_n)
+      assume (reset_cycles == 3'd0 || reset_cycles == 3'(MIN_RESET));
+  end
+
+  // every port of the reslicer but llr_write_en, and every output of the llr buffer
+  always_comb begin
+    mutant_port_lsb: assert (mutated_lsb_valid == lsb_valid && mutated_lsb_index == lsb_index &&
+                             mutated_lsb_corrected == lsb_corrected &&
+                             mutated_lsb_flip == lsb_flip);
+    mutant_port_status: assert (mutated_bch_done == bch_done && mutated_bch_fail == bch_fail &&
+                                mutated_bch_count == bch_count &&
+                                mutated_input_error == status_input_error &&
+                                mutated_startup == status_startup);
+    mutant_port_write: assert (mutated_write_addr == llr_write_addr &&
+                               mutated_write_mask == llr_write_mask &&
+                               mutated_write_data == llr_write_data);
+    mutant_port_ready: assert (mutated_word_ready == llr_word_ready);
+    mutant_port_word: assert (mutated_word_addr == llr_word_addr);
+    mutant_port_read: assert (mutated_read_data == llr_read_data);
+  end
+`endif
+
 `ifndef OUTPUTS_ONLY
   // the invariants below hold from the first reset edge on
   reg settled = 1'b0;
@@ -704,6 +804,123 @@ module slice_timing (
       decoder_active_b: assert (ldpc.active_b == held_b);
     end
   end
+`ifdef LLR_MUTANT
+  // quarters of each llr word that only the mutant wrote since the original last wrote them
+  reg [3:0] stale [64];
+
+  always @(posedge clk) begin
+    for (int word = 0; word < 64; word++)
+      for (int quarter = 0; quarter < 4; quarter++)
+        if (reslice.llr_write_addr == word && reslice.llr_write_mask[16 * quarter])
+          stale[word][quarter] <= !reslice.llr_write_en;
+  end
+
+  function automatic logic [63:0] quarter_mask(input logic [1:0] quarter);
+    return {{16{quarter == 2'd3}}, {16{quarter == 2'd2}}, {16{quarter == 2'd1}},
+            {16{quarter == 2'd0}}};
+  endfunction
+
+  function automatic logic [63:0] stale_bits(input logic [5:0] word);
+    return {{16{stale[word][3]}}, {16{stale[word][2]}}, {16{stale[word][1]}}, {16{stale[word][0]}}};
+  endfunction
+
+  // stale quarters of a slot, quarter q of word w in bit 4w + q
+  function automatic logic [63:0] slot_stale(input logic [1:0] slot);
+    for (int word = 0; word < 16; word++)
+      slot_stale[4 * word +: 4] = stale[{slot, 4'(word)}];
+  endfunction
+
+  // quarters that a frame has written, the first at age 81
+  function automatic logic [63:0] written(input logic [8:0] cycles);
+    return cycles >= 9'd145 ? {64{1'b1}} : (64'd1 << (cycles - 9'd81)) - 64'd1;
+  endfunction
+
+  function automatic logic [1:0] number_in(input int low, input int high);
+    number_in = 2'd0;
+    for (int f = 0; f < FRAMES; f++)
+      if (live[f] && age[f] >= low && age[f] <= high)
+        number_in = number[f];
+  endfunction
+
+  // the index registers settle three cycles into a reset, and a shorter reset is excluded, so
+  // the write port is known in every cycle but the first three of a reset
+  logic       quiet;
+  logic [1:0] next_slot;
+  logic [1:0] fill_number;
+
+  always_comb begin
+    quiet = reset_cycles == 3'd0 || reset_cycles == 3'(MIN_RESET);
+    next_slot = accepted - younger(144);
+    fill_number = number_in(85, STAGED - 1);
+  end
+
+  // the two memories differ only in stale quarters
+  for (genvar slot = 0; slot < 4; slot++) begin : mutant_slot_check
+    for (genvar word = 16 * slot; word < 16 * slot + 16; word++) begin : word_check
+      always_comb
+        mutant_memory: assert (((llr_store.memory.macro.memory[word] ^
+                                 mutant_store.memory.macro.memory[word]) &
+                                ~stale_bits(word)) == 64'd0);
+    end
+  end
+
+  always_comb begin
+    mutant_state: assert (mutant_reslice.slot == reslice.slot &&
+                          mutant_reslice.held == reslice.held);
+    mutant_mask_shape: assert (reslice.llr_write_mask ==
+                               {{16{reslice.llr_write_mask[48]}}, {16{reslice.llr_write_mask[32]}},
+                                {16{reslice.llr_write_mask[16]}}, {16{reslice.llr_write_mask[0]}}});
+  end
+
+  // write port of the original, also in the idle cycles where the mutant writes
+  always_comb begin
+    if (!settled)
+      mutant_start: assert (reset_cycles == 3'd0 && !ldpc.read_enable);
+    if (settled) begin
+      if (reset_cycles != 3'd0)
+        mutant_reset_empty: assert (accepted == 2'd0 && !during(1, COPIED));
+      mutant_slot: assert (reslice.slot == accepted - younger(143));
+      if (reset_cycles != 3'd1)
+        mutant_flip_index: assert (chien.flip_index ==
+                                   (during(79, 142) ? 6'(offset(79, 142)) : 6'd0));
+      if (reset_cycles != 3'd1 && reset_cycles != 3'd2)
+        mutant_lsb_index: assert (reslice.lsb_index ==
+                                  (during(80, 143) ? 6'(offset(80, 143)) : 6'd0));
+      if (quiet) begin
+        mutant_write_mask: assert (reslice.llr_write_mask ==
+                                   quarter_mask(during(81, 144) ? 2'(offset(81, 144)) : 2'd0));
+        mutant_write_addr: assert (reslice.llr_write_addr ==
+                                   (during(81, 144) ?
+                                    {number_in(81, 144), 4'(offset(81, 144) / 4)} :
+                                    {next_slot, 4'd0}));
+      end
+    end
+  end
+
+  // every quarter that a frame has written stays clean until its words are read
+  for (genvar f = 0; f < FRAMES; f++) begin : mutant_frame_check
+    always_comb begin
+      if (settled && live[f] && age[f] >= 9'd82 && age[f] < 9'(STAGED))
+        mutant_clean: assert ((slot_stale(number[f]) & written(age[f])) == 64'd0);
+    end
+  end
+
+  // the decoder reads only written words of the frame being filled
+  always_comb begin
+    if (settled) begin
+      if (llr_store.llr_word_ready)
+        mutant_ready_slot: assert (llr_store.llr_word_addr[5:4] == number_in(85, 145));
+      if (filling && fill_age >= 9'd86)
+        mutant_pending_slot: assert (ldpc.pending_slot == fill_number);
+      if (ldpc.read_enable) begin
+        mutant_read_slot: assert (filling && ldpc.read_address[5:4] == fill_number);
+        mutant_read_apart: assert (reslice.llr_write_en ||
+                                   reslice.llr_write_addr != ldpc.read_address);
+        mutant_read_clean: assert (stale[ldpc.read_address] == 4'd0);
+      end
+    end
+  end
+`endif
 `endif
 `endif
 
