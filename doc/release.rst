@@ -111,6 +111,13 @@ rebuilt the release tree database byte for byte; with ``SHIFT_UNITS=1`` it takes
 that launched the output-slot enables about 20 ps late in the shift-chain run. That tree was run
 through global route, not routed in detail or signed off (runs/hold_buffers.rst).
 
+The second mutant draw (``--seed 2``) left five survivors on the release 1.2 build. The bench
+gained two failed frames in bch_limits and a new case, ldpc_limits, which catch two of them (703ebaa),
+and the other three are proved equivalent at the ports (87fc3a5, 5ab3e9d). Under that draw the bench
+catches 96.7% and 90%; under the default draw it is unchanged. negative_92_slice now keeps its
+wrapper's assumptions (runs/mutant_survivors.rst). The RTL, the flow and the sign-off configuration
+are unchanged.
+
 Release 1.1
 ===========
 

@@ -64,6 +64,12 @@ stage, the GDS, the hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPE
 corner) with their read-back, and the full sign-off, SIGNOFF PASS, with its record in
 runs/signoff.csv. signoff/pending is empty.
 
+A sign-off with the second mutant draw (`--seed 2`) on the release 1.2 build passed too, but left
+five survivors of that draw. Two new bench cases catch two of them (bch_limits gained two failed
+frames, and ldpc_limits decodes at the noise where three min-sum iterations are at their limit),
+and the other three are proved equivalent at the ports. Under that draw the bench now catches
+96.7% and 90% (runs/mutant_survivors.rst, section Second draw).
+
 The comparison of the final netlist with the RTL, open through release 1.0, failed because synthesis
 merged the replicas of the reset trees, which the RTL marks keep; flow/synth_keep.tcl keeps them as
 flip-flops of their own (runs/rtl_reset_replicas.rst). An earlier record had taken the
@@ -92,11 +98,9 @@ Open:
   banks 2 and 3, as the sign-off notes; no proof of them was tried.
 * The proof of mutant 92 at the slice checks the original RTL. That its flag is the same with the
   mutant, and that the decisions are equal once it is set, follow from the decoder proof and the
-  clock-gate model and are argued, not checked by one job (runs/mutant_survivors.rst).
-* A sign-off with another draw (`--seed 2`) on the release 1.2 build passed (29 passed), but its
-  mutants check left five survivors of that draw (payload restore mask, reslicer LLR write enable,
-  the reads signal of a symbol-buffer SRAM, an LDPC circulant index bit, the BCH syndrome valid reset) that no test
-  kills and no proof explains yet (runs/release_1_2.rst).
+  clock-gate model and are argued, not checked by one job (runs/mutant_survivors.rst). The proofs
+  of mutants 12 and 91 of the second draw also reach the ports through a chain of jobs; the miter
+  of 12 holds one decoder, fed by the original LLR buffer.
 * Weaknesses: IR drop has 0.26% of margin, analysed with the M9 straps as ideal sources. The
   worst hold at FF (+7.4 ps) ends on an SRAM address pin and rests on the typical-only SRAM view.
   The port registers lie 4.4 ps above the slow-corner floor and 5.3 ps above the fast-corner floor,
@@ -131,7 +135,7 @@ Icarus Verilog, KLayout and Python 3. Only SIGNOFF PASS from that command signs 
 | `make signoff` | the views, then the full sign-off (`signoff run` with --record) side by side with the project's checks: view read-back, floorplan and scan targets, scan shift, the RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation |
 | `signoff run signoff/fec_slice.toml --release` | after `make signoff`, the sign-off with the release bars, under which an open item fails (release 1.2: runs/release_1_2.rst) |
 | `make setup` | the setup script flow/setup_platform.py: a copy of the installed ASAP7 platform without fakeram_256x64 (the installed kit is not touched) |
-| `make formal`, `make differential` | proofs that mutants 18, 92, 98 and 101 cannot show at the ports, and a differential simulation of each survivor against the RTL |
+| `make formal`, `make differential` | proofs that the survivors of the default draw (18, 92, 98, 101) and of the second draw (12, 91, 104) cannot show at the ports, and a differential simulation of each against the RTL |
 | `make hold-split` | the hold buffers of a database by class, unit and pair of tree leaves |
 | `make views-readback`, `make pin-order` | every hand-off view read back by a tool; the pin order file from the final database |
 | `make scan-shift` | scan shift simulation of every chain of the final netlist |
