@@ -274,7 +274,7 @@ cover_92                  PASS    191       covers reached, steps 1 and 3
 cover_92_reset            PASS    326       cover reached, step 5
 negative_18               FAIL    6         syndrome_pair.sv:152 (S5 equal), step 15
 negative_101              FAIL    3         payload_pair.sv:104 (restore entry), step 7
-negative_98_buffer        FAIL    29        buffer_pair.sv:184 (``lsb_corrected``), step 13
+negative_98_buffer        FAIL    29        buffer_pair.sv:202 (``lsb_corrected``), step 13
 negative_98_llr           FAIL    7         llr_pair.sv:42 (``llr_read_data``), step 2
 negative_98_payload       FAIL    5         payload_flush_pair.sv:159 (LSB slot), step 7
 negative_98_timing        FAIL    343       slice_timing.sv:247 (copy of an unfilled slot),
@@ -471,9 +471,10 @@ miter but allows resets of three cycles. It fails on ``llr_word_ready``: a reset
 Mutant 91 (``survivor_seed2_91_*``). Macro 1 of the symbol buffer reads at ``read_address`` in
 every cycle in which it is not written. Its address, write strobe and write data are those of the
 original, so only its read data changes, and ``read_data`` takes it only while macro 1 holds the
-read slot. The miter (``buffer_read_pair.sv``) holds the units of survivor_98_buffer and compares
-the same outputs, so survivor_98_llr, survivor_98_payload and survivor_98_timing carry the result
-to the ports as for mutant 98. It runs one solver step per cycle. The Chien search is one copy
+read slot. The miter is survivor_98_buffer's (``buffer_pair.sv``) and compares the same outputs,
+so survivor_98_llr, survivor_98_payload and survivor_98_timing carry the result to the ports as
+for mutant 98. With ``IDLE_READS`` defined it runs on one clock, one solver step per cycle, and
+uses the invariants below. The Chien search is one copy
 shared by both sides, so the jobs cut its gated registers, which leaves its flips and result free
 and no gated register in the miter (the jobs check that no latch remains). The invariants close
 over one cycle: the macro enables are equal except where macro 1 of the original is idle, the read
@@ -482,8 +483,8 @@ data of macros 0 and 2 is equal in every cycle, the read data of macro 1 is equa
 enabled throughout a search. One induction over all 248 checks gave no answer within 17 minutes, so
 the proof is split as for mutant 92: ``survivor_seed2_91_macro0``, ``_macro1`` and ``_macro2``
 each assert the 64 words of one macro, and ``survivor_seed2_91_control`` asserts the other 56
-checks, the port comparisons among them. ``buffer_pair.sv``'s own invariants, adapted, also
-passed in one job but took 962 to 1,088 s. ``negative_seed2_91`` holds the reads of macro 0 at 0
+checks, the port comparisons among them. The invariants of mutant 98, adapted, also passed in
+one job on two clock phases but took 962 to 1,088 s. ``negative_seed2_91`` holds the reads of macro 0 at 0
 instead and fails on ``lsb_corrected`` at step 7.
 
 Mutant 104 (``survivor_seed2_104``). The syndrome unit adds a beat in every cycle. The job reads
@@ -513,18 +514,23 @@ survivor_seed2_12_slot0    PASS    76        successful proof by k-induction
 survivor_seed2_12_slot1    PASS    76        successful proof by k-induction
 survivor_seed2_12_slot2    PASS    79        successful proof by k-induction
 survivor_seed2_12_slot3    PASS    77        successful proof by k-induction
-survivor_seed2_91_control  PASS    31        successful proof by k-induction
-survivor_seed2_91_macro0   PASS    48        successful proof by k-induction
-survivor_seed2_91_macro1   PASS    58        successful proof by k-induction
-survivor_seed2_91_macro2   PASS    47        successful proof by k-induction
+survivor_seed2_91_control  PASS    25        successful proof by k-induction
+survivor_seed2_91_macro0   PASS    49        successful proof by k-induction
+survivor_seed2_91_macro1   PASS    54        successful proof by k-induction
+survivor_seed2_91_macro2   PASS    54        successful proof by k-induction
 survivor_seed2_104         PASS    8         successful proof by k-induction
 negative_seed2_12          FAIL    154       slice_timing_short.sv:426 (``mutant_port_ready``),
                                              step 88
-negative_seed2_91          FAIL    21        buffer_read_pair.sv:182 (``lsb_corrected``), step 7
+negative_seed2_91          FAIL    21        buffer_pair.sv:202 (``lsb_corrected``), step 7
 negative_seed2_104         FAIL    7         syndrome_pair.sv:129 (``locator_valid``), step 15
 =========================  ======  ========  ===================================================
 
-The jobs that read the changed wrappers kept their verdicts: survivor_18 and negative_18
+The jobs of mutant 91 first read a wrapper of their own, a copy of ``buffer_pair.sv`` with other
+clocking and invariants. The copy was then folded into ``buffer_pair.sv`` under ``IDLE_READS``, and
+the jobs of mutants 91 and 98 on that file were run again (``FORMAL_JOBS=3``, 17 min 41 s in all):
+the times of mutant 91 above are from that run, survivor_98_buffer passed in 1,061 s, and
+negative_98_buffer failed at the same step, now on line 202. The other jobs that read a changed
+wrapper kept their verdicts: survivor_18 and negative_18
 (syndrome_pair.sv, which now fails on line 152 at the same step), and the slice jobs of mutant 92
 with survivor_98_timing and negative_98_timing (slice_timing.sv, same lines and steps). Without
 ``LLR_MUTANT`` the slice jobs read the wrapper as before.

@@ -1,4 +1,7 @@
 module buffer_pair (
+`ifdef IDLE_READS
+  input         clk,
+`endif
   input         rst_n,
   input         in_valid,
   input  [5:0]  in_index,
@@ -17,6 +20,20 @@ module buffer_pair (
   input         locator_fail
 );
 
+`ifdef IDLE_READS
+  // one clock, with the reset for the first three edges
+  logic [1:0] age = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (age != 2'd3)
+      age <= age + 2'd1;
+  end
+
+  always_comb begin
+    if (age != 2'd3)
+      assume (!rst_n);
+  end
+`else
   wire clk;
   wire starting;
 
@@ -32,6 +49,7 @@ module buffer_pair (
     if (starting)
       assume (!rst_n);
   end
+`endif
 
   // read timing of the core, proved from the symbol input by survivor_98_timing
   always_comb begin
@@ -188,8 +206,9 @@ module buffer_pair (
   end
 
 `ifndef OUTPUTS_ONLY
-  // induction invariants: the macro read data may differ while the buffer is idle, every other
-  // register and every memory word is the same in both
+  // induction invariants: the macro read data may differ while the buffer is idle (with
+  // IDLE_READS, macro 1 of the mutant reads in every idle cycle, and what the reslicers register
+  // from it may differ outside a search), every other register and every memory word is the same
   always_comb begin
     assert (original.write_slot == mutant.write_slot && original.write_slot != 2'd3);
     assert (original.read_slot == mutant.read_slot && original.read_slot != 2'd3);
@@ -198,11 +217,19 @@ module buffer_pair (
     assert (original.macro_data == mutant.macro_data);
     assert (original.entry_startup == mutant.entry_startup);
     assert (original.entry_input_error == mutant.entry_input_error);
+`ifdef IDLE_READS
+    assert (slicing[0].reslice.slot == slicing[1].reslice.slot);
+`endif
 
     if (chien.searching)
       assert (original.read_count == chien.beat + 6'd1 && original.reading == (chien.beat != 6'd63));
     else
       assert (!original.reading && original.read_count == 6'd0);
+
+`ifdef IDLE_READS
+    if (chien.searching && chien.beat != 6'd0)
+      assert (chien.flip_valid);
+`endif
 
     if (lsb_valid[0])
       assert (slicing[0].reslice.held == slicing[1].reslice.held);
@@ -216,20 +243,35 @@ module buffer_pair (
       assert (original.macros[m].write == mutant.macros[m].write);
       assert (original.macros[m].address == mutant.macros[m].address);
 
+`ifdef IDLE_READS
+      if (original.macros[m].enable != mutant.macros[m].enable)
+        assert (m == 1 && !original.macros[m].enable);
+
+      if (original.macros[m].write)
+        assert (original.macros[m].enable);
+`else
       if (original.macros[m].enable != mutant.macros[m].enable)
         assert (!original.macros[m].enable && !original.reading && original.read_slot == m);
+`endif
 
       // no write to the slot in the cycle its read starts
       if (chien.searching && chien.beat == 6'd0 && original.read_slot == m)
         assert (!original.macros[m].write);
 
+`ifdef IDLE_READS
+      if (chien.searching && original.read_slot == m)
+        assert (original.macros[m].enable);
+
+      if (m != 1 || (chien.flip_valid && original.read_slot == m))
+`else
       if (chien.flip_valid && original.read_slot == m)
+`endif
         assert (original.macros[m].memory.macro.rd_out == mutant.macros[m].memory.macro.rd_out);
     end
 
     for (genvar word = 0; word < 64; word++) begin : word_check
       always_comb
-        assert (original.macros[m].memory.macro.memory[word] == mutant.macros[m].memory.macro.memory[word]);
+        memory_word: assert (original.macros[m].memory.macro.memory[word] == mutant.macros[m].memory.macro.memory[word]);
     end
   end
 `endif
