@@ -118,6 +118,11 @@ catches 96.7% and 90%; under the default draw it is unchanged. negative_92_slice
 wrapper's assumptions (runs/mutant_survivors.rst). The RTL, the flow and the sign-off configuration
 are unchanged.
 
+``make signoff`` on a clean clone of b5a1c68 gave SIGNOFF PASS with every project check passing,
+and SIGNOFF PASS under the release bars. It rebuilt release 1.2's layout byte for byte, the tree
+database of the changed tree stage included, so the figures of release 1.2 stand
+(runs/signoff_b5a1c68.rst).
+
 Release 1.1
 ===========
 

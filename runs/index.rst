@@ -49,5 +49,8 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "sign-off with --seed 2 on the release 1.2 build", "13f30da, flow 190280e", "sign-off", "+23.9", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS, 29; mutants 93.3% and 85%, five survivors of that draw open", "release_1_2.rst"
    "tree stage, ungated delay rounded down, shift chains", "13f30da, flow 4b2d366", "global route, repaired", "+3.1", "0", "+14.8 (fast)", "0", "", "3,390 hold buffers at the tree; 0 delay buffers (1 before)", "hold_buffers.rst"
    "tree stage, ungated delay rounded down, cut by place", "13f30da, flow 4b2d366", "clock tree", "+6.8", "0", "+11.8 (fast)", "", "", "4_cts.odb equal to the release 1.1 one", "hold_buffers.rst"
+   "bench cases for the second mutant draw", "13f30da, tests 703ebaa", "bench, coverage, mutants (default and --seed 2)", "", "", "", "", "", "second draw 96.7% and 90%, survivors 12, 91, 104; default draw unchanged", "mutant_survivors.rst"
+   "proofs of the second draw's survivors", "13f30da, tests 5ab3e9d and 4f19d1a", "formal", "", "", "", "", "", "formal 52 of 52", "mutant_survivors.rst"
+   "make signoff on a clean clone of b5a1c68", "13f30da, flow b5a1c68", "GDS, sign-off", "+23.9", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS (make signoff and release bars); every project check passes, formal 37 of 37; layout equal to release 1.2", "signoff_b5a1c68.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -10,7 +10,7 @@ of layered min-sum and sends 421 information bits a frame on a 16-bit valid/read
 register port for thresholds and counters. The fec_slice specification and the interface
 description, which gives everything seen at the ports, are in doc/.
 
-![fec_slice, routed in the release 1.2 run: macros blue, clock-tree cells red](doc/layout.png)
+![fec_slice, routed in the release 1.2 run and again in the b5a1c68 run: macros blue, clock-tree cells red](doc/layout.png)
 
 ## Targets and results
 
@@ -20,35 +20,38 @@ fec_slice with 28 checks passed, among them the comparison of the final netlist 
 every project check of the target passed, the proofs of all four surviving mutants among them.
 `signoff run signoff/fec_slice.toml --release` on the same build then gave SIGNOFF PASS with 29
 passed. **The block is signed off.** The run rebuilt the layout of release 1.1 (cd45d86) exactly: the
-same final DEF and netlist, and a GDS that KLayout's comparison finds identical. The figures below
-are the release 1.2 run's. Since 190280e the tree stage rounds down the delay that it puts on the
-ungated registers; with the default options the tree stage rebuilt the same tree database byte for
-byte (runs/hold_buffers.rst).
+same final DEF and netlist, and a GDS that KLayout's comparison finds identical.
+
+Since then, `make signoff` on a clean clone of b5a1c68 (runs/signoff_b5a1c68.rst), which adds the
+bench cases of the second mutant draw and the tree stage's rounding down of its delay on the
+ungated registers, gave SIGNOFF PASS with 28 passed and every project check passing, and rebuilt
+release 1.2's layout byte for byte, the tree database included. The figures below are that run's;
+they equal the release 1.2 run's.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, release 1.2 run, 190280e |
-| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, release 1.2 run, 190280e |
-| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench; gatesim of the synthesized and final netlists from three random starts and all ones) | release 1.2 run, 190280e |
-| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | release 1.2 run, 190280e |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 92, 98 and 101 proved equivalent at the ports (`make formal`, 37 of 37 jobs) | release 1.2 run, 190280e |
-| Cells | plan about 50,000; locked ceiling 100,000 | 62,948 by the sign-off's count (59,647 logic cells, 16,419 registers) and 12 macros (see below) | release 1.2 run, 190280e |
-| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.0%; 54.3% after routing | release 1.2 run, 190280e |
-| Setup, slow corner, extracted | no violation | +23.9 ps | release 1.2 run, 190280e |
-| Hold, fast corner, extracted | no violation | +7.4 ps (func and shift; an SRAM address pin, estimate), +11.9 ps at the ports | release 1.2 run, 190280e |
-| Clock-pin slew at typical | at most 60 ps | 30.6 ps | release 1.2 run, 190280e |
-| Slew limit of the cells | 320 ps | pass, worst 312.3 ps at FF | release 1.2 run, 190280e |
-| Static IR drop | at most 2.5% per rail | 2.24% VDD, 2.21% VSS | release 1.2 run, 190280e |
-| Power, workload at TT | estimate | 86.9 mW (SRAMs 57.6 mW) | release 1.2 run, 190280e |
-| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | release 1.2 run, 190280e |
-| Equivalence with the synthesized netlist | proved | pass | release 1.2 run, 190280e |
-| Final netlist against the RTL | proved or sampled | pass: 50,427 points, 3 of them (deinterleaver address bits) on 20,000 random cycles; lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles | release 1.2 run, 190280e |
-| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | release 1.2 run, 190280e |
-| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 221.9 to 312.2 ps (late arrival at most 333.0 ps) | release 1.2 run, 190280e |
-| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 304.4 to 310.7 ps at SS; 187.3 to 193.3 ps at FF | release 1.2 run, 190280e |
-| SLVT share | at most 28% | 9.6% of 69,146 cells | release 1.2 run, 190280e |
-| No 256x64 instance in netlist or GDS | none | none | release 1.2 run, 190280e |
-| Reset leaves no control output unknown (four-state) | none unknown | pass | release 1.2 run, 190280e |
+| Throughput (mean frame interval at the output) | at most 67 cycles | 67 | sign-off bench, b5a1c68 run |
+| Frame latency, every frame | 280 cycles | 280 on every frame of every run | sign-off bench, b5a1c68 run |
+| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass (bench; gatesim of the synthesized and final netlists from three random starts and all ones) | b5a1c68 run |
+| Coverage, lines and branches | 90% | 99.6% lines, 99.3% branches | b5a1c68 run |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%; survivors 18, 92, 98 and 101 proved equivalent at the ports. Second draw (`--seed 2`): 96.7% and 90%; survivors 12, 91 and 104 proved (`make formal`, 52 of 52 jobs) | b5a1c68 run (37 of 37 jobs); second draw at 703ebaa, proofs at 5ab3e9d and 4f19d1a |
+| Cells | plan about 50,000; locked ceiling 100,000 | 62,948 by the sign-off's count (59,647 logic cells, 16,419 registers) and 12 macros (see below) | b5a1c68 run |
+| Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.0%; 54.3% after routing | b5a1c68 run |
+| Setup, slow corner, extracted | no violation | +23.9 ps | b5a1c68 run |
+| Hold, fast corner, extracted | no violation | +7.4 ps (func and shift; an SRAM address pin, estimate), +11.9 ps at the ports | b5a1c68 run |
+| Clock-pin slew at typical | at most 60 ps | 30.6 ps | b5a1c68 run |
+| Slew limit of the cells | 320 ps | pass, worst 312.3 ps at FF | b5a1c68 run |
+| Static IR drop | at most 2.5% per rail | 2.24% VDD, 2.21% VSS | b5a1c68 run |
+| Power, workload at TT | estimate | 86.9 mW (SRAMs 57.6 mW) | b5a1c68 run |
+| Routing, DRC, LVS | clean | 0 router markers; deck and LVS pass | b5a1c68 run |
+| Equivalence with the synthesized netlist | proved | pass | b5a1c68 run |
+| Final netlist against the RTL | proved or sampled | pass: 50,427 points, 3 of them (deinterleaver address bits) on 20,000 random cycles; lockstep simulation of RTL and final netlist passes, 3 seeds of 200,000 cycles | b5a1c68 run |
+| Scan chains | 16, each flushed | 16 of 16 chains shift; floorplan and scan check pass | b5a1c68 run |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 221.9 to 312.2 ps (late arrival at most 333.0 ps) | b5a1c68 run |
+| Port-register insertion | 300 to 350 ps at SS; 182 to 213 ps at FF from this tree | 304.4 to 310.7 ps at SS; 187.3 to 193.3 ps at FF | b5a1c68 run |
+| SLVT share | at most 28% | 9.6% of 69,146 cells | b5a1c68 run |
+| No 256x64 instance in netlist or GDS | none | none | b5a1c68 run |
+| Reset leaves no control output unknown (four-state) | none unknown | pass | b5a1c68 run |
 
 ## Status
 
@@ -83,7 +86,8 @@ The route and ECO stages route at 12 threads; in the release 1.1 run their detai
 hour 14 minutes and 1 hour 10 minutes. `make signoff` runs the sign-off and the mutant proofs in the
 background, beside the other checks, and took 3 hours 45 minutes from an empty build folder in the
 release 1.1 run (runs/release_1_1.rst) and 4 hours 35 minutes in the release 1.2 run, which shared
-the machine with other jobs during routing (runs/release_1_2.rst). Release 1.1 (cd45d86) was signed
+the machine with other jobs during routing (runs/release_1_2.rst), and 4 hours 57 minutes in the
+b5a1c68 run, which shared it with proof jobs and a CI run (runs/signoff_b5a1c68.rst). Release 1.1 (cd45d86) was signed
 off too, but one of its proof jobs, that of mutant 92, was undecided. Release 1.0 (5add456, runs/release_1_0.rst) had the merged replicas and
 failed the comparison with the RTL.
 
