@@ -100,7 +100,8 @@ Known weaknesses
   shift chain on one gate copy cut them, but that layout missed setup (runs/hold_buffers.rst).
 * A sign-off with another draw (--seed 2) on the release build passed (29), but its mutants check
   left five survivors of that draw (4, 12, 91, 101 and 104 of seed 2) that no test kills and no
-  proof explains yet (runs/release_1_2.rst).
+  proof explains yet (runs/release_1_2.rst). They have been answered since (see After release
+  1.2).
 
 After release 1.2
 =================
@@ -121,7 +122,100 @@ are unchanged.
 ``make signoff`` on a clean clone of b5a1c68 gave SIGNOFF PASS with every project check passing,
 and SIGNOFF PASS under the release bars. It rebuilt release 1.2's layout byte for byte, the tree
 database of the changed tree stage included, so the figures of release 1.2 stand
-(runs/signoff_b5a1c68.rst).
+(runs/signoff_b5a1c68.rst). The run took 4 hours 57 minutes, with formal jobs of the second draw
+and a CI run sharing the machine during the route stage.
+
+Main branch
+===========
+
+The main branch holds release 1.2 with the changes above. The RTL is frozen at 13f30da, and the
+outline with it. A later change of the RTL names the report, review finding or failing test that
+calls for it. The figures of the main branch are those of the b5a1c68 run, which equal release
+1.2's.
+
+The branch holds the fec_slice specification with its review table, the reference model, the RTL
+at full size (LDPC_UNITS fixed at 4), the self-checking testbench with coverage and mutants, the
+constraints of both modes, synthesis through slang with the reset trees' replicas kept, the
+floorplan, macro placement, pins, power grid, scan with 16 chains stitched in tree-leaf order after
+the tree and a scan shift simulation, placement, the designed clock tree with its post-tree repair,
+routing, the ECO stage, the GDS, the hand-off views with their read-back, and the full sign-off with
+its record in runs/signoff.csv.
+
+The ECO stage (flow/eco.tcl) adds delay buffers on the port-register leaf nets and hold buffers to
+the routed database, then routes the whole block again in detail (runs/eco_full_route.rst). The
+route and ECO stages run at 12 threads and the other stages at 8. ``make signoff`` runs the
+sign-off and the mutant proofs in the background, beside its other checks. From an empty build
+folder it took 3 hours 45 minutes in the release 1.1 run, 4 hours 35 minutes in the release 1.2 run
+and 4 hours 57 minutes in the b5a1c68 run. The last two shared the machine with other jobs during
+routing.
+
+Open items on the main branch
+-----------------------------
+
+* The cell count, 62,948 by the sign-off's count, is about 26% above the 50,000 of the
+  requirements. The plan's estimate was wrong, not the design. With LDPC_UNITS at 4 the check
+  messages, posterior phases, extrinsic delay lines and output buffer need these cells, and no
+  function was cut (runs/synthesis_size.rst).
+* Nothing is pending in the sign-off (signoff/pending is empty).
+
+Weaknesses on the main branch
+-----------------------------
+
+* IR drop has 0.26% of margin, and was analysed with every M9 strap as an ideal source, not from
+  the chip's bumps.
+* Hold at FF has 7.4 ps of margin, on an SRAM address pin whose timing rests on the typical-only
+  view. The port registers lie 4.4 ps above the floor of the window at SS and 5.3 ps above it at
+  FF, and the port skew at SS is 44.1 ps against a limit of 50 ps.
+* The slew limit of the cells has 7.7 ps of margin at FF, on a scan enable pin.
+* The worst setup path (+23.9 ps) ends on the enables of the output-slot clock gates, which are
+  timed at the gates' clock pins, about 90 ps ahead of the registers.
+* The Liberty views are up to 53 ps optimistic in setup at SS and 26 ps in hold at FF against the
+  netlist with its SPEF, so the chip's timing sign-off should use the netlist and the SPEF
+  (fec_slice integration notes).
+* Timing through the SRAMs, SRAM power, total power and IR drop rest on typical-only macro views
+  and are estimates.
+* Three address bits of deinterleaver banks 2 and 3 are compared with the RTL on 20,000 random
+  cycles, as the sign-off notes, and not proved. No proof of them was tried.
+* The proof of mutant 92 at the slice checks the original RTL. That its flag is the same with the
+  mutant, and that the decisions are equal once it is set, follow from the decoder proof and the
+  clock-gate model. These steps are argued, not checked by one job. The proofs of mutants 12 and
+  91 of the second draw also reach the ports through a chain of jobs, and the miter of mutant 12
+  holds one decoder, fed by the original LLR buffer (runs/mutant_survivors.rst, Not checked).
+* The lockstep simulation is two-state and zero-delay, and runs the RTL and the netlist on the same
+  SRAM models.
+* The clock trunk has double spacing but default width, since the layers allow no double width.
+* The ECO stage routes the whole block again (about 1 hour 10 to 25 minutes at 12 threads), because
+  its incremental route stops on pin access (DRT-1231) however many wires are taken up
+  (runs/eco_incremental.rst).
+* The functional hold buffers gather on the deinterleaver's SRAM inputs, which pay for the SRAM
+  view's 50 ps hold time, and on the LDPC extrinsic delay lines and check-node layers, whose shift
+  chains the tree stage spreads over several gate copies. Keeping each chain on one copy
+  (``SHIFT_UNITS=1``) cut the hold buffers of the final layout from 4,608 to 3,375, but that layout
+  missed setup at SS by 15.3 ps on the output-slot gate enables and drew 1.1 mW more, so the flow
+  keeps the cut by place (runs/hold_buffers.rst). Part of that miss came from the tree stage's
+  delay buffer on the ungated registers, which launch those enables: a gap of 18.8 ps was rounded
+  up to one 30 ps buffer. The stage now rounds down, which leaves the default tree as it was, byte
+  for byte, and gives the shift-chain tree its launch clock back at global route. That tree has not
+  been routed in detail or signed off.
+
+Folders
+-------
+
+=====================  ====================================================================
+Folder                 Content
+=====================  ====================================================================
+rtl/, models/          Verilog RTL, one module per file, and behavioural models of the SRAM
+                       macros
+tb/, tests/cases/      testbench and the generated cases
+model/                 reference model, encoder, channel and case generator
+constraints/           SDC by mode, clock and interface
+flow/, scripts/        synthesis settings, the project's OpenROAD stages, project checks
+signoff/               sign-off configuration, locked limits, open items
+doc/                   specification, interface, review table, integration notes, release notes
+runs/                  run table and records
+=====================  ====================================================================
+
+build/ may be a link to a scratch folder, since every result is rebuilt from the committed files.
 
 Release 1.1
 ===========
@@ -250,7 +344,9 @@ are not committed.
 
 Release 1.0 was not signed off. Its sign-off gave SIGNOFF OPEN, and SIGNOFF FAIL under the release
 bars, on one item that stood under a 'tool:' row; the cause was later found in synthesis
-(runs/rtl_reset_replicas.rst), and release 1.1 mends it.
+(runs/rtl_reset_replicas.rst), and release 1.1 mends it. Before release 1.0, the clock-pin slew
+and the scan_en slew of the second full run were closed in the structure of the clock tree
+(runs/route_full.rst, runs/route_third.rst).
 
 Release 1.0 run
 ---------------
