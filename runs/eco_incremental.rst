@@ -39,3 +39,47 @@ repeats exactly only at the same count).
 
 Not done: an incremental route with new cells kept apart from the flops they serve, and a route
 with the router's pin access step given more access points per pin.
+
+Incremental route with the stage's restart
+------------------------------------------
+
+The stage of release 1.2, with the take-up of every wire removed and nothing else changed, ran on
+the routed database of release 1.2 (5_route.odb of a make signoff of 5dca200 from an empty build
+folder, 12 threads, with view trials sharing the machine). Its edits were 39 cells added and 78 nets
+with new connections, whose wires were taken up; every other net kept its wires. Its restart on
+DRT-1231, which takes up the nets of the named cells and routes again, is the remedy that the
+notes of the sign-off command (signoff help closing, section ECOs) give for this stop.
+
+Before the route, every cell pin on a net to be routed had a preferred access point in the
+database, except the SRAM output pins, which have none in the routed database either. The pin
+access step covered 503 unique instances and 3,535 pins, the same figures as the route stage's
+own. The first detailed route then went::
+
+    [INFO DRT-0199]   Number of violations = 1289.
+    [INFO DRT-0267] cpu time = 02:53:30, elapsed time = 00:16:00, memory = 27287.76 (MB), peak = 30410.16 (MB)
+    [INFO DRT-0199]   Number of violations = 1219.
+    [INFO DRT-0267] cpu time = 02:49:59, elapsed time = 00:16:24, memory = 27506.07 (MB), peak = 30419.82 (MB)
+    [ERROR DRT-1231] Pin ldpc.unit\[1\].circulant.e_line\[255\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin ldpc.ldpc_decision\[117\]$_DFF_P_/SI does not have access point
+    detailed route attempt 0: failed 1 after 2414 s
+    detailed route stopped on pin access, 10 more nets taken up
+
+The first pass walked the whole die in 16 minutes, as a pass of the full route does, and left
+1,289 violations where the full route's first pass leaves about 22,800 with every wire taken up.
+The violations arrived in steps at 30%, 60%, 80% and 100% of the pass, while the 39 new cells are
+spread over the die. The second pass removed only 70 of them, at the same 16 minutes a pass. The
+two pins of the stop belong to flip-flops 37 um and 43 um (along x and y) from the nearest new cell
+(hold9891 and clkbuf_port_eco9880), on nets that the ECO did not touch, so the router reaches them
+while it repairs the violations of the earlier passes, not through the edits. The restart began
+the first pass again from 1,219 violations and was stopped by hand, because at 16 minutes a pass
+and 70 violations repaired in each, the route would not have ended sooner than the full route's
+1 hour 37 minutes.
+
+The count and place of the violations that the first pass leaves were not read, because the
+report is written only every fifth pass. A scan of the edited database in the OpenROAD Python
+shell (every wire shape of every signal and clock net against the boxes of the 39 new cells)
+found 36 nets with M2 shapes over a new cell and none with shapes on M1 or V1 there, so cells
+placed below existing wires explain at most a few dozen of the 1,289 violations. The next thing
+to find is whether the routed database, read again, carries most of them before any edit: a
+detailed route of the unedited 5_route.odb stopped after its first pass would show it. The stage
+keeps the full detailed route until the incremental one ends without DRT-1231 and in less time.
