@@ -264,22 +264,15 @@ check-insertion: $(BUILD)/4_cts.odb
 	FEC_CHECK_DB=4_cts $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_insertion.tcl
 
 # hand-off views: abstract, timing view per corner (one corner a session, so the fast view
-# keeps its own delays), netlist, GDS, SPEF and the flattened constraints of each mode
+# keeps its own delays), netlist, GDS, SPEF and the flattened constraints of each mode; the
+# corners are sessions of their own and can run side by side (make -j3 views)
 VIEWS := $(BUILD)/views
 
-views: $(VIEWS)/fec_slice_fast.lib $(VIEWS)/fec_slice_typical.lib
+views: $(VIEWS)/fec_slice_slow.lib $(VIEWS)/fec_slice_fast.lib $(VIEWS)/fec_slice_typical.lib
 
-$(VIEWS)/fec_slice_slow.lib: $(BUILD)/6_final.odb flow/views.tcl
-	FEC_CORNERS=slow FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_slow.log
-	FEC_CORNERS=slow FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift_slow.log
-
-$(VIEWS)/fec_slice_fast.lib: $(VIEWS)/fec_slice_slow.lib
-	FEC_CORNERS=fast FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_fast.log
-	FEC_CORNERS=fast FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift_fast.log
-
-$(VIEWS)/fec_slice_typical.lib: $(VIEWS)/fec_slice_slow.lib
-	FEC_CORNERS=typical FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_typical.log
-	FEC_CORNERS=typical FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift_typical.log
+$(VIEWS)/fec_slice_%.lib: $(BUILD)/6_final.odb flow/views.tcl
+	FEC_CORNERS=$* FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
+	FEC_CORNERS=$* FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift_$*.log
 
 # read each hand-off view back with a tool; reads the views that exist and builds none
 VIEWS_READBACK := build/views_readback
@@ -293,11 +286,17 @@ views-readback:
 pin-order:
 	$(OPENROAD) -exit -no_splash scripts/pin_order.tcl
 
-# a LEF with pay_valid moved to the west edge, a slow Liberty whose time unit reads 10 ps
-# and a slow SPEF whose capacitance unit reads 2 pF must each fail for that reason
+# a LEF with pay_valid moved to the west edge, a slow Liberty whose time unit reads 10 ps,
+# a slow SPEF whose capacitance unit reads 2 pF and the view writer's own slow Liberty
+# (nominal check arcs, supplies as plain pins) must each fail for that reason
 views-readback-fails:
-	rm -rf $(VIEWS_READBACK)/bad_lef $(VIEWS_READBACK)/bad_liberty $(VIEWS_READBACK)/bad_spef
-	for case in bad_lef bad_liberty bad_spef; do mkdir -p $(VIEWS_READBACK)/$$case && ln -s $(CURDIR)/$(VIEWS)/* $(VIEWS_READBACK)/$$case/; done
+	rm -rf $(VIEWS_READBACK)/bad_lef $(VIEWS_READBACK)/bad_liberty $(VIEWS_READBACK)/bad_spef $(VIEWS_READBACK)/writer_liberty
+	for case in bad_lef bad_liberty bad_spef writer_liberty; do mkdir -p $(VIEWS_READBACK)/$$case && ln -s $(CURDIR)/$(VIEWS)/* $(VIEWS_READBACK)/$$case/; done
+	rm $(VIEWS_READBACK)/writer_liberty/fec_slice_slow.lib
+	cp $(BUILD)/views_work/func_slow/fec_slice_slow.lib $(VIEWS_READBACK)/writer_liberty/fec_slice_slow.lib
+	! scripts/read_views --views $(VIEWS_READBACK)/writer_liberty --work $(VIEWS_READBACK)/writer_liberty/readback --only "netlist liberty" --corners slow
+	grep -q '^FAIL supply VDD' $(VIEWS_READBACK)/writer_liberty/readback/liberty_slow.log
+	grep -q 'payload_ready setup [0-9.]* ps optimistic' $(VIEWS_READBACK)/writer_liberty/readback/liberty_slow.log
 	rm $(VIEWS_READBACK)/bad_lef/fec_slice.lef
 	sed '/^  PIN pay_valid$$/,/^  END pay_valid$$/s/RECT .*/RECT  0 60.8 0.07 60.832 ;/' $(VIEWS)/fec_slice.lef > $(VIEWS_READBACK)/bad_lef/fec_slice.lef
 	! cmp -s $(VIEWS)/fec_slice.lef $(VIEWS_READBACK)/bad_lef/fec_slice.lef
@@ -327,18 +326,21 @@ lockstep:
 lockstep-fails:
 	$(PYTHON_EXE) tests/lockstep/run $(LOCKSTEP_NETLIST) --work $(LOCKSTEP_WORK) --bad
 
-# the full sign-off and the mutant proofs in the background, the other project checks beside
-# them; the view read-back compares with the sign-off's slack, so it comes last; every check
-# runs, and the target fails if any of them failed
-signoff: $(BUILD)/6_final.odb views
+# the mutant proofs read only the RTL, so they start first and run beside the layout stages;
+# the full sign-off runs in the background once the views are written, with the other project
+# checks beside it; the view read-back compares with the sign-off's slack, so it comes last;
+# every check runs, and the target fails if any of them failed
+signoff:
 	status=0; \
+	rm -f build/formal.log build/formal.status; \
+	{ $(MAKE) --no-print-directory formal > build/formal.log 2>&1; echo $$? > build/formal.status; } & \
+	formal_job=$$!; \
+	$(MAKE) --no-print-directory $(BUILD)/6_final.odb && $(MAKE) --no-print-directory -j3 views || \
+	  { echo "make signoff: the layout or the views failed"; wait $$formal_job; cat build/formal.log; exit 1; }; \
 	rm -f build/signoff-full.log build/signoff-full.status; \
 	{ signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record > build/signoff-full.log 2>&1; \
 	  echo $$? > build/signoff-full.status; } & \
 	signoff_job=$$!; \
-	rm -f build/formal.log build/formal.status; \
-	{ $(MAKE) --no-print-directory formal > build/formal.log 2>&1; echo $$? > build/formal.status; } & \
-	formal_job=$$!; \
 	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory lockstep || status=1; \

@@ -65,6 +65,47 @@ foreach clock {clk reg_clk} {
 }
 puts "mean insertion at $corner: clk [dict get $mean_arrival clk] ps, reg_clk [dict get $mean_arrival reg_clk] ps"
 
+# early and late clock arrival at the register that each clock's port budgets count from,
+# which the outside clocks of the timing view session carry
+proc arrival_range {pin} {
+  set times {}
+  foreach side {min max} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[string match "*(clock prop)*" [$path tag]]} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+          set found $time
+        }
+      }
+    }
+    $paths finish
+    lappend times $found
+  }
+  return $times
+}
+
+set handle [open $sdc_file]
+set sdc_text [read $handle]
+close $handle
+set reference_arrival [dict create]
+foreach clock {clk reg_clk} {
+  set pattern [format {-clock \[get_clocks \{%s\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+  if {![regexp -- $pattern $sdc_text -> reference]} {
+    lappend failures "no reference register of $clock in $sdc_file"
+    continue
+  }
+  lassign [arrival_range [get_pins $reference]] early late
+  if {$early eq "" || $late eq ""} {
+    lappend failures "no clock arrival at $reference"
+    continue
+  }
+  dict set reference_arrival $clock [format "%.2f %.2f" $early $late]
+  puts [format "reference of %s at %s: %s, early %.1f ps, late %.1f ps" $clock $corner $reference $early $late]
+}
+
 # worst setup and hold against the sign-off run of the same database
 # the typical figures are only shown, because the view names one reference register per clock,
 # picked at the slow corner, where sign-off picks one at each corner.
@@ -103,6 +144,7 @@ foreach {side check} {max setup min hold} {
 # results that the timing view session compares with
 set handle [open $work_dir/netlist_$corner.tcl w]
 puts $handle "set mean_arrival {$mean_arrival}"
+puts $handle "set reference_arrival {$reference_arrival}"
 set slacks {}
 foreach {group patterns} $port_groups {
   lappend slacks $group [list [group_slack $patterns max] [group_slack $patterns min]]
