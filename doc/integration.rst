@@ -27,7 +27,10 @@ View            Content
 ==============  ====================================================================================
 GDS             the routed layout, with the SRAM macros placed by cell name
 LEF             abstract with the signal pins on their edges and the M9 supply straps as pins
-Liberty         interface timing of the ports, one file for each of the SS, TT and FF corners
+Liberty         interface timing of the ports, two files for each of the SS, TT and FF corners:
+                fec_slice_CORNER.lib with the longest clock-to-output paths and
+                fec_slice_CORNER_min.lib with the shortest, for min analysis; VDD and VSS are
+                supply pins at the corner's voltage (0.63, 0.70 and 0.77 V)
 Netlist         flat Verilog with scan chains and clock tree, SRAMs instantiated by their kit names
 SPEF            parasitics of the final layout, extracted with the kit's single RC set, so the slow
                 and fast files hold the same values
@@ -62,10 +65,9 @@ release views gave:
 * The netlist with its SPEF and the functional SDC view of the same corner gives the sign-off's
   worst setup and hold at SS and FF within 0.15 ps (FF hold +7.44 ps against +7.43 ps, FF setup
   +316.85 ps against +317.00 ps).
-* The Liberty views meet every port budget. They are up to 53 ps more optimistic in setup at SS
-  (pay_ready, 178.2 against 125.1 ps) and 26 ps in hold at FF (pay_ready, 42.1 against
-  16.1 ps) than the netlist with its SPEF, so they are fit for planning, and the chip's timing
-  sign-off should use the netlist and the SPEF. They also list VDD and VSS as plain input pins.
+* The Liberty views, timed as described in Timing with the Liberty views below, give every
+  interface the netlist's slack within 1.6 ps of optimism at SS, TT and FF, in setup and in hold.
+  The read-back fails where a view is more than 2 ps optimistic.
 
 The run record of the view read-back gives the figures and the failing inputs that each check was
 seen to reject.
@@ -145,17 +147,6 @@ at least 20 ps, so new payload data must not reach our pins until 50 + 10 - 20 =
 mean arrival. On the input side the same window means that the equalizer's symbol data must not
 change until our mean arrival, which the minimum input delay of 0 expresses.
 
-To time the Liberty views at the chip, the outside clocks must carry the block's mean insertion,
-because the views' arcs are counted from the block's clock pins:
-
-=======  =============  ==================
-Corner   clk mean (ps)  reg_clk mean (ps)
-=======  =============  ==================
-SS       266.6          75.6
-TT       204.1          56.6
-FF       167.9          46.1
-=======  =============  ==================
-
 The worst port slack on the release netlist with its SPEF and the committed constraints, as the
 view read-back measured it, is:
 
@@ -175,6 +166,74 @@ Scan out, reg_clk  4,638.0           63.3
 
 pay_status[3] and reg_rdata[24] are constant 0, and reg_wdata[31:22], [15:14] and [7:6] are not read,
 so these ports have no timing arc in any view.
+
+
+Timing with the Liberty views
+=============================
+
+The views describe the block as one cell whose arcs start and end at its pins. At each corner the
+chip reads fec_slice_CORNER.lib for max analysis and fec_slice_CORNER_min.lib for min analysis
+(``read_liberty -max`` and ``read_liberty -min`` in OpenSTA). The two files differ only in their
+clock-to-output arcs.
+
+* The setup and hold arcs hold the block's own on-chip variation, with the data path at its late
+  or early delay and the clock path at the other, 5% on the block's cells and nets and 10% on its
+  SRAMs. They are tables over the data pin's transition (5 to 80 ps) and the clock pin's
+  transition (10 to 60 ps), and hold no clock uncertainty. The chip must not derate them further
+  (no ``set_timing_derate -cell_check``).
+* The clock-to-output arcs are nominal delays, as tables over the clock pin's transition (0 to
+  60 ps) and the load (1.44 to 92.16 fF). The chip's own on-chip variation of cell delays applies
+  to them, 5% early and late as inside the block.
+* The arcs start after the chip's drivers of the inputs and the clocks, which the chip's timing
+  adds at each pin.
+
+The port budgets count from the clock arrival at the block's reference register, the register
+nearest the mean arrival, which each SDC view names. The block's sign-off takes that register's
+late arrival for every setup check and its early arrival for every hold check, at the inputs and at
+the outputs alike. A chip-level check that reproduces the block's budgets gives the outside clocks
+these arrivals as source latency, with early and late swapped on the clock that captures at the
+outputs, since a capture clock takes its early latency for setup. The figures are those of the
+release 1.2 layout:
+
+=======  ===============  ==============  ===================  ==================  ===============
+Corner   clk early (ps)   clk late (ps)   reg_clk early (ps)   reg_clk late (ps)   clk mean (ps)
+=======  ===============  ==============  ===================  ==================  ===============
+SS       246.7            286.5           68.7                 82.5                266.6
+TT       189.3            218.9           51.8                 61.4                204.1
+FF       156.0            179.7           42.4                 50.0                167.9
+=======  ===============  ==============  ===================  ==================  ===============
+
+Once the equalizer and the deframer are placed, their own registers' clocks take the place of
+these figures.
+
+Timed so, in OpenSTA with the kit's BUFx4 at every input and 10 fF at every output, each view gives
+each interface the slack of the netlist with its SPEF and the SDC view of the same corner to within
+the figures below (view slack minus netlist slack in ps, a positive figure being optimistic), from
+the read-back of the views of the release 1.2 layout written by the current flow
+(runs/views_readback.rst, section Views timed like the netlist):
+
+===================  =========  ========  =========  ========  =========  ========
+Interface            SS setup   SS hold   TT setup   TT hold   FF setup   FF hold
+===================  =========  ========  =========  ========  =========  ========
+Symbol input         +1.3       +0.2      +0.7       +0.2      +0.6       +0.0
+Payload ready        +1.4       +0.0      +0.9       +0.1      +0.8       -0.1
+Payload              +0.3       -0.4      +0.5       -3.7      +0.6       -5.6
+Register port in     +0.7       +0.2      +0.7       +0.1      +0.5       +0.0
+Register port out    -0.1       -0.1      +0.8       -0.6      +1.2       -0.8
+Scan in, clk         +1.6       +0.0      +1.0       +0.0      +0.8       -0.2
+Scan out, clk        +0.2       +0.9      +1.1       +0.1      +1.5       -0.2
+Scan in, reg_clk     +0.7       +0.1      +0.3       +0.2      +0.3       -0.1
+Scan out, reg_clk    +0.0       +0.3      +0.7       -0.3      +1.0       -0.7
+===================  =========  ========  =========  ========  =========  ========
+
+The views are fit for timing the chip's paths into and out of the block at the block's corners,
+with the chip's own drivers, loads, clocks and a 5% on-chip variation. They were read back in
+OpenSTA only. A tool that cannot read a separate library for min analysis must take the min file
+for hold and the max file for setup in runs of their own. At the inputs the view holds a pin
+capacitance where the netlist has the port's wire, and in a trial on the tree database the kit's
+driver took 1.2 ps longer into that wire than into the pin, about the optimism of the inputs'
+setup. They carry no power, noise or internal timing, and the chip's
+timing sign-off of the block's own paths rests on the netlist with its SPEF.
 
 
 Clocks and insertion

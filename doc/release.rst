@@ -130,8 +130,29 @@ Main branch
 
 The main branch holds release 1.2 with the changes above. The RTL is frozen at 13f30da, and the
 outline with it. A later change of the RTL names the report, review finding or failing test that
-calls for it. The figures of the main branch are those of the b5a1c68 run, which equal release
-1.2's.
+calls for it. The layout figures of the main branch are those of the b5a1c68 run, which equal
+release 1.2's.
+
+Since then the main branch changes the hand-off views and their read-back, not the layout. A make
+signoff of the working tree with these changes rebuilt release 1.2's final database (sha256
+571342873e01...).
+
+* The Liberty views were up to 53 ps optimistic in setup at SS and 26 ps in hold at FF, because
+  the view writer leaves the derates out of its check arcs and gives each output only its longest
+  path, and because the read-back's top launched from the mean insertion where the netlist
+  launches from the reference register's late or early arrival. The views stage now times the
+  check arcs from the derated paths over the data and clock transition, writes a second library
+  per corner with the outputs' shortest paths for min analysis, and gives VDD and VSS as supply
+  pins at the corner's voltage. The read-back compares like with like and fails beyond 2 ps of
+  optimism; every interface is within 1.6 ps at SS, TT and FF (runs/views_readback.rst, section
+  Views timed like the netlist).
+* The views' three corners run side by side, and ``make signoff`` starts the mutant proofs before
+  the layout stages, since they read only the RTL.
+* The ECO stage's incremental route was tried again with its own restart on DRT-1231 and stopped
+  again; the routed database, read again, gives the router about as many violations as the ECO's
+  route met, so the stage keeps its full route (runs/eco_incremental.rst).
+
+Release 1.3, with these changes signed off by a make signoff of its own, has not been made.
 
 The branch holds the fec_slice specification with its review table, the reference model, the RTL
 at full size (LDPC_UNITS fixed at 4), the self-checking testbench with coverage and mutants, the
@@ -169,9 +190,9 @@ Weaknesses on the main branch
 * The slew limit of the cells has 7.7 ps of margin at FF, on a scan enable pin.
 * The worst setup path (+23.9 ps) ends on the enables of the output-slot clock gates, which are
   timed at the gates' clock pins, about 90 ps ahead of the registers.
-* The Liberty views are up to 53 ps optimistic in setup at SS and 26 ps in hold at FF against the
-  netlist with its SPEF, so the chip's timing sign-off should use the netlist and the SPEF
-  (fec_slice integration notes).
+* The Liberty views are within 1.6 ps of the netlist's slack at every interface, but were read
+  back in OpenSTA only, and their min library needs a tool that reads one (fec_slice integration
+  notes, section Timing with the Liberty views).
 * Timing through the SRAMs, SRAM power, total power and IR drop rest on typical-only macro views
   and are estimates.
 * Three address bits of deinterleaver banks 2 and 3 are compared with the RTL on 20,000 random
@@ -184,9 +205,10 @@ Weaknesses on the main branch
 * The lockstep simulation is two-state and zero-delay, and runs the RTL and the netlist on the same
   SRAM models.
 * The clock trunk has double spacing but default width, since the layers allow no double width.
-* The ECO stage routes the whole block again (about 1 hour 10 to 25 minutes at 12 threads), because
-  its incremental route stops on pin access (DRT-1231) however many wires are taken up
-  (runs/eco_incremental.rst).
+* The ECO stage routes the whole block again (the stage took 62 minutes at 12 threads in the make
+  signoff of the view change), because its incremental route stops on pin access (DRT-1231)
+  in its repair passes, which start from about 1,300 violations that the routed database shows
+  the router when it is read again (runs/eco_incremental.rst).
 * The functional hold buffers gather on the deinterleaver's SRAM inputs, which pay for the SRAM
   view's 50 ps hold time, and on the LDPC extrinsic delay lines and check-node layers, whose shift
   chains the tree stage spreads over several gate copies. Keeping each chain on one copy

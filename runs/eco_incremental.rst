@@ -79,7 +79,12 @@ The count and place of the violations that the first pass leaves were not read, 
 report is written only every fifth pass. A scan of the edited database in the OpenROAD Python
 shell (every wire shape of every signal and clock net against the boxes of the 39 new cells)
 found 36 nets with M2 shapes over a new cell and none with shapes on M1 or V1 there, so cells
-placed below existing wires explain at most a few dozen of the 1,289 violations. The next thing
-to find is whether the routed database, read again, carries most of them before any edit: a
-detailed route of the unedited 5_route.odb stopped after its first pass would show it. The stage
-keeps the full detailed route until the incremental one ends without DRT-1231 and in less time.
+placed below existing wires explain at most a few dozen of the 1,289 violations. A detailed route of
+the unedited 5_route.odb (6 threads, to end after its first pass, with a marker report after it)
+then reached the same counts: 0 violations at 10% and 20% and 459 at 30% of the pass, against 481
+at that point in the ECO's route. It was stopped there to leave memory to a sign-off run. So most
+of the violations are in the routed database as the router reads it again, not in the edits, and
+the repair passes that follow rip up nets all over the die, which is where DRT-1231 stops them.
+What those violations are (the marker report of a completed first pass) is the next thing to read.
+The stage keeps the full detailed route until the incremental one ends without DRT-1231 and in
+less time.

@@ -165,3 +165,89 @@ views of flow 32a02e6 (runs/eco_full_route.rst) then passed every check::
 The Liberty views stay optimistic by up to 53 ps in setup at SS (pay_ready) and 25 ps in hold at
 FF (symbol input) against the netlist. The cause was not analysed.
 
+
+Views timed like the netlist
+----------------------------
+
+The read-back of the fourth run's views left the Liberty views up to 53 ps optimistic in setup at
+SS and 25 ps in hold at FF. One port was followed term by term in a trial on the tree database
+(4_cts.odb of a make of 5dca200, placement parasitics, SS), with the view written by the flow of
+release 1.2 and timed in the read-back's top. For pay_ready into payload.skid_data[11]:
+
+=====================================  ===============  ==============  ===============
+Term (ps)                              Netlist          Top with view   Difference
+=====================================  ===============  ==============  ===============
+launch, clock at the budget's origin   314.2            293.3           20.9
+input delay and the kit's driver       457.3            455.8           1.5
+data path to the register's D pin      352.1            in the arc
+capture clock, uncertainty, setup      1255.9           935.9
+slack                                  132.4            186.8           54.4 optimistic
+=====================================  ===============  ==============  ===============
+
+The view's setup arc of 43.59 ps is the data path at its nominal delay (347.0 ps late, 330.5
+nominal), less the capture clock at its nominal latency (284.5 ps early, 299.5 nominal), plus the
+setup time of 12.6 ps. Recomputed from the session's own paths with every derate at 1.0, all 300
+setup and hold arcs of the view equalled the writer's values within 0.001 ps, and with the derates
+in place the arc became 75.1 ps, 31.5 ps more. So the writer (write_timing_model) leaves the derates
+out of its check arcs. The second term is the launch: the top delayed its outside clock by the
+mean insertion of 293.3 ps, while the netlist launches from the arrival of the reference register
+that the budgets name, at its late value of 314.2 ps for setup and its early value for hold. The
+netlist takes the late value for setup at the outputs too, where its report shows the required
+time at 1000 + 314.19 ps. The kit's driver and the transition at the pin made up the rest.
+
+Two more faults showed once those were mended. The writer's clock-to-output arcs hold only the
+longest path, timed with an undriven clock, which left the payload hold 35.3 ps optimistic at SS
+in the trial. A second arc with the shortest path on the same pins was ignored by OpenSTA for min
+analysis, so the shortest paths went into a library of their own, read with -min. And the writer's
+tables were a few ps off the session's own arrivals at the outputs' load, so their absolute values
+are replaced by the measured arrivals and only their shape over the load is kept.
+
+The views stage (flow/views.tcl) now writes, at each corner:
+
+* setup and hold arcs timed from the derated paths of the session, as tables over the data
+  transition (5, 20, 40, 80 ps) and the clock transition (10, 20, 30, 60 ps), with the inputs
+  undriven, so that the arcs start after the integrating level's drivers;
+* clock-to-output arcs from the nominal longest path (fec_slice_CORNER.lib) and the nominal
+  shortest path (fec_slice_CORNER_min.lib) at the outputs' 10 fF, over the clock transition (0 to
+  60 ps), which take the integrating level's derate like any cell;
+* VDD and VSS as pg_pin, primary power and ground, with a voltage_map at the corner's voltage.
+
+The three corners now run side by side (``make -j3 views``), about 11 minutes in all. The
+read-back (scripts/read_liberty.tcl) times each corner's pair in a top with the kit's driver at
+every input and the block's derates on the cell's delay arcs, gives the outside clocks of the
+inputs the reference register's early and late arrival measured by the netlist session of the same
+corner, and gives the outside clock of the outputs the two the other way round, since a capture
+clock takes its early latency for setup. It compares every interface in setup and hold at SS, TT
+and FF with the netlist and fails where a view is more than 2 ps optimistic. It also reads the
+supply pins and their voltage from both files.
+
+The views of release 1.2's layout were written so by a make signoff of the working tree before
+the commit of this change, which ran the ECO and final stages on the routed database of a make of
+5dca200 from an empty build folder; its final database has the sha256 of release 1.2
+(571342873e01...). The read-back gave (view and netlist slack in ps, then the view's optimism,
+setup and then hold)::
+
+    liberty_slow: ok   symbol_input             373.3     372.0      +1.3      49.1      48.9      +0.2
+    liberty_slow: ok   payload_ready            126.5     125.1      +1.4      61.4      61.4      +0.0
+    liberty_slow: ok   payload                  225.1     224.8      +0.3     119.6     120.0      -0.4
+    liberty_slow: ok   scan_input_clk           341.2     339.6      +1.6      36.7      36.7      +0.0
+    liberty_fast: ok   payload                  375.8     375.2      +0.6      37.3      42.9      -5.6
+    liberty_fast: ok   scan_output_clk          387.3     385.8      +1.5      53.3      53.5      -0.2
+    liberty_typical: ok   payload                  322.6     322.1      +0.5      67.2      70.9      -3.7
+
+Every interface is within 1.6 ps of optimism at every corner (scan inputs on clk, setup at SS),
+and the largest pessimism is 5.6 ps (payload hold at FF); the full table is in the integration
+notes, section Timing with the Liberty views.
+
+``make views-readback-fails`` then ran the read-back on a copy of the views whose slow file is the
+writer's own model, as the views were written before this change, and it failed for both reasons
+while the other spoiled inputs failed as before::
+
+    liberty_slow: FAIL supply VDD of fec_slice_slow is not a primary_power pg_pin at 0.63 V
+    liberty_slow: FAIL symbol_input             396.1     372.0     +24.1      49.1      48.9      +0.2
+    liberty_slow: FAIL payload_ready            157.9     125.1     +32.8      61.4      61.4      +0.0
+    liberty_slow: FAIL scan_input_clk           361.4     339.6     +21.8      36.7      36.7      +0.0
+    read_views: FAIL: liberty_slow
+
+Its hold figures pass, because the copy keeps the new min library, which the top reads for hold.
+Not read back: the shift SDC view and the GDS, as before.

@@ -53,6 +53,12 @@ The main weaknesses are thin margins in IR drop (0.26%, M9 straps as ideal sourc
 (+7.4 ps, typical-only SRAM view) and the port registers (4.4 ps above the floor at SS).
 doc/release.rst lists them all, with the history of releases 1.0 to 1.2.
 
+Since release 1.2 the Liberty views are timed like the netlist: their read-back fails beyond 2 ps
+of optimism, and every interface is within 1.6 ps at SS, TT and FF on release 1.2's layout
+(runs/views_readback.rst). The ECO stage still routes the whole block again, because its
+incremental route stops on DRT-1231 (runs/eco_incremental.rst). Release 1.3, which signs these
+changes off in a make signoff of its own, is open.
+
 ## Use
 
 Tools: the `signoff` command (the project's sign-off, installed on the build machine),
