@@ -154,6 +154,35 @@ signoff of the working tree with these changes rebuilt release 1.2's final datab
 
 Release 1.3, with these changes signed off by a make signoff of its own, has not been made.
 
+The build of these changes ran in two parts on an idle machine of 15 cores, with trials of the
+views and of the ECO stage beside the first part: ``make route`` of 5dca200 from an empty build
+folder, then ``make signoff`` of the working tree that became e22d32a. It gave SIGNOFF PASS with 28
+passed, and every project check passed, formal 52 of 52 among them.
+
+=========================================  ========  ===========================================
+Stage                                      Minutes   Note
+=========================================  ========  ===========================================
+synthesis                                  2
+floorplan, macros, pins, grid, scan        1
+placement                                  9
+clock tree and repair                      7
+route                                      69        0 markers, +24.8 ps at SS extracted
+ECO                                        63        full detailed route, 0 markers
+final, GDS                                 4
+views, three corners side by side          10
+sign-off and project checks                34        sign-off 20 minutes; formal ran 34 minutes
+                                                     from the views on, in the recipe of that run
+=========================================  ========  ===========================================
+
+The total is 3 hours 19 minutes of stages. With the proofs started before the layout, as the
+recipe now does, they end well before the sign-off, so a make signoff of one piece should take
+about 3 hours 10 minutes on such a machine. That is an estimate from these stage times, not a
+measured run.
+
+CI (.ci/run with an empty HOME on a clean clone of 270d1de, with nothing else on the machine) took
+757 seconds: the function checks 113 (mutants 91), synthesis 108, floorplan to scan 62, global
+placement 381, the floorplan and scan check 26 and the early sign-off 65.
+
 The branch holds the fec_slice specification with its review table, the reference model, the RTL
 at full size (LDPC_UNITS fixed at 4), the self-checking testbench with coverage and mutants, the
 constraints of both modes, synthesis through slang with the reset trees' replicas kept, the

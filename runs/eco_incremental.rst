@@ -80,11 +80,33 @@ report is written only every fifth pass. A scan of the edited database in the Op
 shell (every wire shape of every signal and clock net against the boxes of the 39 new cells)
 found 36 nets with M2 shapes over a new cell and none with shapes on M1 or V1 there, so cells
 placed below existing wires explain at most a few dozen of the 1,289 violations. A detailed route of
-the unedited 5_route.odb (6 threads, to end after its first pass, with a marker report after it)
-then reached the same counts: 0 violations at 10% and 20% and 459 at 30% of the pass, against 481
-at that point in the ECO's route. It was stopped there to leave memory to a sign-off run. So most
-of the violations are in the routed database as the router reads it again, not in the edits, and
-the repair passes that follow rip up nets all over the die, which is where DRT-1231 stops them.
-What those violations are (the marker report of a completed first pass) is the next thing to read.
+the unedited 5_route.odb then showed the same counts. A first try at 6 threads reached 0
+violations at 10% and 20% and 459 at 30% of the pass, against 481 at that point in the ECO's route,
+and was stopped there to leave memory to a sign-off run. A second at 12 threads, alone on the
+machine, ended its first pass with 1,215 violations, against 1,289 with the edits::
+
+    [INFO DRT-0199]   Number of violations = 1215.
+
+So 94% of the violations are in the routed database as the router reads it again, not in the
+edits, and the repair passes that follow rip up nets all over the die, which is where DRT-1231
+stops them. Its second pass repaired none of them (1,215 again, 2,311 seconds for both passes).
+The marker report of that route holds only Metal Spacing, and 1,212 of the 1,215 markers have a
+clock net on one side:
+
+=========  ================================  =======
+Layer      Between                           Markers
+=========  ================================  =======
+M2         clock net and VDD or VSS rail     526
+M1         clock net and a cell              401
+M1         clock net and VDD or VSS rail     198
+M2         clock net alone or with a signal  71
+others                                       19
+=========  ================================  =======
+
+The markers are small (median 36 by 25 nm) and sit where the clock nets reach their pins on M1
+and M2. The clock nets carry the tree's non-default rule of double spacing, which their pin
+access shapes next to the rails and cells cannot keep. The route that drew them did not count
+them, while a route that reads them as existing wires does, and cannot repair them. The sign-off
+deck passes the same layout.
 The stage keeps the full detailed route until the incremental one ends without DRT-1231 and in
 less time.

@@ -55,7 +55,9 @@ doc/release.rst lists them all, with the history of releases 1.0 to 1.2.
 
 Since release 1.2 the Liberty views are timed like the netlist: their read-back fails beyond 2 ps
 of optimism, and every interface is within 1.6 ps at SS, TT and FF on release 1.2's layout
-(runs/views_readback.rst). The ECO stage still routes the whole block again, because its
+(runs/views_readback.rst). A make signoff with this change, from the routed database of a build of
+5dca200, gave SIGNOFF PASS (28) with every project check passing and rebuilt release 1.2's final
+database byte for byte (doc/release.rst, section Main branch). The ECO stage still routes the whole block again, because its
 incremental route stops on DRT-1231 (runs/eco_incremental.rst). Release 1.3, which signs these
 changes off in a make signoff of its own, is open.
 
