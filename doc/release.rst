@@ -133,9 +133,9 @@ outline with it. A later change of the RTL names the report, review finding or f
 calls for it. The layout figures of the main branch are those of the b5a1c68 run, which equal
 release 1.2's.
 
-Since then the main branch changes the hand-off views and their read-back, not the layout. A make
-signoff of the working tree with these changes rebuilt release 1.2's final database (sha256
-571342873e01...).
+Since then the main branch changes the hand-off views and their read-back and, last, the ECO
+stage's route. A make signoff of the working tree with the view changes, before the ECO change,
+rebuilt release 1.2's final database (sha256 571342873e01...).
 
 * The Liberty views were up to 53 ps optimistic in setup at SS and 26 ps in hold at FF, because
   the view writer leaves the derates out of its check arcs and gives each output only its longest
@@ -149,8 +149,12 @@ signoff of the working tree with these changes rebuilt release 1.2's final datab
 * The views' three corners run side by side, and ``make signoff`` starts the mutant proofs before
   the layout stages, since they read only the RTL.
 * The ECO stage's incremental route was tried again with its own restart on DRT-1231 and stopped
-  again; the routed database, read again, gives the router about as many violations as the ECO's
-  route met, so the stage keeps its full route (runs/eco_incremental.rst).
+  again. The routed database, read again, gave the router 1,215 spacing markers, nearly all on the
+  clock nets' pin access shapes under the tree's double-spacing rule. The stage now lifts that
+  rule from the nets that keep their wires during its detailed route and routes only the changed
+  nets: 78 nets, 0 markers, 19 minutes of route and 25 minutes of stage against 63, with its own
+  extraction at +25.15 ps at SS and +7.40 ps at FF (runs/eco_incremental.rst). The layout that
+  the flow now builds has not been through the final stage, the views or the sign-off.
 
 Release 1.3, with these changes signed off by a make signoff of its own, has not been made.
 
@@ -234,10 +238,6 @@ Weaknesses on the main branch
 * The lockstep simulation is two-state and zero-delay, and runs the RTL and the netlist on the same
   SRAM models.
 * The clock trunk has double spacing but default width, since the layers allow no double width.
-* The ECO stage routes the whole block again (the stage took 62 minutes at 12 threads in the make
-  signoff of the view change), because its incremental route stops on pin access (DRT-1231)
-  in its repair passes, which start from about 1,300 violations that the routed database shows
-  the router when it is read again (runs/eco_incremental.rst).
 * The functional hold buffers gather on the deinterleaver's SRAM inputs, which pay for the SRAM
   view's 50 ps hold time, and on the LDPC extrinsic delay lines and check-node layers, whose shift
   chains the tree stage spreads over several gate copies. Keeping each chain on one copy

@@ -367,31 +367,22 @@ note "eco: $added cells added, $resized resized, [dict size $reroute] nets route
 global_route -end_incremental \
   -congestion_report_file $build_dir/reports/5_2_eco_congestion.rpt
 
-# detailed route of every net on the kept guides
-# an incremental detailed route of this block (third run) stopped again and again on pins
-# without access points (DRT-1231) on scan flops next to new cells, at about 20 minutes a
-# pass, because it walks the whole die in its first iteration anyway; with every signal and
-# clock wire taken up, pin access is computed for every pin, and the route repeats the
-# route stage's detailed route on the same guides
-set taken_up 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr taken_up
-  }
-}
-note "eco: wires of all $taken_up routed signal and clock nets taken up for detailed route"
-
+# detailed route of the nets that were taken up, with the others in place
+# the router walks the whole die in its first iteration, and its search and repair rip up
+# and route again whatever neighbours a changed net needs moved
 # the router can stop on a pin that has lost its access points (DRT-1231), also on nets
 # that were not edited; their wires are taken up too and the route is started again
 proc route_details {} {
   for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set route_start [clock seconds]
     set failed [catch {
       tee -variable route_log [list detailed_route \
         -output_drc $::build_dir/reports/5_2_eco_drc.rpt \
         -drc_report_iter_step 5 \
         -verbose 1]
     } message]
+    note [format "detailed route, attempt %d: %s after %d minutes" $attempt \
+      [expr {$failed ? "stopped" : "done"}] [expr {([clock seconds] - $route_start) / 60}]]
     if {!$failed} {
       return
     }
@@ -421,6 +412,19 @@ proc route_details {} {
   }
   error "eco: detailed route still stops on pin access"
 }
+
+# clock nets keep their routed wires under their non-default rule; read back, their pin access
+# shapes break its double spacing in the router's eyes, so the rule is lifted from every net that
+# is not routed again and put back after the route
+set lifted {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend lifted [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+note "eco: non-default rule lifted from [llength $lifted] routed nets for the detailed route"
 route_details
 
 # rerouted nets can break antenna rules again
@@ -430,6 +434,10 @@ for {set round 0} {$round < 3 && [check_antennas -report_file $antenna_report]} 
   route_details
 }
 set antenna_nets [check_antennas -report_file $antenna_report]
+foreach item $lifted {
+  lassign $item net rule
+  $net setNonDefaultRule $rule
+}
 
 # extraction drops the router's patches, so the database is written first
 write_stage 5_2_eco

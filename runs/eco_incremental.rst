@@ -110,3 +110,46 @@ them, while a route that reads them as existing wires does, and cannot repair th
 deck passes the same layout.
 The stage keeps the full detailed route until the incremental one ends without DRT-1231 and in
 less time.
+
+Incremental route with the clock nets' rule lifted
+--------------------------------------------------
+
+The ECO stage now lifts the non-default rule from every net that keeps its wires before the
+detailed route and puts it back after the route and the antenna repair, and no longer takes up
+any wire besides those of the changed nets. The nets taken up keep their rule, so the changed
+clock nets are routed under it. It ran on the same routed database at 12 threads, alone on the
+machine::
+
+    eco: 39 cells added, 0 resized, 78 nets routed again
+    eco: non-default rule lifted from 576 routed nets for the detailed route
+    [INFO DRT-0199]   Number of violations = 74.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    detailed route, attempt 0: done after 19 minutes
+    detailed route: 0 markers, 0 antenna nets
+
+The first pass took 7 minutes 20 seconds, against 16 minutes with the rule in place, and no pin
+lost its access point. A comparison of the wire shapes of every signal and clock net before and
+after the stage (OpenROAD Python shell) found 78 nets whose wires changed, the 39 new nets and the
+39 with new connections, and every other net's wires unchanged. The stage took 25 minutes in all,
+against 63 minutes with the full route in the make signoff of the same day. Against the full
+route, on the same edits:
+
+=================================  ==================  ==================
+Figure (stage's own extraction)    Full route          Incremental route
+=================================  ==================  ==================
+Setup, SS                          +23.87 ps           +25.15 ps
+Hold, FF                           +7.44 ps            +7.40 ps
+Port registers, SS                 304.4 to 310.7 ps   304.6 to 311.1 ps
+Port registers, FF                 187.3 to 193.3 ps   187.3 to 193.8 ps
+Port skew, SS and FF               44.1 and 25.5 ps    44.4 and 25.9 ps
+Latest clk sink, SS                312.2 ps            312.5 ps
+Nets routed again in detail        69,740              78
+Stage time                         63 minutes          25 minutes
+=================================  ==================  ==================
+
+This changes the layout that the flow builds, which no sign-off run has judged yet: the final
+stage, the views and the sign-off of this ECO output were not run.

@@ -53,5 +53,6 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "proofs of the second draw's survivors", "13f30da, tests 5ab3e9d and 4f19d1a", "formal", "", "", "", "", "", "formal 52 of 52", "mutant_survivors.rst"
    "make signoff on a clean clone of b5a1c68", "13f30da, flow b5a1c68", "GDS, sign-off", "+23.9", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS (make signoff and release bars); every project check passes, formal 37 of 37; layout equal to release 1.2", "signoff_b5a1c68.rst"
    "ECO, incremental route with the stage's restart", "13f30da, routed database of a 5dca200 build, copy of the ECO stage without the take-up", "ECO detailed route, stopped (DRT-1231 in the third pass)", "", "", "+10.0 (fast, estimated where changed)", "", "1,289 after the first pass, 1,219 after the second", "39 cells added", "eco_incremental.rst"
+   "ECO, incremental route with the clock nets' rule lifted", "13f30da, routed database of a 5dca200 build, flow after 7cb7de1", "ECO stage (extracted)", "+25.2", "0", "+7.4 (fast)", "", "0", "39 cells added, 78 nets routed again, 25 minutes", "eco_incremental.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

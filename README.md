@@ -57,9 +57,10 @@ Since release 1.2 the Liberty views are timed like the netlist: their read-back 
 of optimism, and every interface is within 1.6 ps at SS, TT and FF on release 1.2's layout
 (runs/views_readback.rst). A make signoff with this change, from the routed database of a build of
 5dca200, gave SIGNOFF PASS (28) with every project check passing and rebuilt release 1.2's final
-database byte for byte (doc/release.rst, section Main branch). The ECO stage still routes the whole block again, because its
-incremental route stops on DRT-1231 (runs/eco_incremental.rst). Release 1.3, which signs these
-changes off in a make signoff of its own, is open.
+database byte for byte (doc/release.rst, section Main branch). The ECO stage now routes only the changed nets (78 nets, a 25-minute
+stage instead of 63), with the clock nets' double-spacing rule lifted from the nets it does not
+route (runs/eco_incremental.rst). That changes the layout, which no sign-off has judged yet:
+release 1.3, which signs these changes off in a make signoff of its own, is open.
 
 ## Use
 
