@@ -332,6 +332,7 @@ lockstep-fails:
 # every check runs, and the target fails if any of them failed
 signoff:
 	status=0; \
+	mkdir -p build; \
 	rm -f build/formal.log build/formal.status; \
 	{ $(MAKE) --no-print-directory formal > build/formal.log 2>&1; echo $$? > build/formal.status; } & \
 	formal_job=$$!; \
