@@ -80,3 +80,68 @@ the plan. Test names are those of the testbench.
    S4, "LDPC_UNITS of 2 or 3 puts the last write-back 11 or 10 cycles after the last read, beyond
    the 8-cycle layer limit, and misses the stated frame intervals.", medium, "LDPC_UNITS is fixed
    at 4 and the smaller settings are not built.", "LDPC layer schedule, +test=workload"
+
+Counter clear (release 1.4)
+---------------------------
+
+Before the patch of release 1.4 was written, its specification and plan were worked through case
+by case in the same way, at each reset, at the minimum reset lengths, at the counters' clear edge,
+for the scan of the new flops and for where the new cells land. The review found the crossing
+sound: the core never clears with a clear bit other than the one written with that request, and no
+register reset makes a copy. Rows C1 to C12 are its findings.
+
+.. csv-table::
+   :header: "Row", "Failing case", "Severity", "Fix or reason for none", "Covered by"
+   :widths: 4, 40, 8, 30, 18
+
+   C1, "The testbench and the lockstep bench write random data on every SNAPSHOT write, so on the
+   patched RTL about half of them clear the counters and every case with a snapshot fails. A
+   driver written to the old text breaks the same way.", high, "The bench writes bit 0 as 0 on
+   every old SNAPSHOT write, the model has a clear operation, and the integration notes warn
+   drivers. The lockstep bench keeps random data, since both sides clear alike.", "the 11 release
+   runs on the patched RTL, +test=counter_clear"
+   C2, "The row for a second SNAPSHOT write said that it waits for the first handshake and then
+   takes its own copy. At the ports the handshake is idle before a second write can be accepted,
+   and a write while the register domain sees a core reset takes no copy.", medium, "The row
+   says that the second write is served like any SNAPSHOT write.", "+test=counter_clear,
+   back-to-back writes in four orders and the core reset rounds"
+   C3, "The split of events between the snapshot and the counter was given only at internal
+   edges, which a bench cannot see.", medium, "The interface specification gives the split at
+   the ports (before reg_req is sampled, after reg_ack, either in between) and the conservation
+   over a run of snapshots with clear.", "+test=counter_clear, 134 clears under traffic with an
+   exact closing read, and the proof of the counters' next state"
+   C4, "The clear bit, a register-domain flop, would have been part of the select logic of 128
+   counter flops, a form that the crossing check may not accept.", medium, "The core loads the
+   clear bit into a flop of its own when the request toggle has come through its synchronizer,
+   as it does the thresholds, and the copy and the clear follow one cycle later from two core
+   flops.", "signoff crossings on the ECO netlist with the new qualified entry"
+   C5, "The delivery route of the change and where its cells go were not planned. The 128 counter
+   flops run from x = 72 to 160 um, wider than the plan's Registers region.", medium, "The change
+   is a patch applied to a copy, with a sign-off configuration and a [frozen] table of its own.
+   The copied cells are placed next to the cells they connect to, the counters' next-value logic
+   of the release is reused and only the select layer is new.", "the ECO stage's record in runs/"
+   C6, "Software cannot tell from the block whether the clear bit exists, since ID stays
+   0xFEC50001.", medium, "None in the block, because every register other than SNAPSHOT stays as
+   it is. The interface specification and the integration notes say that a driver must know the
+   release from the chip.", "none"
+   C7, "The event registers in front of the counters must not be cleared, or up to one event a
+   counter is lost at each clear.", low, "The plan says so.", "+test=counter_clear (exact closing
+   reads), the proof of the counters' next state"
+   C8, "The statement that no event is lost or counted twice between two snapshots with clear
+   needs its limits: saturation, resets, and the first snapshot after a core reset.", low, "The
+   interface specification states them.", "+test=counter_clear"
+   C9, "The register reset row said that the transfer ends without reg_ack, but reg_ack can still
+   come in the first two reg_clk cycles of the reset, and the plan's reason for the flop's
+   stability did not hold under a register reset.", low, "Both texts are corrected, and the plan
+   gives the reason (the reset reaches the flop at least one reg_clk period after the toggle).",
+   "+test=counter_clear, register reset at 0, 1 and 2 cycles into a write with clear, and the
+   proof of the clear bit at the core"
+   C10, "A core reset leaf of another depth on the clear logic would let the take and the counter
+   reset switch at different edges.", low, "None needed: the counters and the core side of
+   reg_sync share one leaf, and the patch adds no reset leaf.", "+test=counter_clear, core reset
+   rounds"
+   C11, "Chain 15 holds 113 flops, not 112 as the plan said, and the new flops need a chain.",
+   low, "The plan gives 113 (114 from release 1.4), and the ECO stage puts each new flop into the
+   chain of its clock, never between a synchronizer's stages, and writes the chain report
+   again.", "scan shift of all 16 chains and the floorplan check's scan item on the ECO layout"
+   C12, "The integration notes did not mention the clear bit.", low, "They do.", "none"

@@ -288,6 +288,10 @@ and they land within 12 reg_clk cycles after the later release, so thresholds wr
 reset take effect without a second write. The counters read 0 until a SNAPSHOT write after the core
 has left reset.
 
+From release 1.4, bit 0 of the SNAPSHOT write data clears the counters at the copy (fec_slice
+interface specification, section Counters). A driver written for releases 1.0 to 1.3 that puts other
+data on a SNAPSHOT write must write bit 0 as 0, or it clears the counters at every snapshot.
+
 A bring-up asserts both resets for at least their minimum lengths, releases them, writes the
 thresholds if the defaults do not suit the channel, and then starts frames. The first 32 codewords
 released after a core reset carry startup. A core reset while a frame is on the payload port ends it

@@ -130,7 +130,7 @@ Address  Name              Access  Reset       Bits
 0x01     SLICE             RW      0x00000020  [5:0] T_lsb
 0x02     INNER             RW      0x000C0804  [5:0] b1, [13:8] b2, [21:16] b3 of the inner pair
 0x03     OUTER             RW      0x00282018  [5:0] b1, [13:8] b2, [21:16] b3 of the outer pair
-0x04     SNAPSHOT          W, R    0           a write takes a snapshot, a read gives [0] snapshot valid
+0x04     SNAPSHOT          W, R    0           a write takes a snapshot and with [0] = 1 clears the counters, a read gives [0] snapshot valid
 0x08     FRAMES_ACCEPTED   R                   [15:0]
 0x09     FRAMES_CUT        R                   [15:0]
 0x0A     FRAMES_IGNORED    R                   [15:0]
@@ -141,14 +141,15 @@ Address  Name              Access  Reset       Bits
 0x0F     FRAMES_SENT       R                   [15:0]
 =======  ================  ======  ==========  ====================================================
 
-The reset values of SLICE, INNER and OUTER are the threshold defaults. The write data of SNAPSHOT
-is ignored.
+The reset values of SLICE, INNER and OUTER are the threshold defaults. Bit 0 of the SNAPSHOT write
+data is the clear bit, and its other bits are ignored. The clear bit exists from release 1.4 on. In
+releases 1.0 to 1.3 the whole write data of SNAPSHOT is ignored.
 
 Counters
 --------
 
-The counters are 16 bits, saturate at 0xFFFF, live in the core domain and are cleared only by the
-core reset. A startup codeword counts like any other.
+The counters are 16 bits, saturate at 0xFFFF and live in the core domain. They are cleared by the
+core reset and by a SNAPSHOT write with the clear bit set. A startup codeword counts like any other.
 
 =================  ==========================================================================
 Counter            Counts
@@ -168,6 +169,26 @@ into the 128-bit snapshot register in one cycle. The write is then acknowledged 
 is set. A counter read returns its field of the snapshot while snapshot valid is set, and 0
 otherwise. Snapshot valid is cleared by either reset, the core reset as seen in the register
 domain. The snapshot register itself has no reset.
+
+With the clear bit set, each counter is cleared at the clock edge that copies it. The event counted
+at that edge goes into the cleared counter and not into the snapshot, so the counter's next value is
+that edge's increment, or 0 where nothing is counted at that edge. The clear bit travels with the
+snapshot request and is used only at the copy that the write makes. Where the write takes no copy,
+because the register domain sees the core in reset, the counters are not cleared either. With the
+clear bit at 0 the counters go on counting as before.
+
+At the ports, each counted event lands in exactly one of the snapshot and the counter after it. An
+event that reaches its counter before the reg_clk edge that samples the SNAPSHOT write's reg_req is
+in the snapshot, one that reaches it after reg_ack is in the counter, and one in between is in
+either. An event reaches its counter a few clk cycles after the port transfer or the decode that
+shows it, the same number of cycles for every event of a counter. Over a run of snapshots with
+clear, with no reset in between and no counter at 0xFFFF, the snapshots and the final counter values
+add up to exactly the events counted. The first snapshot with clear after a core reset holds the
+events since the reset.
+
+The ID register is the same in every release, so software cannot tell from the block whether the
+clear bit exists (releases 1.0 to 1.3 ignore it). A driver that sets it must know the release from
+the chip that holds the block.
 
 Threshold writes
 ----------------
@@ -213,6 +234,18 @@ Requests that meet
      - The counter stops at 0xFFFF.
    * - A SNAPSHOT write while a snapshot is valid
      - The new copy replaces the old one, and snapshot valid stays set.
+   * - A SNAPSHOT write with clear and an event counted at the copy edge
+     - The event is left out of the snapshot and shows in the next one. The snapshot holds the
+       value before the edge.
+   * - A SNAPSHOT write with clear on a saturated counter
+     - The snapshot holds 0xFFFF and the counter restarts from that edge's increment. Events beyond
+       0xFFFF before the copy are lost, as without clear.
+   * - A second SNAPSHOT write right after the first
+     - The master holds the first request until reg_ack, so a second write can only follow it. The
+       second write is served like any SNAPSHOT write, with or without clear as its own bit 0 says.
+       Two writes with clear in a row give a second snapshot with exactly the events counted
+       between the two copy edges. While the register domain sees the core in reset, either write
+       is acknowledged at once without copy or clear.
    * - A threshold write during a frame
      - The codeword that takes the new value follows the rule of `Threshold writes`_.
    * - Writes to two threshold registers in a row
@@ -235,8 +268,17 @@ Requests that meet
    * - A core reset during a counter read
      - The read returns the snapshot field if the register domain has not yet seen the core reset,
        and 0 otherwise.
+   * - A core reset during a SNAPSHOT write with clear
+     - As without clear. The core reset clears the counters in any case, and the counts copied
+       before it are not readable once the register domain sees the reset.
+   * - A register reset during a SNAPSHOT write with clear
+     - Snapshot valid returns to 0. The copy with clear is either taken, and the counts up to it are
+       lost with the snapshot, or not taken, and the counters are not cleared. As for any transfer,
+       reg_ack can still come in the first two reg_clk cycles of the reset. A register reset never
+       clears the counters by itself.
    * - A SNAPSHOT write while the core is in reset
-     - The write is acknowledged at once and snapshot valid stays 0.
+     - The write is acknowledged at once and snapshot valid stays 0. With clear, the counters are
+       not cleared.
    * - A register reset during a transfer
      - The transfer ends without reg_ack and all registers return to their reset values. A request
        still held when reg_rst_n rises is served as a new transfer. Codewords whose threshold set is
@@ -247,11 +289,13 @@ Requests that meet
      - The resend follows the later release and lands within the time given in the fec_slice
        specification, section Resets.
    * - A register access in the first cycle after reg_rst_n rises
-     - The access is served.
+     - The access is served. A SNAPSHOT write with clear there takes its copy and clears the
+       counters like any other.
    * - A register access just after the core leaves reset
      - Threshold writes behave as in the cases above. A SNAPSHOT write is acknowledged at once
-       with snapshot valid 0 while the register domain still sees the core in reset, and otherwise
-       takes a snapshot of the cleared counters.
+       with snapshot valid 0 while the register domain still sees the core in reset, and its clear
+       bit is then unused. Otherwise it takes a snapshot of the counters, which hold only what was
+       counted since the core reset, and clears them if its clear bit is set.
    * - A frame start in the first cycles after a core reset
      - The first sym_sof that can be accepted is given in the fec_slice specification, section
        Input rules. An earlier one is ignored and not counted.

@@ -369,7 +369,7 @@ the counters. The core threshold register returns to the defaults until the rese
 In the register domain the synchronized core reset clears snapshot valid.
 
 The register reset (reg_rst_n) returns the registers to their reset values, the thresholds to their
-defaults and snapshot valid to 0. The core keeps decoding with its threshold register until the
+defaults and snapshot valid and the clear bit to 0. It never clears the counters. The core keeps decoding with its threshold register until the
 resend brings the defaults.
 
 Whenever both domains have left reset after either reset, the register side sends its current
@@ -415,7 +415,37 @@ The modes are func and shift, each with a separate SDC. Setup is timed at SS, 0.
 also at FF, with 5% derates on cells and nets and 10% on the SRAMs, whose views are typical only.
 Crossings between clk and reg_clk carry set_max_delay of at most 1.0 ns with -ignore_clock_latency
 and set_false_path -hold, because each ends at a synchronizer or at a register that a synchronized
-handshake holds. There is no multicycle path. The port delays are listed in the fec_slice interface
+handshake holds. There is no multicycle path.
+
+=========================  ============  ======================================================================
+Crossing                   Scheme        Held by
+=========================  ============  ======================================================================
+threshold request, ack     synchronizer  toggles, each through sync_2ff into the other clock
+snapshot request, ack      synchronizer  toggles, each through sync_2ff into the other clock
+each reset                 reset         sync_2ff into the other clock
+thresholds to the core     qualified     register values held from the request toggle until its acknowledge
+snapshot to the registers  qualified     snapshot register written once per request, read after the acknowledge
+clear bit to the core      qualified     register-domain flop held from the request toggle, loaded like the thresholds
+=========================  ============  ======================================================================
+
+The clear bit (release 1.4) is a register-domain flop in reg_sync, loaded with write data bit 0 at
+every SNAPSHOT write that the register block passes on, which it does only while the snapshot
+handshake is idle, so at the same reg_clk edge as the request toggle whenever a request is sent.
+Like the thresholds, it is loaded into a core flop in the cycle in which the synchronized request
+differs from its acknowledge, at least two clk cycles and at most about 4 ns after the toggle and
+the flop changed. The flop changes next at a later write, which waits for the acknowledge, or at a
+register reset, which reaches it at least one reg_clk period (10 ns) after the toggle. The core
+takes the request into a second flop at the same edge, and the copy and the clear both happen at the
+next clk edge, from these two core flops. The flop and the request toggle share one local reset, and
+the core sees a register reset one reg_clk cycle before the toggle falls with it, so a register
+reset never makes a copy.
+
+The clear loads each counter with that edge's increment from the event registers in front of the
+counters, which are not cleared. The snapshot register is written one clk cycle after the
+acknowledge toggle leaves the core, and the register domain reads it only after that toggle has
+passed its synchronizer, at least 20 ns later. The new flops join the scan chains like every other
+(the register-domain flop chain 15, the core flops the nearest clk chain), and none of them is a
+synchronizer stage. The port delays are listed in the fec_slice interface
 specification, section Ports. SLVT may be used for at most 28% of the cells, and LVT without limit.
 
 Full scan covers all flops (the flops are replaced by scan flops in the database), with 16 chains
@@ -426,7 +456,7 @@ all gated clocks run in shift.
 The clk flops are divided by x position into 15 strips of equal flop count, one chain each, in
 port order from west to east (about 1,086 flops a chain). A chain runs north through the west half
 of its strip and back south through the east half, in 2 um bands, so that both of its ends lie near
-the scan pins on the south edge. Chain 15 holds the 112 reg_clk flops. A synchronizer's second stage
+the scan pins on the south edge. Chain 15 holds the 113 reg_clk flops (114 from release 1.4). A synchronizer's second stage
 follows its first stage directly, so the first stage drives nothing else. Each scan_in enters
 through a buffer and each scan_out leaves through the port buffer that held its constant before
 stitching. SDFH has only an inverted output, so a pattern comes out of a chain of odd length
