@@ -328,8 +328,9 @@ lockstep-fails:
 
 # the mutant proofs read only the RTL, so they start first and run beside the layout stages;
 # the full sign-off runs in the background once the views are written, with the other project
-# checks beside it; the view read-back compares with the sign-off's slack, so it comes last;
-# every check runs, and the target fails if any of them failed
+# checks beside it and the ECO's layout and checks beside both; the view read-back compares with
+# the sign-off's slack, so it comes after it, and the ECO's sign-off comes last; every check
+# runs, and the target fails if any of them failed
 signoff:
 	status=0; \
 	mkdir -p build; \
@@ -338,10 +339,12 @@ signoff:
 	formal_job=$$!; \
 	$(MAKE) --no-print-directory $(BUILD)/6_final.odb && $(MAKE) --no-print-directory -j3 views || \
 	  { echo "make signoff: the layout or the views failed"; wait $$formal_job; cat build/formal.log; exit 1; }; \
-	rm -f build/signoff-full.log build/signoff-full.status; \
+	rm -f build/signoff-full.log build/signoff-full.status build/eco-checks.log build/eco-checks.status; \
 	{ signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record > build/signoff-full.log 2>&1; \
 	  echo $$? > build/signoff-full.status; } & \
 	signoff_job=$$!; \
+	{ $(MAKE) --no-print-directory eco-checks > build/eco-checks.log 2>&1; echo $$? > build/eco-checks.status; } & \
+	eco_job=$$!; \
 	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory lockstep || status=1; \
@@ -358,6 +361,10 @@ signoff:
 	cat build/signoff-full.log; \
 	test "$$(cat build/signoff-full.status 2>/dev/null)" = 0 || { echo "make signoff: the sign-off run failed or left no status"; status=1; }; \
 	$(MAKE) --no-print-directory views-readback || status=1; \
+	wait $$eco_job; \
+	cat build/eco-checks.log; \
+	test "$$(cat build/eco-checks.status 2>/dev/null)" = 0 || { echo "make signoff: the ECO or its checks failed"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	exit $$status
 
 # functional change after release on the release's final database (doc/release.rst, release
@@ -446,21 +453,17 @@ $(ECO_VIEWS)/fec_slice_%.lib: $(ECO_BUILD)/6_final.odb flow/views.tcl
 formal-eco: $(ECO_SOURCE)/design.json
 	FORMAL_BUILD=build/formal_$(ECO_NAME) FORMAL_JOBS=$(FORMAL_JOBS) tests/formal/run eco/$(ECO_NAME)/formal/*.sby
 
-# the ECO's layout, views and sign-off, with the project's checks on its layout; it starts from
-# the release's final database, which make signoff builds first
+# the ECO's layout and views with the project's checks on its layout, and its sign-off; it starts
+# from the release's final database, which make signoff builds first
 ECO_SIGNOFF_CONFIG := signoff/fec_slice_$(ECO_NAME).toml
 
-.PHONY: signoff-eco
+.PHONY: eco-checks signoff-eco signoff-eco-run
 
-signoff-eco:
+eco-checks:
 	status=0; \
 	mkdir -p build; \
 	$(MAKE) --no-print-directory $(ECO_BUILD)/6_final.odb && $(MAKE) --no-print-directory -j3 eco-views || \
-	  { echo "make signoff-eco: the ECO layout or its views failed"; exit 1; }; \
-	rm -f build/signoff-eco.log build/signoff-eco.status; \
-	{ signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff-eco -j $(THREADS) --record > build/signoff-eco.log 2>&1; \
-	  echo $$? > build/signoff-eco.status; } & \
-	signoff_job=$$!; \
+	  { echo "make eco-checks: the ECO layout or its views failed"; exit 1; }; \
 	FEC_BUILD=$(ECO_BUILD) FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	$(PYTHON_EXE) scripts/scan_shift $(ECO_BUILD)/6_final.v $(ECO_BUILD)/reports/scan_chains.rpt --work $(SCAN_WORK)_$(ECO_NAME) || status=1; \
 	$(PYTHON_EXE) tests/lockstep/run $(ECO_BUILD)/6_final.v --design $(ECO_SOURCE)/design.json --work $(LOCKSTEP_WORK)_$(ECO_NAME) || status=1; \
@@ -470,10 +473,20 @@ signoff-eco:
 	$(PYTHON_EXE) scripts/check_slvt $(ECO_BUILD)/6_final.v || status=1; \
 	scripts/check_reset_x $(ECO_SOURCE)/rtl $(XCHECK_WORK)_$(ECO_NAME) || status=1; \
 	$(MAKE) --no-print-directory formal-eco || status=1; \
-	wait $$signoff_job; \
-	cat build/signoff-eco.log; \
-	test "$$(cat build/signoff-eco.status 2>/dev/null)" = 0 || { echo "make signoff-eco: the sign-off run failed or left no status"; status=1; }; \
+	exit $$status
+
+# the sign-off writes runs/signoff.csv, so make signoff starts it only once the release's own
+# sign-off has ended
+signoff-eco-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff-eco -j $(THREADS) --record > build/signoff-eco.log 2>&1; \
+	status=$$?; cat build/signoff-eco.log; \
 	scripts/read_views --views $(ECO_VIEWS) --work $(VIEWS_READBACK)/$(ECO_NAME) || status=1; \
+	exit $$status
+
+signoff-eco:
+	status=0; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	exit $$status
 
 # continuous integration: function checks, the design and bench checks of the ECO's patched
