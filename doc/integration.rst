@@ -9,12 +9,12 @@ on reg_clk and holds 12 SRAM macros. Signals use M1 to M7, and M8 and M9 carry p
 straps as the supply pins. The outline, floorplan and clock plan are given in the fec_slice
 specification, and the ports and registers in the fec_slice interface specification.
 
-Every figure below that comes from a layout is from the release 1.1 run, ``make signoff`` on a clean
-clone of 9b2a05f fast-forwarded to cd45d86 before any stage read the commits between (RTL 13f30da,
-die 238.248 x 120.42 um), recorded in runs/release_1_1.rst. The release 1.2 run (190280e,
-runs/release_1_2.rst) rebuilt that layout exactly, with the same final DEF, netlist and sign-off
-figures, so the figures hold for release 1.2 too. Both sign-offs gave SIGNOFF PASS; the README lists
-what is still open outside the sign-off.
+Every figure below that comes from a layout is from the release 1.3 run, ``make signoff`` on a clean
+clone of fdf5fcc (RTL 13f30da, die 238.248 x 120.42 um), recorded in runs/release_1_3.rst. Its ECO
+stage routes only the nets that it changes, so its layout differs from that of releases 1.1 and 1.2
+in 78 nets and 39 cells, and its power, IR drop and cell figures equal theirs. The sign-off gave
+SIGNOFF PASS; the README lists what is still open outside the sign-off. Release 1.4 adds the
+counter clear to this layout as an ECO, described in doc/release.rst.
 
 
 Hand-off views
@@ -63,8 +63,8 @@ release views gave:
 * The LEF places every signal pin on its edge in the order of doc/pin_order.csv, obstructs M1 to M7
   only, and gives VDD and VSS as pins on M8 (11 each) and M9 (22 each).
 * The netlist with its SPEF and the functional SDC view of the same corner gives the sign-off's
-  worst setup and hold at SS and FF within 0.15 ps (FF hold +7.44 ps against +7.43 ps, FF setup
-  +316.85 ps against +317.00 ps).
+  worst setup and hold at SS and FF within 0.3 ps (FF hold +7.40 ps against +7.40 ps, FF setup
+  +316.83 ps against +317.13 ps).
 * The Liberty views, timed as described in Timing with the Liberty views below, give every
   interface the netlist's slack within 1.6 ps of optimism at SS, TT and FF, in setup and in hold.
   The read-back fails where a view is more than 2 ps optimistic.
@@ -193,14 +193,14 @@ late arrival for every setup check and its early arrival for every hold check, a
 the outputs alike. A chip-level check that reproduces the block's budgets gives the outside clocks
 these arrivals as source latency, with early and late swapped on the clock that captures at the
 outputs, since a capture clock takes its early latency for setup. The figures are those of the
-release 1.2 layout:
+release 1.3 layout (release 1.3 run):
 
 =======  ===============  ==============  ===================  ==================  ===============
 Corner   clk early (ps)   clk late (ps)   reg_clk early (ps)   reg_clk late (ps)   clk mean (ps)
 =======  ===============  ==============  ===================  ==================  ===============
-SS       246.7            286.5           68.7                 82.5                266.6
-TT       189.3            218.9           51.8                 61.4                204.1
-FF       156.0            179.7           42.4                 50.0                167.9
+SS       246.9            286.5           69.2                 83.2                266.7
+TT       189.4            218.9           52.3                 62.2                204.2
+FF       155.7            180.0           42.5                 50.2                167.9
 =======  ===============  ==============  ===================  ==================  ===============
 
 Once the equalizer and the deframer are placed, their own registers' clocks take the place of
@@ -209,21 +209,20 @@ these figures.
 Timed so, in OpenSTA with the kit's BUFx4 at every input and 10 fF at every output, each view gives
 each interface the slack of the netlist with its SPEF and the SDC view of the same corner to within
 the figures below (view slack minus netlist slack in ps, a positive figure being optimistic), from
-the read-back of the views of the release 1.2 layout written by the current flow
-(runs/views_readback.rst, section Views timed like the netlist):
+the read-back of the views in the release 1.3 run (runs/release_1_3.rst):
 
 ===================  =========  ========  =========  ========  =========  ========
 Interface            SS setup   SS hold   TT setup   TT hold   FF setup   FF hold
 ===================  =========  ========  =========  ========  =========  ========
-Symbol input         +1.3       +0.2      +0.7       +0.2      +0.6       +0.0
-Payload ready        +1.4       +0.0      +0.9       +0.1      +0.8       -0.1
-Payload              +0.3       -0.4      +0.5       -3.7      +0.6       -5.6
-Register port in     +0.7       +0.2      +0.7       +0.1      +0.5       +0.0
-Register port out    -0.1       -0.1      +0.8       -0.6      +1.2       -0.8
-Scan in, clk         +1.6       +0.0      +1.0       +0.0      +0.8       -0.2
-Scan out, clk        +0.2       +0.9      +1.1       +0.1      +1.5       -0.2
-Scan in, reg_clk     +0.7       +0.1      +0.3       +0.2      +0.3       -0.1
-Scan out, reg_clk    +0.0       +0.3      +0.7       -0.3      +1.0       -0.7
+Symbol input         +1.3       +0.2      +0.8       +0.2      +0.5       -0.1
+Payload ready        +1.5       +0.0      +0.8       +0.1      +0.8       -0.1
+Payload              +0.2       -0.9      +0.4       -4.2      +0.7       -5.9
+Register port in     +0.7       +0.1      +0.6       +0.2      +0.4       +0.0
+Register port out    +0.0       -0.1      +1.0       -0.5      +1.5       -0.8
+Scan in, clk         +1.6       +0.1      +0.9       +0.1      +0.8       -0.2
+Scan out, clk        -0.4       +0.8      +0.5       +0.1      +1.0       -0.5
+Scan in, reg_clk     +0.7       +0.1      +0.4       +0.2      +0.3       +0.0
+Scan out, reg_clk    -0.1       +0.3      +0.7       -0.4      +1.0       -0.8
 ===================  =========  ========  =========  ========  =========  ========
 
 The views are fit for timing the chip's paths into and out of the block at the block's corners,
@@ -252,17 +251,17 @@ run, remeasured by that check on every new layout.
 =====================================  ==========================  ==================
 Sinks (release run)                    Mean insertion (ps)         Target (ps)
 =====================================  ==========================  ==================
-Every flop and SRAM clock pin on clk   221.9 to 312.2 at SS        at most 350
-Port registers on clk, SS              304.4 to 310.7              300 to 350
-Port registers on clk, FF              187.3 to 193.3              182 to 213
+Every flop and SRAM clock pin on clk   222.0 to 312.5 at SS        at most 350
+Port registers on clk, SS              304.6 to 311.1              300 to 350
+Port registers on clk, FF              187.3 to 193.8              182 to 213
 =====================================  ==========================  ==================
 
 The tree was balanced on placement estimates that lie 20 to 40 ps above the extracted figures, so
 the port registers came out of routing at 292.0 to 299.8 ps. The ECO stage gives each port-register
 group one or two delay buffers, chosen on the extracted tree for the middle of the slow-corner
-window, which brought them into it, 4.4 ps above its floor, and also into the fast-corner window
+window, which brought them into it, 4.6 ps above its floor, and also into the fast-corner window
 (5.3 ps above its floor, read with the extracted parasitics loaded for each corner). The port skew
-that the sign-off measures from the clock mean is 44.1 ps at SS, against its limit of 50 ps.
+that the sign-off measures from the clock mean is 44.4 ps at SS, against its limit of 50 ps.
 
 
 Resets
@@ -323,7 +322,7 @@ Power and IR drop
 =================
 
 The power comes from the workload run of the testbench (functional mode, typical corner, 0.70 V)
-on the release 1.1 layout. Both rails carry the same current.
+on the release 1.3 layout. Both rails carry the same current.
 
 =====  ==========  =============  ==================  ===========================================
 Rail   Power (mW)  Current (mA)   Static IR drop      Worst point
@@ -375,9 +374,9 @@ These figures are estimates:
 
 * Timing through the SRAMs, whose views are typical only and carry a 10% derate at every corner.
   The worst hold at FF of the second run (+9.5 ps, flow 98795c3) ended on the data pin of a 64x28
-  macro and was such an estimate, and so is the release 1.1 run's worst hold (+7.4 ps, from
+  macro and was such an estimate, and so is the release 1.3 run's worst hold (+7.4 ps, from
   deinterleave.bank_3.address[0] to the address pin of a 128x64 macro). Its worst hold at a port
-  (+11.9 ps, the symbol input) touches no macro.
+  (+11.8 ps, the symbol input, from the view read-back's netlist timing) touches no macro.
 * SRAM power, and with it the total power and the IR drop. The macros have no characterized power,
   and the 57.6 mW is their kit model's figure plus the 21.0 mW that the fec_slice specification,
   section Memories, states.

@@ -1,6 +1,161 @@
 =====================
-fec_slice release 1.2
+fec_slice release 1.3
 =====================
+
+Release 1.3 of fec_slice is commit fdf5fcc. It holds the full-size block (LDPC_UNITS = 4) on ASAP7
+at 1.0 GHz: the RTL frozen at 13f30da, the SRAM macro models, the reference model, the testbench
+with its cases, the constraints of the functional and shift modes, the flow from synthesis to the
+final GDS with its ECO stage, the setup script flow/setup_platform.py, the project's checks, and
+the documents (the fec_slice specification, the interface specification, the integration notes
+and doc/pin_order.csv). The hand-off views (GDS, LEF, Liberty at SS, TT and FF with a min library
+for each, the final netlist, SPEF, and the SDC of each mode and corner) are built by ``make views``
+from the final database and are not committed.
+
+The block is signed off: the sign-off gives SIGNOFF PASS, and SIGNOFF PASS under the release
+bars, and every project check of ``make signoff`` passes, among them the proofs that the mutant
+survivors of both draws cannot show at the ports and the read-back of every view.
+
+Against release 1.2 (190280e), release 1.3 changes:
+
+* The ECO stage routes only the nets that it changes. The incremental route had stopped on pin
+  access (DRT-1231); read back, the routed clock nets' pin shapes break the tree's double-spacing
+  rule in the router's eyes, so the stage lifts that rule from the nets that keep their wires and
+  puts it back after the route. The stage routes 78 nets again in 17 minutes and takes 25 minutes,
+  against 63 to 85 with the full route (runs/eco_incremental.rst).
+* The Liberty views are timed like the netlist: check arcs from the derated paths over the data and
+  clock transition, a min library per corner with each output's shortest path, and VDD and VSS as
+  supply pins at the corner's voltage. They were up to 53 ps optimistic in setup and 26 ps in hold;
+  now every interface is within 1.6 ps of optimism at SS, TT and FF, and the read-back fails beyond
+  2 ps and fails the writer's own view (runs/views_readback.rst).
+* ``make signoff`` starts the proofs before the layout, runs the three view corners side by side,
+  and creates build/ before anything writes there.
+* The README is short, and the history is in this document.
+
+The layout differs from release 1.2's in the wires of those 78 nets; no cell moved. The RTL, the
+constraints and the sign-off configuration are the same.
+
+Release run
+===========
+
+A clean clone of fdf5fcc, with an empty build folder, was built with ``make signoff`` and then
+judged with ``signoff run signoff/fec_slice.toml --release`` (runs/release_1_3.rst). The route and
+ECO stages ran at 12 threads and the rest at 8. ``make signoff`` took 2 hours 46 minutes, with
+other jobs sharing the machine; the release sign-off took 19 minutes.
+
+=========================================  ==================================================
+Run                                        Verdict
+=========================================  ==================================================
+sign-off in ``make signoff``               SIGNOFF PASS, 28 passed
+sign-off with the release bars             SIGNOFF PASS, 29 passed
+project checks in ``make signoff``         every check passes, formal 52 of 52
+=========================================  ==================================================
+
+==========================================  ========  ==========================================
+Stage                                       Minutes   Note
+==========================================  ========  ==========================================
+synthesis                                   2
+floorplan, macros, pins, grid, scan         1
+placement                                   12
+clock tree and repair                       9
+route                                       77        0 markers, +24.8 ps at SS extracted
+ECO                                         25        78 nets routed again, 0 markers
+final, GDS                                  6
+views, three corners side by side           10
+sign-off and project checks                 26        sign-off 21 minutes beside the checks
+==========================================  ========  ==========================================
+
+Results
+=======
+
+==================================  ======================  ===================================
+Figure                              Specification           Release 1.3 run
+==================================  ======================  ===================================
+Frame interval, frame latency       67 cycles, 280 cycles   67, 280 on every frame
+Setup at SS, extracted              no violation            +25.1 ps (release 1.2: +23.9)
+Hold at FF, extracted               no violation            +7.4 ps (SRAM address pin, an
+                                                            estimate); +11.8 ps at the ports
+Clock-pin slew at TT                at most 60 ps           30.7 ps
+Port-register insertion             300 to 350 ps at SS     304.6 to 311.1 ps at SS, 187.3 to
+                                                            193.8 ps at FF (window 182 to 213 ps)
+Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS
+Power at TT, workload               estimate                86.9 mW
+Die                                 28,680 to 28,700 um2    238.25 x 120.42 um, 28,690 um2
+Cells after synthesis               about 50,000            62,948 (sign-off count), 12 macros
+Final netlist against the RTL       proved or sampled       pass, 3 of 50,427 points sampled
+Mutants                             85% of 30, 70% of 20    96.7% and 85%; the four survivors
+                                    control                 proved equivalent at the ports
+DRC, LVS, routing                   clean                   pass, 0 router markers
+SLVT share                          at most 28%             9.6%
+Scan                                16 chains               16 of 16 shift
+Liberty views against the netlist   at most 2 ps optimism   1.6 ps at most, pessimism up to 5.9 ps
+==================================  ======================  ===================================
+
+Open items
+==========
+
+* The cell count is 26% above the 50,000 of the requirements. The plan's estimate was wrong, and no
+  function was cut (runs/synthesis_size.rst).
+* Nothing is pending in the sign-off (signoff/pending is empty).
+
+Known weaknesses
+================
+
+* IR drop has 0.26% of margin, and was analysed with every M9 strap as an ideal source, not from
+  the chip's bumps.
+* Hold at FF has 7.4 ps of margin, on an SRAM address pin whose timing rests on the typical-only
+  view. The port registers lie 4.6 ps above the floor of the window at SS and 5.3 ps above it at
+  FF, and the port skew at SS is 44.4 ps against a limit of 50 ps.
+* The slew limit of the cells has 6.1 ps of margin at FF, on a scan enable pin.
+* The Liberty views were read back in OpenSTA only, their min library needs a tool that reads one,
+  and the 2 ps bar is met with 0.4 ps to spare.
+* Timing through the SRAMs, SRAM power, total power and IR drop rest on typical-only macro views
+  and are estimates.
+* Three address bits of deinterleaver banks 2 and 3 are compared with the RTL on 20,000 random
+  cycles, not proved.
+* The proofs of mutants 92, 12 and 91 reach the ports through chains of jobs, whose joining steps
+  are argued, not checked by one job.
+* The lockstep simulation is two-state and zero-delay, and runs the RTL and the netlist on the same
+  SRAM models.
+* The clock trunk has double spacing but default width, since the layers allow no double width.
+* The ECO stage lifts the tree's double-spacing rule from the routed clock nets during its route,
+  so the wires it routes are held to the default spacing near them; the sign-off's routing check
+  holds nets with a non-default rule to the LEF's spacing in any case.
+* The functional hold buffers gather on the deinterleaver's SRAM inputs and on the LDPC extrinsic
+  delay lines and check-node layers. Keeping each shift chain on one gate copy cut them, but that
+  layout missed setup and was not adopted (runs/hold_buffers.rst).
+
+Main branch
+===========
+
+The main branch holds release 1.3 and the counter clear of release 1.4, built as a change after
+release on release 1.3's final database. The release's own files (rtl/, tb/, model/, tests/,
+flow/) and stages stay as they are, so ``make`` still rebuilds release 1.3, and the change is a set
+of patches in eco/counter_clear that ``make eco-source`` applies to a copy under build/.
+
+* The specification came first: SNAPSHOT bit 0 clears the counters at the copy (fec_slice
+  interface specification, sections Register map, Counters and Requests that meet), and the clear
+  bit crosses to the core as a qualified crossing loaded like the thresholds (fec_slice
+  specification, sections Resets and Clocks and modes). Before the patch was written the change was
+  worked through case by case; design review rows C1 to C12 give the findings and the tests that
+  cover them.
+* The RTL patch adds three flops and a select per counter bit. The bench case
+  (``+test=counter_clear``) was written from the specification; it fails on the release RTL and
+  passes on the patched RTL with the 11 release runs. Seven proofs (``make formal-eco``) cover the
+  counters' next state at the clear and the crossing of the clear bit with both clocks free.
+* The ECO stage (eco/functional_eco.tcl, eco/cones.py) copies only the cones that differ,
+  found by signatures on random patterns, and reuses the release's nets with equal signatures:
+  248 gates and 3 flops, 68 release cells removed, 464 nets routed again, no release cell moved
+  (runs/eco_counter_clear.rst).
+
+The ECO stage ran on release 1.3's final database (the release run's build): 256 cells added, 0
+resized or moved, 68 removed, 464 nets routed again with 0 markers and 0 antenna nets in a 31-minute
+detailed route (38 minutes of stage, against 77 minutes for the release's full route), and the
+extracted slack as in release 1.3 (+25.15 ps at SS, +7.40 ps at FF). Its final stage, views, checks
+and sign-off, and a ``make signoff`` that builds release 1.3 and the ECO from a clean checkout, are
+not recorded yet, so release 1.4 is open.
+
+Release 1.2
+===========
 
 Release 1.2 of fec_slice is commit 190280e. It holds the full-size block (LDPC_UNITS = 4) on ASAP7
 at 1.0 GHz: the RTL frozen at 13f30da, the SRAM macro models, the reference model, the testbench
@@ -21,8 +176,8 @@ the slice (runs/mutant_survivors.rst) and an option of the tree stage that is of
 the layout are the same: the release run rebuilt release 1.1's final DEF and netlist byte for byte,
 and KLayout's comparison finds the GDS identical.
 
-Release run
-===========
+Release 1.2 run
+---------------
 
 A clean clone of 190280e, with an empty build folder, was built with ``make signoff`` and then
 judged with ``signoff run signoff/fec_slice.toml --release`` (runs/release_1_2.rst). The route and
@@ -37,8 +192,8 @@ sign-off with the release bars             SIGNOFF PASS, 29 passed
 project checks in ``make signoff``         every check passes, formal 37 of 37
 =========================================  ==================================================
 
-Results
-=======
+Release 1.2 results
+-------------------
 
 The figures are those of release 1.1, since the layout is the same.
 
@@ -64,45 +219,6 @@ SLVT share                          at most 28%             9.6%
 Scan                                16 chains               16 of 16 shift
 ==================================  ======================  ===================================
 
-Open items
-==========
-
-* The cell count is 26% above the 50,000 of the requirements. The plan's estimate was wrong, and no
-  function was cut (runs/synthesis_size.rst).
-* Nothing is pending in the sign-off (signoff/pending is empty).
-
-Known weaknesses
-================
-
-* IR drop has 0.26% of margin, and was analysed with every M9 strap as an ideal source, not from
-  the chip's bumps.
-* Hold at FF has 7.4 ps of margin, on an SRAM address pin whose timing rests on the typical-only
-  view. The port registers lie 4.4 ps above the floor of the window at SS and 5.3 ps above it at
-  FF, and the port skew at SS is 44.1 ps against a limit of 50 ps.
-* The slew limit of the cells has 7.7 ps of margin at FF, on a scan enable pin.
-* The worst setup path (+23.9 ps) ends on the enables of the output-slot clock gates, which are
-  timed at the gates' clock pins, about 90 ps ahead of the registers.
-* The Liberty views are up to 53 ps optimistic in setup at SS and 26 ps in hold at FF against the
-  netlist with its SPEF, so the chip's timing sign-off should use the netlist and the SPEF.
-* Timing through the SRAMs, SRAM power, total power and IR drop rest on typical-only macro views
-  and are estimates.
-* Three address bits of deinterleaver banks 2 and 3 are compared with the RTL on 20,000 random
-  cycles, not proved.
-* Two steps that join the proofs of mutant 92 at the decoder and at the slice are argued, not
-  checked by one job.
-* The lockstep simulation is two-state and zero-delay, and runs the RTL and the netlist on the same
-  SRAM models.
-* The clock trunk has double spacing but default width, since the layers allow no double width.
-* The ECO stage routes the whole block again (about 1 hour 10 to 25 minutes at 12 threads), because
-  its incremental route stops on pin access (runs/eco_incremental.rst).
-* The functional hold buffers gather on the deinterleaver's SRAM inputs, which pay for the SRAM
-  view's 50 ps hold time, and on the LDPC extrinsic delay lines and check-node layers. Keeping each
-  shift chain on one gate copy cut them, but that layout missed setup (runs/hold_buffers.rst).
-* A sign-off with another draw (--seed 2) on the release build passed (29), but its mutants check
-  left five survivors of that draw (4, 12, 91, 101 and 104 of seed 2) that no test kills and no
-  proof explains yet (runs/release_1_2.rst). They have been answered since (see After release
-  1.2).
-
 After release 1.2
 =================
 
@@ -125,15 +241,10 @@ database of the changed tree stage included, so the figures of release 1.2 stand
 (runs/signoff_b5a1c68.rst). The run took 4 hours 57 minutes, with formal jobs of the second draw
 and a CI run sharing the machine during the route stage.
 
-Main branch
-===========
+Between releases 1.2 and 1.3
+============================
 
-The main branch holds release 1.2 with the changes above. The RTL is frozen at 13f30da, and the
-outline with it. A later change of the RTL names the report, review finding or failing test that
-calls for it. The layout figures of the main branch are those of the b5a1c68 run, which equal
-release 1.2's.
-
-Since then the main branch changes the hand-off views and their read-back and, last, the ECO
+After the b5a1c68 run the main branch changed the hand-off views and their read-back and, last, the ECO
 stage's route. A make signoff of the working tree with the view changes, before the ECO change,
 rebuilt release 1.2's final database (sha256 571342873e01...).
 
@@ -156,7 +267,7 @@ rebuilt release 1.2's final database (sha256 571342873e01...).
   extraction at +25.15 ps at SS and +7.40 ps at FF (runs/eco_incremental.rst). The layout that
   the flow now builds has not been through the final stage, the views or the sign-off.
 
-Release 1.3, with these changes signed off by a make signoff of its own, has not been made.
+Release 1.3 signs these changes off (runs/release_1_3.rst).
 
 The build of these changes ran in two parts on an idle machine of 15 cores, with trials of the
 views and of the ECO stage beside the first part: ``make route`` of 5dca200 from an empty build
@@ -202,52 +313,6 @@ sign-off and the mutant proofs in the background, beside its other checks. From 
 folder it took 3 hours 45 minutes in the release 1.1 run, 4 hours 35 minutes in the release 1.2 run
 and 4 hours 57 minutes in the b5a1c68 run. The last two shared the machine with other jobs during
 routing.
-
-Open items on the main branch
------------------------------
-
-* The cell count, 62,948 by the sign-off's count, is about 26% above the 50,000 of the
-  requirements. The plan's estimate was wrong, not the design. With LDPC_UNITS at 4 the check
-  messages, posterior phases, extrinsic delay lines and output buffer need these cells, and no
-  function was cut (runs/synthesis_size.rst).
-* Nothing is pending in the sign-off (signoff/pending is empty).
-
-Weaknesses on the main branch
------------------------------
-
-* IR drop has 0.26% of margin, and was analysed with every M9 strap as an ideal source, not from
-  the chip's bumps.
-* Hold at FF has 7.4 ps of margin, on an SRAM address pin whose timing rests on the typical-only
-  view. The port registers lie 4.4 ps above the floor of the window at SS and 5.3 ps above it at
-  FF, and the port skew at SS is 44.1 ps against a limit of 50 ps.
-* The slew limit of the cells has 7.7 ps of margin at FF, on a scan enable pin.
-* The worst setup path (+23.9 ps) ends on the enables of the output-slot clock gates, which are
-  timed at the gates' clock pins, about 90 ps ahead of the registers.
-* The Liberty views are within 1.6 ps of the netlist's slack at every interface, but were read
-  back in OpenSTA only, and their min library needs a tool that reads one (fec_slice integration
-  notes, section Timing with the Liberty views).
-* Timing through the SRAMs, SRAM power, total power and IR drop rest on typical-only macro views
-  and are estimates.
-* Three address bits of deinterleaver banks 2 and 3 are compared with the RTL on 20,000 random
-  cycles, as the sign-off notes, and not proved. No proof of them was tried.
-* The proof of mutant 92 at the slice checks the original RTL. That its flag is the same with the
-  mutant, and that the decisions are equal once it is set, follow from the decoder proof and the
-  clock-gate model. These steps are argued, not checked by one job. The proofs of mutants 12 and
-  91 of the second draw also reach the ports through a chain of jobs, and the miter of mutant 12
-  holds one decoder, fed by the original LLR buffer (runs/mutant_survivors.rst, Not checked).
-* The lockstep simulation is two-state and zero-delay, and runs the RTL and the netlist on the same
-  SRAM models.
-* The clock trunk has double spacing but default width, since the layers allow no double width.
-* The functional hold buffers gather on the deinterleaver's SRAM inputs, which pay for the SRAM
-  view's 50 ps hold time, and on the LDPC extrinsic delay lines and check-node layers, whose shift
-  chains the tree stage spreads over several gate copies. Keeping each chain on one copy
-  (``SHIFT_UNITS=1``) cut the hold buffers of the final layout from 4,608 to 3,375, but that layout
-  missed setup at SS by 15.3 ps on the output-slot gate enables and drew 1.1 mW more, so the flow
-  keeps the cut by place (runs/hold_buffers.rst). Part of that miss came from the tree stage's
-  delay buffer on the ungated registers, which launch those enables: a gap of 18.8 ps was rounded
-  up to one 30 ps buffer. The stage now rounds down, which leaves the default tree as it was, byte
-  for byte, and gives the shift-chain tree its launch clock back at global route. That tree has not
-  been routed in detail or signed off.
 
 Folders
 -------

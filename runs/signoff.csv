@@ -6,11 +6,11 @@ fec_slice,core_area_um2,27919.8
 fec_slice,die_area_um2,28689.8
 fec_slice,excepted_endpoints,256
 fec_slice,exceptions,6
-fec_slice,hold_slack_ns,0.007435
+fec_slice,hold_slack_ns,0.007403
 fec_slice,max_delays_ns,1
 fec_slice,period_ns,1
 fec_slice,power_mw,86.9314
-fec_slice,setup_slack_ns,0.023869
+fec_slice,setup_slack_ns,0.025145
 fec_slice,synth_cells,62948
 fec_slice,timed_endpoints,71114
-fec_slice,wire_length_um,435508
+fec_slice,wire_length_um,435525

@@ -84,10 +84,25 @@ reason = "the clear bit is written with the snapshot request toggle and holds wh
 [frozen]
 start = "build/fec_slice/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["crossing.clear_request$_SDFFE_PN0P_", "crossing.snapshot_clear$_SDFFE_PN0P_", "crossing.snapshot_copy$_SDFF_PN0_"]
+except = ["crossing.clear_request$_SDFFE_PN0P_", "crossing.snapshot_clear$_SDFFE_PN0P_",
+  "crossing.snapshot_copy$_SDFF_PN0_", "_097229_", "_097230_", "_097231_", "_097234_", "_097236_",
+  "_097239_", "_097242_", "_097243_", "_097244_", "_097245_", "_097247_", "_097250_", "_097251_",
+  "_097252_", "_097253_", "_097254_", "_097255_", "_097256_", "_097257_", "_097258_", "_097259_",
+  "_097260_", "_097261_", "_097262_", "_097263_", "_097264_", "_097265_", "_097266_", "_097267_",
+  "_097268_", "_097269_", "_097270_", "_097271_", "_097272_", "_097273_", "_097274_", "_097275_",
+  "_097276_", "_097277_", "_097279_", "_097280_", "_097282_", "_097283_", "_097284_", "_097360_",
+  "_097363_", "_097366_", "_097367_", "_097368_", "_097369_", "_097370_", "_097373_", "_097375_",
+  "_097376_", "_097378_", "_097380_", "_097381_", "_097383_", "_097384_", "_097385_", "_097386_",
+  "_097387_", "_097388_", "_101019_", "_101279_", "_101280_", "_101281_", "wire4835"]
 reason = "the three flops of the counter clear join the clock tree at the leaf of the nearest flop of their clock; the removed cells computed the counters' old next value and drive nothing once the patched cones take over"
 
-# the patch copies 248 gates and 3 flops (eco/cones.py); about 20% is left for timing repair
+# the patch copies 248 gates and 3 flops (eco/cones.py), and about 20% is left for timing repair;
+# the ECO stage takes up the wires of the 464 nets whose pins the patch changes or moves, and about
+# 30% is left for the neighbours that the router must move
 [[goal]]
 figure = "cells_added"
 max = 300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600

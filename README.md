@@ -10,12 +10,12 @@ sends 421 information bits a frame on a 16-bit valid/ready stream. A register po
 thresholds and counters. The fec_slice specification and the interface specification, which gives
 everything seen at the ports, are in doc/.
 
-![fec_slice, routed in the release 1.2 run and again in the b5a1c68 run: macros blue, clock-tree cells red](doc/layout.png)
+![fec_slice, routed in the release 1.3 run (the same placement as releases 1.1 and 1.2): macros blue, clock-tree cells red](doc/layout.png)
 
 ## Targets and results
 
-Figures of `make signoff` on a clean clone of b5a1c68 (runs/signoff_b5a1c68.rst), equal to release
-1.2's (runs/release_1_2.rst), whose layout that run rebuilt byte for byte.
+Figures of the release 1.3 run, `make signoff` on a clean clone of fdf5fcc and the release sign-off
+on its build (runs/release_1_3.rst).
 
 | Target | Specification | Result |
 |---|---|---|
@@ -26,41 +26,41 @@ Figures of `make signoff` on a clean clone of b5a1c68 (runs/signoff_b5a1c68.rst)
 | Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%, survivors 18, 92, 98 and 101 proved equivalent at the ports (37 of 37 jobs). Second draw (`--seed 2`, 703ebaa): 96.7% and 90%, survivors 12, 91 and 104 proved at 5ab3e9d and 4f19d1a (`make formal`, 52 of 52 jobs) |
 | Cells | plan about 50,000, locked ceiling 100,000 | 62,948 by the sign-off's count (59,647 logic cells, 16,419 registers) and 12 macros (see Status) |
 | Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.0%, and 54.3% after routing |
-| Setup, slow corner, extracted | no violation | +23.9 ps |
-| Hold, fast corner, extracted | no violation | +7.4 ps (func and shift, an SRAM address pin, estimate), +11.9 ps at the ports |
-| Clock-pin slew at typical | at most 60 ps | 30.6 ps |
-| Slew limit of the cells | 320 ps | pass, worst 312.3 ps at FF |
+| Setup, slow corner, extracted | no violation | +25.1 ps |
+| Hold, fast corner, extracted | no violation | +7.4 ps (func and shift, an SRAM address pin, estimate), +11.8 ps at the ports |
+| Clock-pin slew at typical | at most 60 ps | 30.7 ps |
+| Slew limit of the cells | 320 ps | pass, worst 313.9 ps at FF |
 | Static IR drop | at most 2.5% per rail | 2.24% VDD, 2.21% VSS |
 | Power, workload at TT | estimate | 86.9 mW (SRAMs 57.6 mW) |
 | Routing, DRC, LVS | clean | 0 router markers, deck and LVS pass |
 | Equivalence with the synthesized netlist | proved | pass |
 | Final netlist against the RTL | proved or sampled | pass on 50,427 points, 3 of them (deinterleaver address bits) on 20,000 random cycles. Lockstep of RTL and final netlist passes, 3 seeds of 200,000 cycles |
 | Scan chains | 16, each flushed | 16 of 16 chains shift, floorplan and scan check pass |
-| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 221.9 to 312.2 ps (late arrival at most 333.0 ps) |
-| Port-register insertion | 300 to 350 ps at SS, 182 to 213 ps at FF from this tree | 304.4 to 310.7 ps at SS, 187.3 to 193.3 ps at FF |
+| Core-clock insertion, every flop and SRAM clock pin | at most 350 ps | 222.0 to 312.5 ps (late arrival at most 333.4 ps) |
+| Port-register insertion | 300 to 350 ps at SS, 182 to 213 ps at FF from this tree | 304.6 to 311.1 ps at SS, 187.3 to 193.8 ps at FF |
 | SLVT share | at most 28% | 9.6% of 69,146 cells |
 | No 256x64 instance in netlist or GDS | none | none |
 | Reset leaves no control output unknown (four-state) | none unknown | pass |
+| Liberty views against the netlist with SPEF | at most 2 ps optimistic, every interface, SS, TT, FF | 1.6 ps at most (scan in on clk, setup at SS); pessimism at most 5.9 ps |
 
 ## Status
 
-**The block is signed off.** Release 1.2 (190280e) gave SIGNOFF PASS with 28 passed in its release
-run and SIGNOFF PASS with 29 passed under the release bars, with every project check passing, and
-the b5a1c68 run gave the same verdicts. The RTL is frozen at 13f30da, and the outline with it.
-signoff/pending is empty. The one open item is the cell count, about 26% above the 50,000 of the
-requirements, because the plan's estimate was wrong (no function was cut, runs/synthesis_size.rst).
-The main weaknesses are thin margins in IR drop (0.26%, M9 straps as ideal sources), hold at FF
-(+7.4 ps, typical-only SRAM view) and the port registers (4.4 ps above the floor at SS).
-doc/release.rst lists them all, with the history of releases 1.0 to 1.2.
+**The block is signed off.** Release 1.3 (fdf5fcc) gave SIGNOFF PASS with 28 passed in `make
+signoff` and SIGNOFF PASS with 29 passed under the release bars, with every project check passing. Against release
+1.2 its ECO stage routes only the nets that it changes (78 nets, 25 minutes instead of 63), and its
+Liberty views time like the netlist, within 1.6 ps at every interface (runs/eco_incremental.rst,
+runs/views_readback.rst). The RTL is frozen at 13f30da, and the outline with it. signoff/pending is
+empty. The one open item is the cell count, about 26% above the 50,000 of the requirements, because
+the plan's estimate was wrong (no function was cut, runs/synthesis_size.rst). The main weaknesses
+are thin margins in IR drop (0.26%, M9 straps as ideal sources), hold at FF (+7.4 ps,
+typical-only SRAM view) and the port registers (4.6 ps above the floor at SS). doc/release.rst lists
+them all, with the history of the releases.
 
-Since release 1.2 the Liberty views are timed like the netlist: their read-back fails beyond 2 ps
-of optimism, and every interface is within 1.6 ps at SS, TT and FF on release 1.2's layout
-(runs/views_readback.rst). A make signoff with this change, from the routed database of a build of
-5dca200, gave SIGNOFF PASS (28) with every project check passing and rebuilt release 1.2's final
-database byte for byte (doc/release.rst, section Main branch). The ECO stage now routes only the changed nets (78 nets, a 25-minute
-stage instead of 63), with the clock nets' double-spacing rule lifted from the nets it does not
-route (runs/eco_incremental.rst). That changes the layout, which no sign-off has judged yet:
-release 1.3, which signs these changes off in a make signoff of its own, is open.
+Release 1.4, the counter clear (SNAPSHOT bit 0) as an ECO on release 1.3's layout, is open: its
+specification, review, patches, bench case and proofs are in place and pass, and its ECO stage on
+release 1.3's final database added 256 cells and routed 464 nets again with 0 markers, leaving the
+extracted slack as it was. Its sign-off, and a make signoff that builds both levels from a clean
+checkout, are not recorded yet (doc/release.rst, section Main branch).
 
 ## Use
 
@@ -71,12 +71,13 @@ off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command (.ci/run): bench, coverage and mutants, synthesis, the flow through global placement with its checks, the floorplan and scan check, and the early sign-off |
+| `make ci` | the test command (.ci/run): bench, coverage and mutants, the design and bench checks and proofs of the counter clear's patched copy, synthesis, the flow through global placement with its checks, the floorplan and scan check, and the early sign-off |
 | `make setup`, `make synth` | the setup script flow/setup_platform.py, which makes a copy of the installed ASAP7 platform without fakeram_256x64 (the installed kit is not touched), then ORFS synthesis on that copy |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | detailed placement with scan stitching, the clock tree with its repair and the chains stitched again in tree-leaf order, routing, the ECO on the routed database, and the final GDS. `FINAL_INPUT=5_route` leaves the ECO out, and `SHIFT_UNITS=1` keeps shift chains on one clock-gate copy (not adopted, runs/hold_buffers.rst) |
 | `make views`, `make views-readback`, `make pin-order` | the hand-off views (LEF, Liberty per corner, netlist, GDS, SPEF, SDC per mode and corner), every view read back by a tool, and the pin order file from the final database |
-| `make signoff` | the views, then the full sign-off (`signoff run` with --record) beside the project's checks: view read-back, floorplan and scan targets, scan shift, RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation |
+| `make signoff` | the release's layout and the ECO stage of the counter clear, the views, then the full sign-off (`signoff run` with --record) beside the project's checks (view read-back, floorplan and scan targets, scan shift, RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation) and the ECO's checks, then the ECO's sign-off |
 | `signoff run signoff/fec_slice.toml --release` | after `make signoff`, the sign-off with the release bars, under which an open item fails |
+| `make eco-source`, `make eco`, `make eco-checks`, `make signoff-eco` | the counter clear of release 1.4 (eco/counter_clear): the patched copy of RTL, bench and model, its synthesis and ECO stage on the release's final database, its final stage, views and project checks, and its sign-off (signoff/fec_slice_counter_clear.toml) |
 | `make formal`, `make differential` | proofs that the survivors of the default draw (18, 92, 98, 101) and of the second draw (12, 91, 104) cannot show at the ports, and a differential simulation of each against the RTL |
 | `make scan-shift`, `make check-insertion`, `make hold-split` | scan shift simulation of every chain of the final netlist, insertion at every clock sink of the tree, and the hold buffers of a database by class, unit and pair of tree leaves |
 | `make lockstep`, `make lockstep-fails` | the RTL and the final netlist side by side, every output compared on every cycle, and the same with one gate of the netlist swapped, which must fail |
