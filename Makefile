@@ -327,8 +327,9 @@ lockstep-fails:
 	$(PYTHON_EXE) tests/lockstep/run $(LOCKSTEP_NETLIST) --work $(LOCKSTEP_WORK) --bad
 
 # the mutant proofs read only the RTL, so they start first and run beside the layout stages;
-# the full sign-off runs in the background once the views are written, with the other project
-# checks beside it and the ECO's layout and checks beside both; the view read-back compares with
+# the ECO stage's detailed route takes about 28 GB, so it runs alone once the release's final
+# database is written; the full sign-off runs in the background once the views are written, with
+# the other project checks and the rest of the ECO beside it; the view read-back compares with
 # the sign-off's slack, so it comes after it, and the ECO's sign-off comes last; every check
 # runs, and the target fails if any of them failed
 signoff:
@@ -337,8 +338,9 @@ signoff:
 	rm -f build/formal.log build/formal.status; \
 	{ $(MAKE) --no-print-directory formal > build/formal.log 2>&1; echo $$? > build/formal.status; } & \
 	formal_job=$$!; \
-	$(MAKE) --no-print-directory $(BUILD)/6_final.odb && $(MAKE) --no-print-directory -j3 views || \
-	  { echo "make signoff: the layout or the views failed"; wait $$formal_job; cat build/formal.log; exit 1; }; \
+	$(MAKE) --no-print-directory $(BUILD)/6_final.odb && $(MAKE) --no-print-directory $(ECO_BUILD)/5_2_eco.odb && \
+	  $(MAKE) --no-print-directory -j3 views || \
+	  { echo "make signoff: the layout, the ECO stage or the views failed"; wait $$formal_job; cat build/formal.log; exit 1; }; \
 	rm -f build/signoff-full.log build/signoff-full.status build/eco-checks.log build/eco-checks.status; \
 	{ signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record > build/signoff-full.log 2>&1; \
 	  echo $$? > build/signoff-full.status; } & \
@@ -462,9 +464,10 @@ ECO_SIGNOFF_CONFIG := signoff/fec_slice_$(ECO_NAME).toml
 eco-checks:
 	status=0; \
 	mkdir -p build; \
-	$(MAKE) --no-print-directory $(ECO_BUILD)/6_final.odb && $(MAKE) --no-print-directory -j3 eco-views || \
+	$(MAKE) --no-print-directory $(ECO_BUILD)/6_final.odb && $(MAKE) --no-print-directory eco-views || \
 	  { echo "make eco-checks: the ECO layout or its views failed"; exit 1; }; \
-	FEC_BUILD=$(ECO_BUILD) FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
+	FEC_BUILD=$(ECO_BUILD) FEC_CHECK_DB=6_final FEC_SCAN_DB=$(BUILD)/3_1_scan.odb \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	$(PYTHON_EXE) scripts/scan_shift $(ECO_BUILD)/6_final.v $(ECO_BUILD)/reports/scan_chains.rpt --work $(SCAN_WORK)_$(ECO_NAME) || status=1; \
 	$(PYTHON_EXE) tests/lockstep/run $(ECO_BUILD)/6_final.v --design $(ECO_SOURCE)/design.json --work $(LOCKSTEP_WORK)_$(ECO_NAME) || status=1; \
 	FEC_BUILD=$(ECO_BUILD) FEC_CHECK_DB=6_final FEC_SPEF=$(ECO_BUILD)/6_final_%corner%.spef \
@@ -480,7 +483,8 @@ eco-checks:
 signoff-eco-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff-eco -j $(THREADS) --record > build/signoff-eco.log 2>&1; \
 	status=$$?; cat build/signoff-eco.log; \
-	scripts/read_views --views $(ECO_VIEWS) --work $(VIEWS_READBACK)/$(ECO_NAME) || status=1; \
+	FEC_SIGNOFF_REPORT=build/signoff-eco/report.json \
+	  scripts/read_views --views $(ECO_VIEWS) --work $(VIEWS_READBACK)/$(ECO_NAME) || status=1; \
 	exit $$status
 
 signoff-eco:

@@ -147,12 +147,15 @@ of patches in eco/counter_clear that ``make eco-source`` applies to a copy under
   248 gates and 3 flops, 68 release cells removed, 464 nets routed again, no release cell moved
   (runs/eco_counter_clear.rst).
 
-The ECO stage ran on release 1.3's final database (the release run's build): 256 cells added, 0
-resized or moved, 68 removed, 464 nets routed again with 0 markers and 0 antenna nets in a 31-minute
-detailed route (38 minutes of stage, against 77 minutes for the release's full route), and the
-extracted slack as in release 1.3 (+25.15 ps at SS, +7.40 ps at FF). Its final stage, views, checks
-and sign-off, and a ``make signoff`` that builds release 1.3 and the ECO from a clean checkout, are
-not recorded yet, so release 1.4 is open.
+The ECO ran on release 1.3's final database (a copy of the release run's build): 256 cells added,
+0 resized or moved, 68 removed, 571 nets routed again (464 taken up by the stage, 107 moved by the
+router) with 0 markers and 0 antenna nets in a 31-minute detailed route (38 minutes of stage,
+against 77 minutes for the release's full route). Its sign-off gave SIGNOFF PASS with 29 passed,
+[frozen] and the goals for cells added (at most 300) and nets rerouted (at most 600) among them,
+with setup +25.1 ps at SS, hold +7.4 ps at FF, IR drop 2.24% and 86.948 mW, and every project check
+on its layout passed once two recipe faults were mended (runs/eco_counter_clear.rst). The release
+bars of its sign-off and a ``make signoff`` that builds release 1.3 and the ECO together from a
+clean checkout are not recorded yet, so release 1.4 is open.
 
 Release 1.2
 ===========

@@ -174,3 +174,59 @@ repair's margin also mended one older path below 10 ps. The incremental route di
 access (DRT-1231). The 68 removed cells are the release's old next-value logic of the counter bits
 whose patched cones do not read the kept net, listed in 5_2_eco_removed.rpt and under [frozen]
 except in the ECO's sign-off configuration. IR drop after the ECO is in its sign-off below.
+
+ECO sign-off and checks
+-----------------------
+
+``make eco-checks`` (final stage, views one corner at a time, project checks) ran beside the
+release sign-off, then ``make signoff-eco-run`` ran the ECO's sign-off with --record and the view
+read-back. The sign-off, its main lines::
+
+    PASS  frozen       6 of 6 items passed, 378 s
+            note: placement: frozen.except allows 68 changes
+            note: clock_tree: frozen.except allows 3 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        36 of 36 items passed, 464 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: bench_frame_cycles=67 bench_latency_cycles=280 synth_cells=62415 die_area_um2=28690 core_area_um2=27920 cell_area_um2=11707 wire_length_um=4.4203e+05 power_mw=86.948 period_ns=1 setup_slack_ns=0.025145 hold_slack_ns=0.007403 timed_endpoints=71126 exceptions=6 excepted_endpoints=260 max_delays_ns=1
+    SIGNOFF PASS fec_slice_counter_clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The equivalence check proved all 16,422 registers' next states of the ECO netlist equal to the
+patched synthesis, and the crossing check found the one new crossing (qualified,
+crossing.snapshot_clear) and no unlisted one. The frozen figures are cells_added 256 (goal at most
+300), cells_removed 68, cells_resized 0, cells_moved 0 and nets_rerouted 571 (goal at most 600): the
+router moved 107 nets beyond the 464 whose wires the stage took up.
+
+=====================================  =====================  ==================================
+Figure                                 Release 1.3            ECO on release 1.3
+=====================================  =====================  ==================================
+Setup at SS, extracted                 +25.1 ps               +25.1 ps
+Hold at FF, extracted                  +7.4 ps                +7.4 ps
+Static IR drop                         2.24% VDD, 2.21% VSS   2.24% VDD, 2.21% VSS
+Power at TT, workload                  86.931 mW              86.948 mW
+Wire length                            435,525 um             442,026 um
+Cell area                              11,692 um2             11,707 um2
+Clock-pin slew at TT                   30.7 ps                32.1 ps
+Port skew at SS                        44.4 ps                44.4 ps
+SLVT share                             9.6%                   9.7%
+=====================================  =====================  ==================================
+
+The project checks on the ECO layout: scan shift 16 of 16 chains (chain 3 of 1,089 flops, chain 15
+of 114), lockstep of the patched RTL against the ECO netlist 3 of 3 seeds with 0 mismatches,
+insertion at both corners as in release 1.3 (port registers 304.6 to 311.1 ps at SS, 187.3 to
+193.8 ps at FF), no 256x64, four-state reset of the patched RTL, the seven proofs, and the view
+read-back (LEF, netlist and Liberty at three corners; every interface within 1.6 ps of optimism).
+
+Two checks failed on the way, each on the recipe, not on the layout. The floorplan check read the
+starting utilization from a scan-stage database that an ECO build does not have, and stopped; it
+now takes the release's (FEC_SCAN_DB), and run again on the ECO layout it passed (16,422 scan
+flops, 16 chains of 1,087 to 1,089 flops on clk and 114 on reg_clk). The view read-back compared the
+ECO netlist's slack with the release's sign-off report, which in the working build folder was still
+that of a release 1.2 sign-off (+23.87 ps at SS), and failed on 1.28 ps; it now reads the ECO's report (FEC_SIGNOFF_REPORT), and run again it passed.
+
+Not done: ``make signoff`` from a clean checkout that builds release 1.3 and this ECO together,
+which release 1.4 needs; the ECO's stages here ran on a copy of the release run's build. The copy
+first carried the synthesis stamp of the release clone, whose digest names the clone's absolute
+path, so make started to redo the synthesis; it was stopped at once, and the stamp, now written with
+the working folder's path, was given a date before the synthesized netlist's.

@@ -14,3 +14,18 @@ fec_slice,setup_slack_ns,0.025145
 fec_slice,synth_cells,62948
 fec_slice,timed_endpoints,71114
 fec_slice,wire_length_um,435525
+fec_slice_counter_clear,bench_frame_cycles,67
+fec_slice_counter_clear,bench_latency_cycles,280
+fec_slice_counter_clear,cell_area_um2,11707
+fec_slice_counter_clear,core_area_um2,27919.8
+fec_slice_counter_clear,die_area_um2,28689.8
+fec_slice_counter_clear,excepted_endpoints,260
+fec_slice_counter_clear,exceptions,6
+fec_slice_counter_clear,hold_slack_ns,0.007403
+fec_slice_counter_clear,max_delays_ns,1
+fec_slice_counter_clear,period_ns,1
+fec_slice_counter_clear,power_mw,86.948
+fec_slice_counter_clear,setup_slack_ns,0.025145
+fec_slice_counter_clear,synth_cells,62415
+fec_slice_counter_clear,timed_endpoints,71126
+fec_slice_counter_clear,wire_length_um,442026

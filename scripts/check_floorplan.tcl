@@ -50,9 +50,14 @@ proc utilization {chip_block} {
 set aspect [expr {$die_width / $die_height}]
 verdict outline [expr {$aspect >= 1.9 && $aspect <= 2.1}] [format "%.2f x %.2f um, %.2f:1, long side west to east" $die_width $die_height $aspect]
 
-# utilization at the start of placement and now
+# utilization at the start of placement and now; an ECO's build starts from the release's final
+# database and reads the release's scan-stage database here
+set scan_file $build_dir/3_1_scan.odb
+if {[info exists ::env(FEC_SCAN_DB)]} {
+  set scan_file $::env(FEC_SCAN_DB)
+}
 set scan_db [odb::dbDatabase_create]
-odb::read_db $scan_db $build_dir/3_1_scan.odb
+odb::read_db $scan_db $scan_file
 set start [utilization [[$scan_db getChip] getBlock]]
 verdict starting_utilization [expr {$start >= 48.5 && $start <= 51.5}] [format "%.1f%% of the core after scan insertion (target 50%%)" $start]
 set now [utilization $block]

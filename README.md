@@ -57,10 +57,10 @@ typical-only SRAM view) and the port registers (4.6 ps above the floor at SS). d
 them all, with the history of the releases.
 
 Release 1.4, the counter clear (SNAPSHOT bit 0) as an ECO on release 1.3's layout, is open: its
-specification, review, patches, bench case and proofs are in place and pass, and its ECO stage on
-release 1.3's final database added 256 cells and routed 464 nets again with 0 markers, leaving the
-extracted slack as it was. Its sign-off, and a make signoff that builds both levels from a clean
-checkout, are not recorded yet (doc/release.rst, section Main branch).
+specification, review, patches, bench case and proofs are in place and pass, and on a copy of the
+release run's build its ECO added 256 cells, routed 571 nets again and gave SIGNOFF PASS (29) with
+[frozen] passing and the slack unchanged. A make signoff that builds both levels from a clean
+checkout is not recorded yet (doc/release.rst, section Main branch; runs/eco_counter_clear.rst).
 
 ## Use
 
