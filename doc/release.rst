@@ -153,9 +153,14 @@ router) with 0 markers and 0 antenna nets in a 31-minute detailed route (38 minu
 against 77 minutes for the release's full route). Its sign-off gave SIGNOFF PASS with 29 passed,
 [frozen] and the goals for cells added (at most 300) and nets rerouted (at most 600) among them,
 with setup +25.1 ps at SS, hold +7.4 ps at FF, IR drop 2.24% and 86.948 mW, and every project check
-on its layout passed once two recipe faults were mended (runs/eco_counter_clear.rst). The release
-bars of its sign-off and a ``make signoff`` that builds release 1.3 and the ECO together from a
-clean checkout are not recorded yet, so release 1.4 is open.
+on its layout passed once two recipe faults were mended (runs/eco_counter_clear.rst). Under the
+release bars its sign-off gave SIGNOFF PASS with 30 passed. A ``make signoff`` that builds release
+1.3 and the ECO together from a clean checkout is not recorded yet, so release 1.4 is open.
+
+CI now also runs the design and bench checks of the patched copy and its proofs, about 50 seconds
+more. .ci/run with an empty HOME on a clean clone took 1,135 seconds at e9b512f and 1,286 seconds at
+bd5d298, both with layout or sign-off jobs on the machine; it was not measured on an idle machine
+since the 757 seconds at 270d1de.
 
 Release 1.2
 ===========

@@ -225,6 +225,10 @@ flops, 16 chains of 1,087 to 1,089 flops on clk and 114 on reg_clk). The view re
 ECO netlist's slack with the release's sign-off report, which in the working build folder was still
 that of a release 1.2 sign-off (+23.87 ps at SS), and failed on 1.28 ps; it now reads the ECO's report (FEC_SIGNOFF_REPORT), and run again it passed.
 
+``signoff run signoff/fec_slice_counter_clear.toml --release`` on the same build (03:21 to 03:46,
+beside a CI run) gave ``SIGNOFF PASS fec_slice_counter_clear: 30 passed``, with goals 7 of 7 and
+record 17 of 17 against the figures that the sign-off above had written to runs/signoff.csv.
+
 Not done: ``make signoff`` from a clean checkout that builds release 1.3 and this ECO together,
 which release 1.4 needs; the ECO's stages here ran on a copy of the release run's build. The copy
 first carried the synthesis stamp of the release clone, whose digest names the clone's absolute

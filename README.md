@@ -46,10 +46,10 @@ on its build (runs/release_1_3.rst).
 ## Status
 
 **The block is signed off.** Release 1.3 (fdf5fcc) gave SIGNOFF PASS with 28 passed in `make
-signoff` and SIGNOFF PASS with 29 passed under the release bars, with every project check passing. Against release
-1.2 its ECO stage routes only the nets that it changes (78 nets, 25 minutes instead of 63), and its
-Liberty views time like the netlist, within 1.6 ps at every interface (runs/eco_incremental.rst,
-runs/views_readback.rst). The RTL is frozen at 13f30da, and the outline with it. signoff/pending is
+signoff` and SIGNOFF PASS with 29 passed under the release bars, with every project check passing.
+Against release 1.2 its ECO stage routes only the nets that it changes (78 nets, 25 minutes instead
+of 63), and its Liberty views time like the netlist, within 1.6 ps at every interface
+(runs/eco_incremental.rst, runs/views_readback.rst). The RTL is frozen at 13f30da, and the outline with it. signoff/pending is
 empty. The one open item is the cell count, about 26% above the 50,000 of the requirements, because
 the plan's estimate was wrong (no function was cut, runs/synthesis_size.rst). The main weaknesses
 are thin margins in IR drop (0.26%, M9 straps as ideal sources), hold at FF (+7.4 ps,
@@ -58,8 +58,8 @@ them all, with the history of the releases.
 
 Release 1.4, the counter clear (SNAPSHOT bit 0) as an ECO on release 1.3's layout, is open: its
 specification, review, patches, bench case and proofs are in place and pass, and on a copy of the
-release run's build its ECO added 256 cells, routed 571 nets again and gave SIGNOFF PASS (29) with
-[frozen] passing and the slack unchanged. A make signoff that builds both levels from a clean
+release run's build its ECO added 256 cells, routed 571 nets again and gave SIGNOFF PASS (29, and
+30 under the release bars) with [frozen] passing and the slack unchanged. A make signoff that builds both levels from a clean
 checkout is not recorded yet (doc/release.rst, section Main branch; runs/eco_counter_clear.rst).
 
 ## Use
