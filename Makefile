@@ -15,7 +15,7 @@ PLATFORM_DIR := $(CURDIR)/build/platform/asap7
 PLATFORM_DIGEST := $(PLATFORM_DIR)/.source_digest
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: all setup synth synth-report check-constraints check-constraints-fails check-256x64-fails \
+.PHONY: all layout-picture setup synth synth-report check-constraints check-constraints-fails check-256x64-fails \
         floorplan macros pins pdn scan place cts route eco final global-place check-floorplan check-insertion \
         views signoff ci clean-synth FORCE
 
@@ -285,6 +285,12 @@ views-readback:
 # pin order of the final database, written into the integration notes' table
 pin-order:
 	$(OPENROAD) -exit -no_splash scripts/pin_order.tcl
+
+# doc/layout.png from the ECO's final database, its new cells drawn over the release's
+layout-picture:
+	FEC_BUILD=$(ECO_BUILD) FEC_CHECK_DB=6_final FEC_PICTURE_START=$(BUILD)/6_final.odb \
+	  FEC_PICTURE_DATA=$(ECO_BUILD)/picture.tsv $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_BUILD)/picture.tsv doc/layout.png
 
 # a LEF with pay_valid moved to the west edge, a slow Liberty whose time unit reads 10 ps,
 # a slow SPEF whose capacitance unit reads 2 pF and the view writer's own slow Liberty

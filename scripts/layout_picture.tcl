@@ -5,6 +5,19 @@ set out [expr {[info exists ::env(FEC_PICTURE_DATA)] ? $::env(FEC_PICTURE_DATA) 
 
 read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
+
+# cells that a start database lacks are drawn as new (an ECO on that database)
+set start_cells {}
+if {[info exists ::env(FEC_PICTURE_START)]} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(FEC_PICTURE_START)
+  foreach inst [[[$start_db getChip] getBlock] getInsts] {
+    dict set start_cells [$inst getName] 1
+  }
+  if {[dict size $start_cells] == 0} {
+    error "layout_picture: no cells in $::env(FEC_PICTURE_START)"
+  }
+}
 set micron [[$block getTech] getDbUnitsPerMicron]
 set stream [open $out w]
 
@@ -40,6 +53,8 @@ foreach inst [$block getInsts] {
     set kind clock
   } elseif {[$master isFiller] || [$master isEndCap] || [string match "TAPCELL*" [$master getName]]} {
     continue
+  } elseif {[dict size $start_cells] > 0 && ![dict exists $start_cells [$inst getName]]} {
+    set kind new
   } else {
     set kind cell
   }
