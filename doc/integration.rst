@@ -9,12 +9,13 @@ on reg_clk and holds 12 SRAM macros. Signals use M1 to M7, and M8 and M9 carry p
 straps as the supply pins. The outline, floorplan and clock plan are given in the fec_slice
 specification, and the ports and registers in the fec_slice interface specification.
 
-Every figure below that comes from a layout is from the release 1.3 run, ``make signoff`` on a clean
-clone of fdf5fcc (RTL 13f30da, die 238.248 x 120.42 um), recorded in runs/release_1_3.rst. Its ECO
-stage routes only the nets that it changes, so its layout differs from that of releases 1.1 and 1.2
-in 78 nets and 39 cells, and its power, IR drop and cell figures equal theirs. The sign-off gave
-SIGNOFF PASS; the README lists what is still open outside the sign-off. Release 1.4 adds the
-counter clear to this layout as an ECO, described in doc/release.rst.
+Release 1.4 is the layout of release 1.3 (RTL 13f30da, die 238.248 x 120.42 um) with the counter
+clear added by an ECO: 256 cells added and 68 removed around the counters and the register port,
+no other cell moved, and 571 nets routed again. Every figure below that comes from a layout is from
+the release 1.4 run, ``make signoff`` on a clean clone of 7246bb2 (runs/release_1_4.rst), and
+belongs to the ECO layout unless it names release 1.3. Both layouts gave SIGNOFF PASS; the README
+lists what is still open outside the sign-off. The hand-off views of release 1.4 are those of the
+ECO layout (``make eco-views``, under build/counter_clear/views).
 
 
 Hand-off views
@@ -63,10 +64,10 @@ release views gave:
 * The LEF places every signal pin on its edge in the order of doc/pin_order.csv, obstructs M1 to M7
   only, and gives VDD and VSS as pins on M8 (11 each) and M9 (22 each).
 * The netlist with its SPEF and the functional SDC view of the same corner gives the sign-off's
-  worst setup and hold at SS and FF within 0.3 ps (FF hold +7.40 ps against +7.40 ps, FF setup
-  +316.83 ps against +317.13 ps).
+  worst setup and hold at SS and FF within 0.01 ps (SS setup +25.15 ps, FF hold +7.40 ps, FF setup
+  +316.94 ps).
 * The Liberty views, timed as described in Timing with the Liberty views below, give every
-  interface the netlist's slack within 1.6 ps of optimism at SS, TT and FF, in setup and in hold.
+  interface the netlist's slack within 1.5 ps of optimism at SS, TT and FF, in setup and in hold.
   The read-back fails where a view is more than 2 ps optimistic.
 
 The run record of the view read-back gives the figures and the failing inputs that each check was
@@ -147,21 +148,22 @@ at least 20 ps, so new payload data must not reach our pins until 50 + 10 - 20 =
 mean arrival. On the input side the same window means that the equalizer's symbol data must not
 change until our mean arrival, which the minimum input delay of 0 expresses.
 
-The worst port slack on the release netlist with its SPEF and the committed constraints, as the
-view read-back measured it, is:
+The worst port slack on the release 1.4 netlist with its SPEF and the committed constraints, as the
+view read-back measured it (its netlist timing, with the kit's BUFx4 at every input and 10 fF at
+every output), is:
 
 =================  ================  ===============
 Interface          Setup at SS (ps)  Hold at FF (ps)
 =================  ================  ===============
-Symbol input       372.0             11.9
-Payload            224.8             42.9
-Payload ready      125.1             16.1
-Register port in   5,631.9           18.5
-Register port out  4,567.3           50.6
-Scan in, clk       339.6             15.7
-Scan out, clk      272.5             53.5
-Scan in, reg_clk   5,643.5           31.9
-Scan out, reg_clk  4,638.0           63.3
+Symbol input       372.5             12.0
+Payload            222.9             43.5
+Payload ready      124.5             15.6
+Register port in   5,628.5           17.4
+Register port out  4,558.2           50.3
+Scan in, clk       334.8             16.3
+Scan out, clk      272.5             56.1
+Scan in, reg_clk   5,642.9           31.7
+Scan out, reg_clk  4,641.7           60.7
 =================  ================  ===============
 
 pay_status[3] and reg_rdata[24] are constant 0, and reg_wdata[31:22], [15:14] and [7:6] are not read,
@@ -193,14 +195,16 @@ late arrival for every setup check and its early arrival for every hold check, a
 the outputs alike. A chip-level check that reproduces the block's budgets gives the outside clocks
 these arrivals as source latency, with early and late swapped on the clock that captures at the
 outputs, since a capture clock takes its early latency for setup. The figures are those of the
-release 1.3 layout (release 1.3 run):
+release 1.4 layout (release 1.4 run). The reg_clk figures are 1.4 to 2.1 ps later than release
+1.3's (69.2 and 83.2 ps at SS), after the ECO added the clear bit's flop to the reg_clk tree, and
+the clk figures moved by at most 0.2 ps.
 
 =======  ===============  ==============  ===================  ==================  ===============
 Corner   clk early (ps)   clk late (ps)   reg_clk early (ps)   reg_clk late (ps)   clk mean (ps)
 =======  ===============  ==============  ===================  ==================  ===============
-SS       246.9            286.5           69.2                 83.2                266.7
-TT       189.4            218.9           52.3                 62.2                204.2
-FF       155.7            180.0           42.5                 50.2                167.9
+SS       246.9            286.7           71.2                 85.3                266.8
+TT       189.5            218.9           53.7                 63.7                204.2
+FF       155.9            179.9           44.0                 52.0                167.9
 =======  ===============  ==============  ===================  ==================  ===============
 
 Once the equalizer and the deframer are placed, their own registers' clocks take the place of
@@ -209,20 +213,20 @@ these figures.
 Timed so, in OpenSTA with the kit's BUFx4 at every input and 10 fF at every output, each view gives
 each interface the slack of the netlist with its SPEF and the SDC view of the same corner to within
 the figures below (view slack minus netlist slack in ps, a positive figure being optimistic), from
-the read-back of the views in the release 1.3 run (runs/release_1_3.rst):
+the read-back of the ECO layout's views in the release 1.4 run (runs/release_1_4.rst):
 
 ===================  =========  ========  =========  ========  =========  ========
 Interface            SS setup   SS hold   TT setup   TT hold   FF setup   FF hold
 ===================  =========  ========  =========  ========  =========  ========
-Symbol input         +1.3       +0.2      +0.8       +0.2      +0.5       -0.1
-Payload ready        +1.5       +0.0      +0.8       +0.1      +0.8       -0.1
-Payload              +0.2       -0.9      +0.4       -4.2      +0.7       -5.9
-Register port in     +0.7       +0.1      +0.6       +0.2      +0.4       +0.0
+Symbol input         +1.2       +0.2      +0.8       +0.2      +0.5       -0.1
+Payload ready        +1.4       +0.1      +0.8       +0.1      +0.8       -0.1
+Payload              +0.2       -0.9      +0.5       -4.2      +0.7       -5.9
+Register port in     +0.9       +0.1      +0.7       +0.1      +0.5       -0.1
 Register port out    +0.0       -0.1      +1.0       -0.5      +1.5       -0.8
-Scan in, clk         +1.6       +0.1      +0.9       +0.1      +0.8       -0.2
-Scan out, clk        -0.4       +0.8      +0.5       +0.1      +1.0       -0.5
-Scan in, reg_clk     +0.7       +0.1      +0.4       +0.2      +0.3       +0.0
-Scan out, reg_clk    -0.1       +0.3      +0.7       -0.4      +1.0       -0.8
+Scan in, clk         +1.5       +0.1      +0.9       +0.1      +0.8       -0.1
+Scan out, clk        -0.3       +0.8      +0.5       +0.1      +1.0       -0.5
+Scan in, reg_clk     +0.7       +0.1      +0.3       +0.1      +0.4       -0.1
+Scan out, reg_clk    -0.1       +0.3      +0.7       -0.3      +1.0       -0.7
 ===================  =========  ========  =========  ========  =========  ========
 
 The views are fit for timing the chip's paths into and out of the block at the block's corners,
@@ -246,7 +250,7 @@ corner. The equalizer and the deframer must be built to the same window.
 The specification leaves the fast-corner window to integration. This block's tree gives a fast to
 slow ratio of 0.607 at the port registers, so the window at FF is 182 to 213 ps, and the project's
 insertion check holds the port registers to both windows. The table holds the figures of the release
-run, remeasured by that check on every new layout.
+1.4 run, remeasured by that check on every new layout; they equal release 1.3's.
 
 =====================================  ==========================  ==================
 Sinks (release run)                    Mean insertion (ps)         Target (ps)
@@ -306,12 +310,16 @@ in tree-leaf order once the clock tree stands, with both ends near the south pin
 =========  =======  ====================================  ====================================
 Chains     Clock    Flops                                 Ports
 =========  =======  ====================================  ====================================
-0 to 14    clk      1,087 each, 1,088 in chain 7          scan_in[0:14], scan_out[0:14]
-15         reg_clk  113                                   scan_in[15], scan_out[15]
+0 to 14    clk      1,087 each, 1,088 in chain 7 and      scan_in[0:14], scan_out[0:14]
+                    1,089 in chain 3
+15         reg_clk  114                                   scan_in[15], scan_out[15]
 =========  =======  ====================================  ====================================
 
 The scan flops have only an inverted output, so a chain of odd length delivers its pattern
-inverted: every chain but chain 7. scan_en drives the scan enable of every flop and clock gate, and all gated clocks run in
+inverted: every chain but chains 7 and 15. The counter clear's ECO put two flops into chain 3 and
+one into chain 15, so chain 15 no longer inverts as it did in releases 1.0 to 1.3.
+
+scan_en drives the scan enable of every flop and clock gate, and all gated clocks run in
 shift. In functional mode scan_en must be held at 0, and the views time it as a constant. Shift
 runs both clocks at 10 ns. There scan_en and scan_in[0] to scan_in[14] must arrive within 4.0 ns of
 the mean clk arrival and scan_in[15] within 4.0 ns of the mean reg_clk arrival, with a minimum
@@ -322,7 +330,7 @@ Power and IR drop
 =================
 
 The power comes from the workload run of the testbench (functional mode, typical corner, 0.70 V)
-on the release 1.3 layout. Both rails carry the same current.
+on the release 1.4 layout. Both rails carry the same current.
 
 =====  ==========  =============  ==================  ===========================================
 Rail   Power (mW)  Current (mA)   Static IR drop      Worst point
@@ -331,7 +339,7 @@ VDD    86.9        124            15.7 mV, 2.24%      64x28 macro symbols.macros
 VSS    86.9        124            15.5 mV, 2.21%      64x28 macro symbols.macros[0], (111.8, 53.5) um
 =====  ==========  =============  ==================  ===========================================
 
-Of the 86.9 mW, the SRAM macros take 57.6 mW, the clock network 10.0 mW, the registers 11.1 mW and
+Of the 86.9 mW, the SRAM macros take 57.6 mW, the clock network 10.1 mW, the registers 11.1 mW and
 the combinational cells 8.2 mW. Leakage is 1.7 mW of the total. The limit is 2.5% per rail.
 
 The IR analysis fed each supply from all 22 of its M9 straps as ideal sources, not from bumps. The
@@ -374,9 +382,9 @@ These figures are estimates:
 
 * Timing through the SRAMs, whose views are typical only and carry a 10% derate at every corner.
   The worst hold at FF of the second run (+9.5 ps, flow 98795c3) ended on the data pin of a 64x28
-  macro and was such an estimate, and so is the release 1.3 run's worst hold (+7.4 ps, from
+  macro and was such an estimate, and so is the release 1.4 run's worst hold (+7.4 ps, from
   deinterleave.bank_3.address[0] to the address pin of a 128x64 macro). Its worst hold at a port
-  (+11.8 ps, the symbol input, from the view read-back's netlist timing) touches no macro.
+  (+12.0 ps, the symbol input, from the view read-back's netlist timing) touches no macro.
 * SRAM power, and with it the total power and the IR drop. The macros have no characterized power,
   and the 57.6 mW is their kit model's figure plus the 21.0 mW that the fec_slice specification,
   section Memories, states.

@@ -1,21 +1,154 @@
 =====================
-fec_slice release 1.3
+fec_slice release 1.4
 =====================
 
-Release 1.3 of fec_slice is commit fdf5fcc. It holds the full-size block (LDPC_UNITS = 4) on ASAP7
-at 1.0 GHz: the RTL frozen at 13f30da, the SRAM macro models, the reference model, the testbench
-with its cases, the constraints of the functional and shift modes, the flow from synthesis to the
-final GDS with its ECO stage, the setup script flow/setup_platform.py, the project's checks, and
-the documents (the fec_slice specification, the interface specification, the integration notes
-and doc/pin_order.csv). The hand-off views (GDS, LEF, Liberty at SS, TT and FF with a min library
-for each, the final netlist, SPEF, and the SDC of each mode and corner) are built by ``make views``
-from the final database and are not committed.
+Release 1.4 of fec_slice is commit 7246bb2. It is release 1.3's layout with one functional change
+made after release: bit 0 of a SNAPSHOT write clears the eight counters at the copy (fec_slice
+interface specification, sections Register map, Counters and Requests that meet). The change is an
+ECO on release 1.3's final database, so the release's RTL, bench, model, constraints and stages
+stay as they are and ``make`` still rebuilds release 1.3 byte for byte. The RTL, bench and model
+changes are patches in eco/counter_clear that ``make eco-source`` applies to a copy under build/,
+and the ECO stage (eco/functional_eco.tcl) copies the changed logic into the release database,
+places only the new cells and routes only the nets that change. The hand-off views of the ECO
+layout are built by ``make eco-views`` and are not committed.
 
-The block is signed off: the sign-off gives SIGNOFF PASS, and SIGNOFF PASS under the release
-bars, and every project check of ``make signoff`` passes, among them the proofs that the mutant
-survivors of both draws cannot show at the ports and the read-back of every view.
+The block is signed off: both levels, release 1.3 (signoff/fec_slice.toml) and the ECO
+(signoff/fec_slice_counter_clear.toml, with a [frozen] table on release 1.3's final database), give
+SIGNOFF PASS and SIGNOFF PASS under the release bars, and every project check of ``make signoff``
+passes on both layouts.
 
-Against release 1.2 (190280e), release 1.3 changes:
+Against release 1.3 (fdf5fcc), release 1.4 changes:
+
+* SNAPSHOT bit 0 copies and clears the counters at one core clock edge; an event at that edge is
+  counted in the cleared counter. The clear bit is held in the register domain with the snapshot
+  request and read by the core when the request has come through its synchronizer (fec_slice
+  specification, sections Resets and Clocks and modes). A write with bit 0 at 0 behaves as in
+  release 1.3. Design review rows C1 to C12 give the findings of the case-by-case review before the
+  patch and the test or run that covers each.
+* 256 cells are added (3 flops, 248 gates copied from the patched synthesis and 5 hold
+  buffers), 68 cells of the old next-value logic are removed, no release cell is moved or resized,
+  and 571 nets are routed again (464 taken up by the stage, 107 moved by the router). The new flops
+  join scan chains 3 and 15, which hold 1,089 and 114 flops, so chain 15 no longer inverts its
+  pattern.
+* The bench has a counter clear case written from the specification (``+test=counter_clear``),
+  which fails on release 1.3's RTL, and seven proofs cover the counters at the clear and the
+  crossing of the clear bit (``make formal-eco``).
+* doc/layout.png shows the ECO layout with its new cells in green.
+
+Timing, IR drop, power and the port insertion are those of release 1.3 within rounding. A driver
+written for releases 1.0 to 1.3 that puts other data on a SNAPSHOT write must write bit 0 as 0, or
+it clears the counters at every snapshot (fec_slice integration notes, section Resets).
+
+Release run
+===========
+
+A clean clone of 7246bb2, with an empty build folder, was built with ``make signoff`` on an idle
+machine of 15 cores, and then judged with ``signoff run signoff/fec_slice.toml --release`` and
+``signoff run signoff/fec_slice_counter_clear.toml --release`` (runs/release_1_4.rst). The route
+and release ECO stages ran at 12 threads, the counter clear's ECO stage at 6 and the rest at 8.
+``make signoff`` took 4 hours 5 minutes (04:08 to 08:13) and ended with exit 0. The ECO's
+sign-off starts once the release's sign-off has written runs/signoff.csv and the ECO's views and
+checks have ended; the ECO's views, written one corner at a time (27 minutes), are the longest
+part of that wait, and writing them side by side as the release's are would save about 18 minutes.
+That change was not made for this run.
+
+=========================================  ==================================================
+Run                                        Verdict
+=========================================  ==================================================
+release sign-off in ``make signoff``       SIGNOFF PASS, 28 passed
+ECO sign-off in ``make signoff``           SIGNOFF PASS, 29 passed, frozen and goals among them
+release sign-off, release bars             SIGNOFF PASS, 29 passed
+ECO sign-off, release bars                 SIGNOFF PASS, 30 passed
+project checks, release layout             every check passes, formal 52 of 52
+project checks, ECO layout                 every check passes, formal 7 of 7
+=========================================  ==================================================
+
+==========================================  ========  ==========================================
+Stage                                       Minutes   Note
+==========================================  ========  ==========================================
+synthesis                                   2
+floorplan, macros, pins, grid, scan         2
+placement                                   13
+clock tree and repair                       9
+route                                       79        0 markers
+release ECO stage                           20        78 nets routed again, 0 markers
+final, GDS                                  5         release 1.3's final database, byte for byte
+counter clear synthesis and cones           2
+counter clear ECO stage                     32        detailed route 27 minutes, 0 markers
+release views, three corners side by side   10
+release sign-off and checks                 24        sign-off 19 minutes, view read-back 4;
+                                                      beside them the ECO's final stage, views
+                                                      one corner at a time and checks, which
+                                                      ended at 07:45
+ECO sign-off and view read-back             29        from 07:45, once the ECO's checks had
+                                                      ended; sign-off 24 minutes, read-back 4
+==========================================  ========  ==========================================
+
+CI (.ci/run with an empty HOME on a clean clone of 06896f2, which adds only the layout picture's
+generator to 7246bb2) passed in 1,477 seconds, with the ECO's sign-off under the release bars on
+the machine for its first 13 minutes. It runs the design and bench checks of the patched copy and
+its proofs beside the release's function checks, synthesis, global placement and early sign-off.
+It was 1,142 seconds at 7246bb2's landing and 757 seconds on an idle machine at 270d1de, before
+the counter clear's checks were added; the 20-minute aim was not met in this run.
+
+Results
+=======
+
+==================================  ======================  ===================================
+Figure                              Specification           Release 1.4 run (ECO layout)
+==================================  ======================  ===================================
+Frame interval, frame latency       67 cycles, 280 cycles   67, 280 on every frame
+Setup at SS, extracted              no violation            +25.1 ps (release 1.3: +25.1)
+Hold at FF, extracted               no violation            +7.4 ps (SRAM address pin, an
+                                                            estimate)
+Clock-pin slew at TT                at most 60 ps           32.1 ps (release 1.3: 30.7)
+Port-register insertion             300 to 350 ps at SS     304.6 to 311.1 ps at SS, 187.3 to
+                                                            193.8 ps at FF (window 182 to 213 ps)
+Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS
+Power at TT, workload               estimate                86.9 mW (86.948 against 86.931)
+Die                                 28,680 to 28,700 um2    238.25 x 120.42 um, 28,690 um2
+Cells after synthesis               about 50,000            62,415 (patched synthesis, sign-off
+                                                            count), 69,334 placed, 12 macros
+ECO size                            cells_added at most     256 added, 68 removed, 0 moved,
+                                    300, nets_rerouted at   571 nets rerouted
+                                    most 600 (own goals)
+DRC, LVS, routing                   clean                   pass, 0 router markers
+SLVT share                          at most 28%             9.7%
+Scan                                16 chains               16 of 16 shift
+Liberty views against the netlist   at most 2 ps optimism   1.5 ps at most, pessimism up to 5.9 ps
+==================================  ======================  ===================================
+
+Open items
+==========
+
+* The cell count is 26% above the 50,000 of the requirements. The plan's estimate was wrong, and no
+  function was cut (runs/synthesis_size.rst).
+* Nothing is pending in either sign-off (signoff/pending is empty).
+
+Known weaknesses
+================
+
+The weaknesses of release 1.3 below stand for the ECO layout, with these added:
+
+* The bench cannot reach saturation of the seven counters other than LDPC_CORRECTED (1.5 to 4.4
+  million cycles each), and two wrong designs behave alike at the ports: a clear bit that a
+  register reset does not return to 0 (the crossing proof catches it) and a clear bit loaded by a
+  write acknowledged at once during a core reset.
+* The free-clock proof of the clear bit's crossing needs a register reset of at least one reg_clk
+  edge, three clk edges and two reg_clk edges, and metastability is not modelled.
+* eco/cones.py finds the changed cones by signatures on random patterns, which is no proof. The
+  sign-off's equivalence check of the ECO netlist against the patched synthesis is the proof, and
+  it passes. The tool has no test of its own, since tests of build scripts are outside the
+  project's scope, and its message for a register without partner cannot be reached (an unmatched
+  register counts as added).
+* The ECO's detailed route lifts the tree's double-spacing rule from the routed clock nets, as the
+  release's ECO stage does.
+
+Release 1.3
+===========
+
+Release 1.3 of fec_slice is commit fdf5fcc, the layout that release 1.4 starts from. Against
+release 1.2 (190280e) it changes:
 
 * The ECO stage routes only the nets that it changes. The incremental route had stopped on pin
   access (DRT-1231); read back, the routed clock nets' pin shapes break the tree's double-spacing
@@ -34,8 +167,8 @@ Against release 1.2 (190280e), release 1.3 changes:
 The layout differs from release 1.2's in the wires of those 78 nets; no cell moved. The RTL, the
 constraints and the sign-off configuration are the same.
 
-Release run
-===========
+Release 1.3 run
+---------------
 
 A clean clone of fdf5fcc, with an empty build folder, was built with ``make signoff`` and then
 judged with ``signoff run signoff/fec_slice.toml --release`` (runs/release_1_3.rst). The route and
@@ -64,8 +197,8 @@ views, three corners side by side           10
 sign-off and project checks                 26        sign-off 21 minutes beside the checks
 ==========================================  ========  ==========================================
 
-Results
-=======
+Release 1.3 results
+-------------------
 
 ==================================  ======================  ===================================
 Figure                              Specification           Release 1.3 run
@@ -90,15 +223,8 @@ Scan                                16 chains               16 of 16 shift
 Liberty views against the netlist   at most 2 ps optimism   1.6 ps at most, pessimism up to 5.9 ps
 ==================================  ======================  ===================================
 
-Open items
-==========
-
-* The cell count is 26% above the 50,000 of the requirements. The plan's estimate was wrong, and no
-  function was cut (runs/synthesis_size.rst).
-* Nothing is pending in the sign-off (signoff/pending is empty).
-
-Known weaknesses
-================
+Release 1.3 weaknesses
+----------------------
 
 * IR drop has 0.26% of margin, and was analysed with every M9 strap as an ideal source, not from
   the chip's bumps.
@@ -123,44 +249,6 @@ Known weaknesses
 * The functional hold buffers gather on the deinterleaver's SRAM inputs and on the LDPC extrinsic
   delay lines and check-node layers. Keeping each shift chain on one gate copy cut them, but that
   layout missed setup and was not adopted (runs/hold_buffers.rst).
-
-Main branch
-===========
-
-The main branch holds release 1.3 and the counter clear of release 1.4, built as a change after
-release on release 1.3's final database. The release's own files (rtl/, tb/, model/, tests/,
-flow/) and stages stay as they are, so ``make`` still rebuilds release 1.3, and the change is a set
-of patches in eco/counter_clear that ``make eco-source`` applies to a copy under build/.
-
-* The specification came first: SNAPSHOT bit 0 clears the counters at the copy (fec_slice
-  interface specification, sections Register map, Counters and Requests that meet), and the clear
-  bit crosses to the core as a qualified crossing loaded like the thresholds (fec_slice
-  specification, sections Resets and Clocks and modes). Before the patch was written the change was
-  worked through case by case; design review rows C1 to C12 give the findings and the tests that
-  cover them.
-* The RTL patch adds three flops and a select per counter bit. The bench case
-  (``+test=counter_clear``) was written from the specification; it fails on the release RTL and
-  passes on the patched RTL with the 11 release runs. Seven proofs (``make formal-eco``) cover the
-  counters' next state at the clear and the crossing of the clear bit with both clocks free.
-* The ECO stage (eco/functional_eco.tcl, eco/cones.py) copies only the cones that differ,
-  found by signatures on random patterns, and reuses the release's nets with equal signatures:
-  248 gates and 3 flops, 68 release cells removed, 464 nets routed again, no release cell moved
-  (runs/eco_counter_clear.rst).
-
-The ECO ran on release 1.3's final database (a copy of the release run's build): 256 cells added,
-0 resized or moved, 68 removed, 571 nets routed again (464 taken up by the stage, 107 moved by the
-router) with 0 markers and 0 antenna nets in a 31-minute detailed route (38 minutes of stage,
-against 77 minutes for the release's full route). Its sign-off gave SIGNOFF PASS with 29 passed,
-[frozen] and the goals for cells added (at most 300) and nets rerouted (at most 600) among them,
-with setup +25.1 ps at SS, hold +7.4 ps at FF, IR drop 2.24% and 86.948 mW, and every project check
-on its layout passed once two recipe faults were mended (runs/eco_counter_clear.rst). Under the
-release bars its sign-off gave SIGNOFF PASS with 30 passed. A ``make signoff`` that builds release
-1.3 and the ECO together from a clean checkout is not recorded yet, so release 1.4 is open.
-
-CI now also runs the design and bench checks of the patched copy and its proofs, about 50 seconds
-more. .ci/run with an empty HOME on a clean clone took 1,135 seconds at e9b512f and 1,286 seconds at
-bd5d298, both with layout or sign-off jobs on the machine; it was not measured on an idle machine
-since the 757 seconds at 270d1de.
 
 Release 1.2
 ===========
@@ -337,6 +425,8 @@ flow/, scripts/        synthesis settings, the project's OpenROAD stages, projec
 signoff/               sign-off configuration, locked limits, open items
 doc/                   specification, interface, review table, integration notes, release notes
 runs/                  run table and records
+eco/                   changes after release: patches of RTL, bench and model, their
+                       proofs, and the ECO stage with its cone finder
 =====================  ====================================================================
 
 build/ may be a link to a scratch folder, since every result is rebuilt from the committed files.

@@ -169,8 +169,10 @@ Nets routed                            every net              464 routed again
 Detailed route                         77 minutes (full)      31 minutes at 6 threads
 =====================================  =====================  ==================================
 
-The hold misses of the new flops' scan paths (-21.9 ps at FF, estimated) took one buffer; the hold
-repair's margin also mended one older path below 10 ps. The incremental route did not stop on pin
+The hold misses of the new flops' scan paths (-21.9 ps at FF, estimated) were mended by the hold
+repair, whose margin also mended one older path below 10 ps. Its log reports 2 hold buffers
+inserted, and the layout holds 5 new buffers named hold*, which with the 248 gates and 3 flops
+make the 256 cells added. The incremental route did not stop on pin
 access (DRT-1231). The 68 removed cells are the release's old next-value logic of the counter bits
 whose patched cones do not read the kept net, listed in 5_2_eco_removed.rpt and under [frozen]
 except in the ECO's sign-off configuration. IR drop after the ECO is in its sign-off below.
@@ -229,8 +231,9 @@ that of a release 1.2 sign-off (+23.87 ps at SS), and failed on 1.28 ps; it now 
 beside a CI run) gave ``SIGNOFF PASS fec_slice_counter_clear: 30 passed``, with goals 7 of 7 and
 record 17 of 17 against the figures that the sign-off above had written to runs/signoff.csv.
 
-Not done: ``make signoff`` from a clean checkout that builds release 1.3 and this ECO together,
-which release 1.4 needs; the ECO's stages here ran on a copy of the release run's build. The copy
-first carried the synthesis stamp of the release clone, whose digest names the clone's absolute
-path, so make started to redo the synthesis; it was stopped at once, and the stamp, now written with
-the working folder's path, was given a date before the synthesized netlist's.
+The ECO's stages here ran on a copy of the release run's build. ``make signoff`` from a clean
+checkout of 7246bb2 later built release 1.3 and this ECO together and rebuilt the same ECO database
+(runs/release_1_4.rst). The copy first carried the synthesis stamp of the release clone, whose
+digest names the clone's absolute path, so make started to redo the synthesis; it was stopped at
+once, and the stamp, now written with the working folder's path, was given a date before the
+synthesized netlist's.

@@ -57,5 +57,6 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "release 1.3: make signoff on a clean clone, then the release sign-off", "13f30da, flow fdf5fcc", "GDS, sign-off", "+25.1", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS (make signoff, 28, and release bars, 29); every project check passes, formal 52 of 52; ECO stage 25 minutes", "release_1_3.rst"
    "counter clear ECO on release 1.2's database, to global route", "13f30da with eco/counter_clear, flow e9b512f", "ECO global route", "+23.9 (estimated where changed)", "0", "+10.2 (fast, estimated where changed)", "", "", "255 cells added, 68 removed; equiv, crossings and structure pass", "eco_counter_clear.rst"
    "counter clear ECO on release 1.3's database", "13f30da with eco/counter_clear, flow 8adb812", "GDS, sign-off", "+25.1", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS (29; 30 under the release bars), frozen passing; 256 cells added, 68 removed, 571 nets rerouted, route 31 minutes", "eco_counter_clear.rst"
+   "release 1.4: make signoff on a clean clone (release 1.3 and the counter clear ECO), then both release sign-offs", "13f30da with eco/counter_clear, flow 7246bb2", "GDS, sign-off, both levels", "+25.1", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS for release 1.3 (28; 29 under the release bars) and the ECO (29; 30 under the release bars); every project check passes on both layouts; release 1.3 rebuilt byte for byte; 4 h 5 min", "release_1_4.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.
