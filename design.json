@@ -71,7 +71,8 @@
       "+test=ldpc_limits",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=counter_clear"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,6 +9,19 @@ OP_END = 0
 OP_WRITE = 1
 OP_REGISTER_RESET = 2
 OP_SNAPSHOT = 3
+OP_CLEAR = 4
+
+# data of an OP_CLEAR line: [3:0] round kind, [4] clear bit of the (first) SNAPSHOT write, [5] clear
+# bit of the second write of a pair, [11:8] register reset offset in reg_clk cycles, [23:16]
+# section, [24] sweep round, [25] quiet round (no counter event near any copy)
+ROUND_SNAPSHOT = 0
+ROUND_PAIR = 1
+ROUND_REGISTER_HELD = 2
+ROUND_REGISTER_DROPPED = 3
+ROUND_REGISTER_IDLE = 4
+ROUND_CORE = 5
+ROUND_PROBE = 6
+ROUND_ALIGNED = 7
 
 REGISTER_PERIOD = 10
 WRITE_SETTLE = 100
@@ -137,6 +150,10 @@ class Scenario:
 
     def snapshot(self, cycle):
         self.operations.append(Operation(cycle, OP_SNAPSHOT))
+
+    def clear_round(self, cycle, kind, section, clear=False, second=False, offset=0, sweep=False, quiet=False):
+        data = kind | clear << 4 | second << 5 | offset << 8 | section << 16 | sweep << 24 | quiet << 25
+        self.operations.append(Operation(cycle, OP_CLEAR, 0, data))
 
 
 class Record:

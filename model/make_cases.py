@@ -7,8 +7,11 @@ import time
 
 import bch
 import galois
+import ldpc
 import receiver as rx
 from cases import Scenario, CaseError, SNAPSHOT_SPAN, REGISTER_PERIOD, build, threshold_states, choose_states
+from cases import ROUND_SNAPSHOT, ROUND_PAIR, ROUND_REGISTER_HELD, ROUND_REGISTER_DROPPED, ROUND_REGISTER_IDLE, ROUND_CORE
+from cases import ROUND_PROBE, ROUND_ALIGNED
 from receiver import CUT_VALID, CUT_SOF
 from symbols import DEFAULT, ADDRESS_SLICE, ADDRESS_INNER, ADDRESS_OUTER, pack_pair
 from writer import write_run
@@ -387,6 +390,180 @@ def reset_both():
     return scenario
 
 
+# counter clear: sweep rounds are 35 reg_clk cycles apart, and since 350 mod 67 = 15 the copy
+# walks through all 67 phases of the frame in 67 rounds
+CLEAR_ROUND = 350
+CLEAR_PAIR_ROUND = 410
+CLEAR_QUIET = 380
+CLEAR_STALL_QUIET = 440
+CLEAR_RESUME = 100
+CLEAR_NEXT = 300
+CUT_BEAT = 63
+CUT_SYMBOLS = range(rx.LANES * CUT_BEAT, bch.LENGTH)
+WEAK_SYMBOLS = 6
+HEAVY_FRAMES = 496
+HEAVY_SPACING = 77
+HEAVY_SHIFT = 11
+HEAVY_GROUP = 30
+HEAVY_PROBES = 20
+
+# channel LLRs of a codeword in which three min-sum iterations turn 152 hard decisions, two bits a
+# node (0 to 3 for -7, -1, 1 and 7, node v in bits 2v + 1 and 2v), found by a local search on
+# ldpc.decode; the nodes whose LSB is 0 in the BCH codeword of all-ones information are at 7
+HEAVY_LLRS = 0x0d07c454314b4165594d55b933b8240357515555555556555565585535d3bda055455555555555755d45d575a00d2a6d556557d4555e9575555455560c990205
+
+
+# a codeword whose LSBs under a cut at beat 63 are 1, since the erasures slice to 1, with six weak
+# MSBs of the wrong sign and three LSB errors that BCH corrects, or four that make it fail
+def clear_codeword(tx, rng, k, failing):
+    while True:
+        lsb = bch.encode([rng.randrange(2) for _ in range(bch.INFO)])
+        if all(lsb[j] for j in CUT_SYMBOLS):
+            break
+    msb = ldpc.encode([rng.randrange(2) for _ in range(ldpc.INFO)])
+    tx.codewords[k] = (msb, lsb)
+    inner = [j for j in range(CUT_SYMBOLS[0]) if lsb[j]]
+    weak = rng.sample(inner, WEAK_SYMBOLS)
+    tx.forced[k] = {j: -2 if msb[j] else 2 for j in weak}
+    others = [j for j in range(CUT_SYMBOLS[0]) if j not in weak]
+    while True:
+        errors = sorted(rng.sample(others, 4 if failing else 3))
+        result = bch.decode([int(j in errors) for j in range(bch.LENGTH)])
+        if result.failed if failing else result.roots == errors:
+            break
+    tx.lsb_errors[k] = errors
+
+
+def heavy_codeword(tx, k):
+    lsb = bch.encode([1] * bch.INFO)
+    tx.codewords[k] = (ldpc.encode([0] * ldpc.INFO), lsb)
+    forced = {}
+    for j in range(bch.LENGTH):
+        llr = (-7, -1, 1, 7)[HEAVY_LLRS >> (2 * j) & 3]
+        if lsb[j]:
+            forced[j] = {-7: 16, -1: 2, 1: -2, 7: -16}[llr]
+        elif abs(llr) == 7:
+            forced[j] = 48 if llr < 0 else -48
+        else:
+            raise CaseError("counter_clear: weak LLR on an outer symbol")
+    tx.forced[k] = forced
+
+
+def counter_clear():
+    scenario = Scenario("counter_clear", 12, 2.0)
+    rng = random.Random("counter_clear:codewords")
+    frames = []
+    rounds = []
+
+    def traffic(start, count, design, cut=True, spacing=SPACING):
+        for i in range(count):
+            frames.append((start + spacing * i, design, cut))
+        return start + spacing * (count - 1)
+
+    def until(start, end):
+        return (end - start) // SPACING + 1
+
+    # sustained traffic with the output flowing: each frame is cut at its last beat and followed
+    # by an ignored sof, and each codeword has BCH corrections and LDPC corrections
+    sweep = FIRST_SOF + 34 * SPACING
+    for s in range(67):
+        rounds.append((sweep + CLEAR_ROUND * s, ROUND_SNAPSHOT, 1, dict(clear=True, sweep=True)))
+
+    # pairs of writes in the four orders, and snapshots without clear
+    orders = [(True, True), (True, False), (False, True), (False, False)]
+    tail = sweep + CLEAR_ROUND * 67
+    pairs = 0
+    for i in range(20):
+        cycle = tail + CLEAR_PAIR_ROUND * i
+        if i % 5 == 4:
+            rounds.append((cycle, ROUND_SNAPSHOT, 3, {}))
+            continue
+        first, second = orders[pairs % 4]
+        rounds.append((cycle, ROUND_PAIR, 4, dict(clear=first, second=second)))
+        pairs += 1
+    end = tail + CLEAR_PAIR_ROUND * 20
+    last = traffic(FIRST_SOF, until(FIRST_SOF, end), "correct")
+    quiet = last + CLEAR_QUIET
+    rounds.append((quiet, ROUND_SNAPSHOT, 4, dict(clear=True, quiet=True)))
+
+    # sustained traffic with the output stalled: every codeword fails BCH and is dropped
+    start = quiet + CLEAR_RESUME
+    sweep = start + 63 + rx.RELEASE_DELAY + 3 * SPACING
+    for s in range(67):
+        rounds.append((sweep + CLEAR_ROUND * s, ROUND_SNAPSHOT, 2, dict(clear=True, sweep=True)))
+    last = traffic(start, until(start, sweep + CLEAR_ROUND * 67), "failing")
+    stall = start + 300
+    scenario.ready(stall, last + 63 + rx.RELEASE_DELAY + 20 - stall)
+    quiet = last + CLEAR_STALL_QUIET
+    rounds.append((quiet, ROUND_SNAPSHOT, 2, dict(clear=True, quiet=True)))
+
+    # register resets 0 to 2 cycles into a SNAPSHOT write with clear, and one on an idle bus. The
+    # held write before the idle reset leaves the request toggle at 1 with the clear bit set, so the
+    # toggle falls with that reset.
+    start = quiet + CLEAR_RESUME
+    steps = [(ROUND_REGISTER_HELD, 0), (ROUND_REGISTER_DROPPED, 0), (ROUND_REGISTER_HELD, 1),
+             (ROUND_REGISTER_DROPPED, 1), (ROUND_REGISTER_DROPPED, 2), (ROUND_REGISTER_HELD, 2),
+             (ROUND_REGISTER_IDLE, 0)]
+    for kind, offset in steps:
+        last = traffic(start, 3, "correct")
+        cycle = last + CLEAR_QUIET
+        rounds.append((cycle, kind, 5, dict(clear=kind != ROUND_REGISTER_IDLE, offset=offset, quiet=True)))
+        start = cycle + CLEAR_NEXT
+
+    # core reset inside a frame, during a SNAPSHOT write with clear
+    last = traffic(start, 4, "correct", cut=False)
+    reset = quiet_reset([frame[0] for frame in frames], last + 10, last + 60)
+    rounds.append((reset - 16, ROUND_CORE, 6, dict(clear=True)))
+    scenario.reset_core(reset, 48)
+
+    # no clear until LDPC_CORRECTED saturates. 77 cycles are seven LDPC loops, so the codewords
+    # of each decoding phase wait alike and end at one cycle after their last beat. Snapshots
+    # without clear find that cycle, and the clear at 0xFFFF is placed on it. reg_clk edges fall on
+    # every tenth core cycle and meet the codewords of one phase on one parity only, so every
+    # 30th frame comes one LDPC loop (11 cycles) late.
+    start = reset + 48 + CLEAR_RESUME
+    sof = start
+    for group in range(0, HEAVY_FRAMES, HEAVY_GROUP):
+        last = traffic(sof, min(HEAVY_GROUP, HEAVY_FRAMES - group), "heavy", cut=False, spacing=HEAVY_SPACING)
+        sof = last + HEAVY_SPACING + HEAVY_SHIFT
+    for probe in range(HEAVY_PROBES):
+        rounds.append((start + HEAVY_SPACING * (30 + 18 * probe), ROUND_PROBE, 7, {}))
+    rounds.append((start + HEAVY_SPACING * (HEAVY_FRAMES - 30), ROUND_ALIGNED, 7, dict(clear=True)))
+    quiet = last + CLEAR_QUIET
+    rounds.append((quiet, ROUND_SNAPSHOT, 7, dict(clear=True, quiet=True)))
+
+    # core reset later in the write, then clears that count from the reset
+    last = traffic(quiet + CLEAR_NEXT, 4, "correct", cut=False)
+    reset = quiet_reset([frame[0] for frame in frames], last + 10, last + 60)
+    rounds.append((reset - 26, ROUND_CORE, 6, dict(clear=True)))
+    scenario.reset_core(reset, 48)
+    start = reset + 48 + CLEAR_RESUME
+    last = traffic(start, 12, "correct")
+    rounds.append((start + SPACING * 3 + 30, ROUND_SNAPSHOT, 3, {}))
+    rounds.append((start + SPACING * 8 + 30, ROUND_SNAPSHOT, 6, dict(clear=True)))
+    rounds.append((last + CLEAR_QUIET, ROUND_SNAPSHOT, 6, dict(clear=True, quiet=True)))
+
+    # codewords by the frame that releases them, which is 32 frames after their first lane
+    for f, (_, design, _) in enumerate(frames):
+        k = f - rx.STARTUP_FRAMES
+        if design == "heavy":
+            heavy_codeword(scenario.tx, k)
+        elif k >= 0:
+            clear_codeword(scenario.tx, rng, k, design == "failing")
+    heavy = [f - rx.STARTUP_FRAMES for f, frame in enumerate(frames) if frame[1] == "heavy"]
+    if rx.decode_codeword(scenario.tx.received(heavy[-1]), DEFAULT).ldpc_count != 152:
+        raise CaseError("counter_clear: the heavy codeword does not give 152 LDPC corrections")
+    for sof, design, cut in frames:
+        if cut:
+            scenario.send(sof, cut_beat=CUT_BEAT, cut_kind=CUT_VALID)
+            scenario.send(sof + rx.FRAME_BEATS, junk=True)
+        else:
+            scenario.send(sof)
+    for cycle, kind, section, options in rounds:
+        scenario.clear_round(cycle, kind, section, **options)
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "spacing68": spacing68,
@@ -399,6 +576,7 @@ RUNS = {
     "reset_core": reset_core,
     "reset_reg": reset_reg,
     "reset_both": reset_both,
+    "counter_clear": counter_clear,
 }
 
 

@@ -1,7 +1,7 @@
 import os
 
 import receiver as rx
-from cases import OP_END
+from cases import OP_END, OP_CLEAR
 
 COMMAND = "make -C model cases (python3 model/make_cases.py)"
 
@@ -66,9 +66,14 @@ def write_run(directory, run, built):
         lines.append("%08x_%02x_%02x_%02x_%04x_%04x" % (event.cycle, event.outcome, event.cut_beat, event.cut_kind, m, tx))
     files["sched.hex"] = lines
 
-    lines = header(run, "regs.hex", [
-        "cycle _ op _ addr _ data _ certain",
-        "op 1 write, 2 register reset (data = reg_clk cycles), 3 snapshot and counter reads, 0 end"])
+    layout = ["cycle _ op _ addr _ data _ certain",
+              "op 1 write, 2 register reset (data = reg_clk cycles), 3 snapshot and counter reads, 0 end"]
+    if any(operation.kind == OP_CLEAR for operation in operations):
+        layout += ["op 4 counter clear round, data [3:0] kind, [4] clear bit, [5] clear bit of the second write,",
+                   "[11:8] register reset offset in reg_clk cycles, [23:16] section, [24] sweep round, [25] quiet round",
+                   "kind 0 snapshot, 1 pair, 2 register reset with the request held, 3 with it dropped, 4 with the bus",
+                   "idle, 5 core reset, 6 probe of the LDPC increment edge, 7 clear on that edge"]
+    lines = header(run, "regs.hex", layout)
     for operation in operations:
         lines.append("%08x_%02x_%02x_%08x_%08x" % (operation.cycle, operation.kind, operation.address,
                                                    operation.data, operation.certain))

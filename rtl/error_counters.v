@@ -14,7 +14,8 @@ module error_counters (
   input          count_dropped,
   input          count_sent,
 
-  input          snapshot_take,
+  input          snapshot_copy,
+  input          counter_clear,
   output [127:0] snapshot
 );
 
@@ -61,19 +62,22 @@ module error_counters (
                            8'd0, cut_event,
                            8'd0, accepted_event};
 
-  // saturating counter_values
+  // saturating counter_values; a clear keeps only this edge's increment
+  // the next value without clear is kept as a net of its own, so that a change after release
+  // can reuse the released logic for it
   wire [127:0] counter_values;
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : counter
       reg  [15:0] value;
       wire [16:0] sum = {1'b0, value} + {8'd0, increment[9*k +: 9]};
+      (* keep *) wire [15:0] counted = !rst_n ? 16'd0 : sum[16] ? 16'hFFFF : sum[15:0];
 
       always @(posedge clk) begin
-        if (!rst_n)
-          value <= 16'd0;
+        if (counter_clear & rst_n)
+          value <= {7'd0, increment[9*k +: 9]};
         else
-          value <= sum[16] ? 16'hFFFF : sum[15:0];
+          value <= counted;
       end
 
       assign counter_values[16*k +: 16] = value;
@@ -86,7 +90,7 @@ module error_counters (
 
   clock_gate snapshot_gate (
     .clk         (clk),
-    .enable      (snapshot_take),
+    .enable      (snapshot_copy),
     .reset_n     (1'b1),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)

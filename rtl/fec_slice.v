@@ -366,7 +366,8 @@ module fec_slice (
   );
 
   // error counters
-  wire         snapshot_take;
+  wire         snapshot_copy;
+  wire         counter_clear;
   wire [127:0] snapshot;
 
   error_counters counters (
@@ -383,7 +384,8 @@ module fec_slice (
     .ldpc_corrected (ldpc_corrected),
     .count_dropped  (count_dropped),
     .count_sent     (count_sent),
-    .snapshot_take  (snapshot_take),
+    .snapshot_copy  (snapshot_copy),
+    .counter_clear  (counter_clear),
     .snapshot       (snapshot)
   );
 
@@ -436,6 +438,7 @@ module fec_slice (
     .threshold_busy  (threshold_busy),
     .threshold_done  (threshold_done),
     .snapshot_write  (snapshot_write),
+    .snapshot_clear_data (reg_wdata_pin[0]),
     .snapshot_busy   (snapshot_busy),
     .snapshot_done   (snapshot_done),
     .snapshot_valid  (snapshot_valid),
@@ -444,7 +447,8 @@ module fec_slice (
     .threshold_slice (threshold_slice),
     .threshold_inner (threshold_inner),
     .threshold_outer (threshold_outer),
-    .snapshot_take   (snapshot_take),
+    .snapshot_copy   (snapshot_copy),
+    .counter_clear   (counter_clear),
     .snapshot        (snapshot)
   );
 

@@ -11,6 +11,7 @@ module reg_sync (
   output             threshold_busy,
   output             threshold_done,
   input              snapshot_write,
+  input              snapshot_clear_data,
   output             snapshot_busy,
   output             snapshot_done,
   output reg         snapshot_valid,
@@ -20,7 +21,8 @@ module reg_sync (
   output reg [5:0]   threshold_slice,
   output reg [17:0]  threshold_inner,
   output reg [17:0]  threshold_outer,
-  output             snapshot_take,
+  output reg         snapshot_copy,
+  output             counter_clear,
   input      [127:0] snapshot
 );
 
@@ -112,6 +114,7 @@ module reg_sync (
   // register side, snapshot
   reg  snapshot_pending;
   reg  snapshot_sent;
+  reg  snapshot_clear;
   wire snapshot_idle = (snapshot_request == snapshot_acknowledge_register);
 
   assign snapshot_busy = ~snapshot_idle;
@@ -123,6 +126,7 @@ module reg_sync (
       snapshot_pending <= 1'b0;
       snapshot_sent <= 1'b0;
       snapshot_valid <= 1'b0;
+      snapshot_clear <= 1'b0;
     end else begin
       if (snapshot_write & ~core_reset_seen)
         snapshot_request <= ~snapshot_request;
@@ -131,6 +135,9 @@ module reg_sync (
         snapshot_pending <= 1'b1;
       else if (snapshot_done)
         snapshot_pending <= 1'b0;
+
+      if (snapshot_write)
+        snapshot_clear <= snapshot_clear_data;
 
       if (snapshot_write & ~core_reset_seen)
         snapshot_sent <= 1'b1;
@@ -156,11 +163,27 @@ module reg_sync (
   wire core_active = rst_n & register_running;
   wire threshold_load = core_active & (threshold_request_core != threshold_acknowledge);
 
-  assign snapshot_take = core_active & (snapshot_request_core != snapshot_acknowledge);
+  wire snapshot_take = core_active & (snapshot_request_core != snapshot_acknowledge);
 
   always @(posedge clk) begin
     threshold_acknowledge <= threshold_request_core;
     snapshot_acknowledge <= snapshot_request_core;
+  end
+
+  // the clear bit is loaded like the thresholds, and the copy and the clear follow one cycle later
+  reg clear_request;
+
+  assign counter_clear = snapshot_copy & clear_request;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_copy <= 1'b0;
+      clear_request <= 1'b0;
+    end else begin
+      snapshot_copy <= snapshot_take;
+      if (snapshot_take)
+        clear_request <= snapshot_clear;
+    end
   end
 
   always @(posedge clk) begin

@@ -39,6 +39,7 @@ module fec_slice_tb;
   localparam logic [7:0] OP_WRITE = 8'h01;
   localparam logic [7:0] OP_REGISTER_RESET = 8'h02;
   localparam logic [7:0] OP_SNAPSHOT = 8'h03;
+  localparam logic [7:0] OP_CLEAR = 8'h04;
 
   // bus job kinds
   localparam logic [7:0] JOB_CASE_WRITE = 8'd1;
@@ -51,6 +52,22 @@ module fec_slice_tb;
   localparam logic [7:0] JOB_OWN_COUNTER = 8'd8;
   localparam logic [7:0] JOB_IGNORED_WRITE = 8'd9;
   localparam logic [7:0] JOB_SWEEP_WRITE = 8'd10;
+  localparam logic [7:0] JOB_CLEAR_WRITE = 8'd11;
+  localparam logic [7:0] JOB_CLEAR_READ = 8'd12;
+  localparam logic [7:0] JOB_CLEAR_DROP = 8'd13;
+  localparam logic [7:0] JOB_CLEAR_VALID = 8'd14;
+
+  // counter clear rounds of regs.hex
+  localparam int ROUND_SNAPSHOT = 0;
+  localparam int ROUND_PAIR = 1;
+  localparam int ROUND_REGISTER_HELD = 2;
+  localparam int ROUND_REGISTER_DROPPED = 3;
+  localparam int ROUND_REGISTER_IDLE = 4;
+  localparam int ROUND_CORE = 5;
+  localparam int ROUND_PROBE = 6;
+  localparam int ROUND_ALIGNED = 7;
+  localparam int SECTIONS = 8;
+  localparam longint SATURATED = 64'hFFFF;
 
   typedef struct packed {
     logic [31:0] due;
@@ -217,6 +234,22 @@ module fec_slice_tb;
   endfunction
 
   // case loading
+  // the cases sit beside the bench's own tb folder, so a patched copy of the sources, built from
+  // the repository root, runs its own cases
+  function automatic string source_root();
+    string path;
+    int slashes;
+    path = `__FILE__;
+    slashes = 0;
+    for (int i = path.len() - 1; i >= 0; i--)
+      if (path[i] == "/") begin
+        slashes++;
+        if (slashes == 2)
+          return path.substr(0, i - 1);
+      end
+    return (slashes == 1) ? "." : "..";
+  endfunction
+
   function automatic bit file_present(input string path);
     int handle;
     handle = $fopen(path, "r");
@@ -958,6 +991,11 @@ module fec_slice_tb;
     threshold_register[3] = OUTER_DEFAULT;
   end
 
+  // bit 0 of SNAPSHOT write data is the clear bit, the other bits are ignored
+  function automatic logic [31:0] snapshot_data(input bit clear);
+    return ($urandom & 32'hFFFFFFFE) | 32'(clear);
+  endfunction
+
   function automatic bus_job make_job(input logic [7:0] kind, input bit write, input logic [5:0] address,
                                       input logic [31:0] data, input int tag);
     bus_job job;
@@ -1041,7 +1079,7 @@ module fec_slice_tb;
       end
       OP_SNAPSHOT: begin
         snapshot_op_cycle[snapshots_taken] = longint'(op[111:80]);
-        case_jobs.push_back(make_job(JOB_SNAPSHOT_WRITE, 1'b1, 6'h04, $urandom, snapshots_taken));
+        case_jobs.push_back(make_job(JOB_SNAPSHOT_WRITE, 1'b1, 6'h04, snapshot_data(1'b0), snapshots_taken));
         case_jobs[case_jobs.size() - 1].due = op[111:80];
         for (int i = 0; i < 8; i++)
           case_jobs.push_back(make_job(JOB_SNAPSHOT_READ, 1'b0, 6'(8 + i), $urandom, 8 * snapshots_taken + i));
@@ -1173,7 +1211,7 @@ module fec_slice_tb;
           threshold_writes_done++;
         end
       end
-      JOB_SNAPSHOT_WRITE, JOB_FINAL_WRITE, JOB_OWN_SNAPSHOT: begin
+      JOB_SNAPSHOT_WRITE, JOB_FINAL_WRITE, JOB_OWN_SNAPSHOT, JOB_CLEAR_WRITE, JOB_CLEAR_DROP: begin
         expected_state = core_reset_seen(bus_first_time, done_time);
         if (expected_state == 0) begin
           snapshot_valid_state = 1;
@@ -1190,8 +1228,25 @@ module fec_slice_tb;
           own_snapshot_done = done_time;
           own_snapshot_usable = (expected_state == 0);
         end
-        if (bus_current.kind != JOB_OWN_SNAPSHOT && expected_state != 0)
+        if ((bus_current.kind == JOB_SNAPSHOT_WRITE || bus_current.kind == JOB_FINAL_WRITE) && expected_state != 0)
           report_error($sformatf("reg edge %0d: case snapshot taken while the core may be in reset", e));
+        if (bus_current.kind == JOB_FINAL_WRITE) begin
+          final_write_first = bus_first_time;
+          final_write_done = done_time;
+        end
+        if (bus_current.kind == JOB_CLEAR_WRITE || bus_current.kind == JOB_CLEAR_DROP) begin
+          clear_first[bus_current.tag] = bus_first_time;
+          clear_done[bus_current.tag] = done_time;
+          clear_first_edge[bus_current.tag] = bus_first_edge;
+          clear_done_edge[bus_current.tag] = e;
+          clear_acked[bus_current.tag] = 1'b1;
+        end
+      end
+      JOB_CLEAR_READ: begin
+        clear_reads[bus_current.tag] = data;
+      end
+      JOB_CLEAR_VALID: begin
+        clear_valid = data;
       end
       JOB_SNAPSHOT_READ: begin
         snapshot_reads[bus_current.tag] = int'(data);
@@ -1271,7 +1326,7 @@ module fec_slice_tb;
       if (core_in_reset) begin
         own_jobs.push_front(make_job(JOB_CHECK_READ, 1'b0, 6'h0D, $urandom, 0));
         own_jobs.push_front(make_job(JOB_CHECK_READ, 1'b0, 6'h04, $urandom, 0));
-        own_jobs.push_front(make_job(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, $urandom, 0));
+        own_jobs.push_front(make_job(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, snapshot_data(1'b0), 0));
         own_jobs.push_front(make_job(JOB_CHECK_READ, 1'b0, 6'h08, $urandom, 0));
         own_jobs.push_front(make_job(JOB_CHECK_READ, 1'b0, 6'h04, $urandom, 0));
       end
@@ -1279,7 +1334,7 @@ module fec_slice_tb;
     if (core_release_access_due > 0.0 && t >= core_release_access_due) begin
       core_release_access_due = -1.0;
       own_jobs.push_back(make_job(JOB_CHECK_READ, 1'b0, 6'h04, $urandom, 0));
-      own_jobs.push_back(make_job(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, $urandom, 0));
+      own_jobs.push_back(make_job(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, snapshot_data(1'b0), 0));
       for (int i = 0; i < 8; i++)
         own_jobs.push_back(make_job(JOB_OWN_COUNTER, 1'b0, 6'(8 + i), $urandom, 0));
       own_jobs.push_back(make_job(JOB_CHECK_READ, 1'b0, 6'h01, $urandom, 0));
@@ -1301,7 +1356,7 @@ module fec_slice_tb;
       own_jobs.push_back(make_job(JOB_IGNORED_WRITE, 1'b1, 6'(8 + $urandom_range(0, 7)), $urandom, 0));
       own_jobs.push_back(make_job(JOB_CHECK_READ, 1'b0, 6'(1 + $urandom_range(0, 2)), $urandom, 0));
       if (protocol_rounds % 4 == 1) begin
-        own_jobs.push_back(make_job(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, $urandom, 0));
+        own_jobs.push_back(make_job(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, snapshot_data(1'b0), 0));
         for (int i = 0; i < 8; i++)
           own_jobs.push_back(make_job(JOB_OWN_COUNTER, 1'b0, 6'(8 + i), $urandom, 0));
         own_jobs.push_back(make_job(JOB_CHECK_READ, 1'b0, 6'h04, $urandom, 0));
@@ -1454,6 +1509,13 @@ module fec_slice_tb;
       return;
     end
 
+    // a master may withdraw its request while the register domain is in reset
+    if (bus_busy && reg_in_reset && bus_current.kind == JOB_CLEAR_DROP) begin
+      bus_busy = 1'b0;
+      drive_idle_bus();
+      return;
+    end
+
     // a request held through a register reset is timed again from the release
     if (bus_busy) begin
       if (!reg_in_reset && reg_release_edge == e) begin
@@ -1569,7 +1631,9 @@ module fec_slice_tb;
     for (int i = 0; i < expect_count; i++)
       if (epoch_of_cycle(record_last(expect_main[i]) - FRAME_BEATS + 1) == core_epoch)
         adjust_counters(i, 1'b1, 1'b1);
-    for (int k = 0; k < 8; k++) begin
+    if (test_name == "counter_clear")
+      clear_final_checks();
+    else for (int k = 0; k < 8; k++) begin
       expected = int'(counters_final[k]);
       if (final_reads[k] < expected + adjust_low[k] || final_reads[k] > expected + adjust_high[k]) begin
         if (adjust_low[k] == adjust_high[k])
@@ -1647,7 +1711,7 @@ module fec_slice_tb;
   endtask
 
   task automatic sweep_snapshot();
-    case_jobs.push_back(make_job(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, $urandom, 0));
+    case_jobs.push_back(make_job(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, snapshot_data(1'b0), 0));
     for (int i = 0; i < 8; i++)
       case_jobs.push_back(make_job(JOB_OWN_COUNTER, 1'b0, 6'(8 + i), $urandom, 0));
     case_jobs.push_back(make_job(JOB_CHECK_READ, 1'b0, 6'h04, $urandom, 0));
@@ -1715,7 +1779,7 @@ module fec_slice_tb;
     if (transfer == 0)
       case_jobs.push_back(make_job(JOB_SWEEP_WRITE, 1'b1, 6'h01, 32'h0, 0));
     else
-      case_jobs.push_back(make_job(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, $urandom, 0));
+      case_jobs.push_back(make_job(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, snapshot_data(1'b0), 0));
     earliest = 0;
     if (kind == 0) begin
       reset_cycle = core_cycle_at(reg_edge_time(e0)) + offset;
@@ -1787,7 +1851,7 @@ module fec_slice_tb;
     sweep_core_reset_to = from_cycle + LONG_RESET;
     sweep_wait_time(core_edge_time(from_cycle) + SYNC_SETTLE_NS);
     sweep_access(JOB_CHECK_READ, 1'b0, 6'h08, $urandom);
-    sweep_access(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, $urandom);
+    sweep_access(JOB_OWN_SNAPSHOT, 1'b1, 6'h04, snapshot_data(1'b0));
     sweep_access(JOB_CHECK_READ, 1'b0, 6'h04, $urandom);
     sweep_access(JOB_SWEEP_WRITE, 1'b1, 6'h01, 32'd0);
     sweep_access(JOB_CHECK_READ, 1'b0, 6'h01, $urandom);
@@ -1862,6 +1926,764 @@ module fec_slice_tb;
       report_error($sformatf("sweep: %0d codewords never left the port", sweep_zero.size()));
   endtask
 
+  // counter clear run: known_low and known_high bound each counter's count since the core reset
+  // at its last clear edge
+  longint      known_low [0:7];
+  longint      known_high [0:7];
+  longint      noclear_last [0:7];
+  bit          clear_plan_done = 1'b0;
+  logic [31:0] clear_reads [0:7];
+  logic [31:0] clear_valid = '0;
+  real         clear_first [0:1];
+  real         clear_done [0:1];
+  longint      clear_first_edge [0:1];
+  longint      clear_done_edge [0:1];
+  bit          clear_acked [0:1];
+  real         final_write_first = 0.0;
+  real         final_write_done = 0.0;
+  int          section = 0;
+  int          section_reads [0:SECTIONS-1];
+  int          section_wrong [0:SECTIONS-1];
+  string       section_first [0:SECTIONS-1];
+  int          section_phases [0:SECTIONS-1];
+  int          section_copies [0:SECTIONS-1];
+  bit          phase_seen [0:SECTIONS-1][0:MIN_SPACING-1];
+  int          near_copy [0:SECTIONS-1][0:7];
+  int          pair_rounds [0:3];
+  int          pair_between [0:3];
+  int          register_outcomes [0:1];
+  int          saturated_clears = 0;
+
+  // LDPC increment edge less the copy delay, as cycles from a codeword's last beat to the first
+  // edge of the SNAPSHOT write, narrowed by the probes from the LDPC window of event_bounds less
+  // the least copy delay. The two decoding phases take codewords in turn, so the offset is kept for
+  // even and odd codewords apart.
+  localparam longint OFFSET_FIRST = 40;
+  localparam longint OFFSET_LAST = 250;
+  longint      edge_offset_low [0:1] = '{OFFSET_FIRST, OFFSET_FIRST};
+  longint      edge_offset_high [0:1] = '{OFFSET_LAST, OFFSET_LAST};
+  int          probes = 0;
+
+  function automatic string section_name(input int index);
+    case (index)
+      1: return "clear under traffic with the output flowing";
+      2: return "clear under traffic with the output stalled";
+      3: return "snapshot without clear";
+      4: return "two SNAPSHOT writes back to back";
+      5: return "register reset during a SNAPSHOT write with clear";
+      6: return "core reset during a SNAPSHOT write with clear";
+      7: return "clear at saturation";
+      default: return "final snapshot";
+    endcase
+  endfunction
+
+  function automatic string pair_name(input int order);
+    return $sformatf("(%s, %s)", order[1] ? "clear" : "no clear", order[0] ? "clear" : "no clear");
+  endfunction
+
+  function automatic longint saturate(input longint value);
+    if (value < 0)
+      return 0;
+    if (value > SATURATED)
+      return SATURATED;
+    return value;
+  endfunction
+
+  function automatic longint larger(input longint a, input longint b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic longint smaller(input longint a, input longint b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // count since the core reset at a copy edge in cycles from_cycle to to_cycle, unsaturated: low
+  // holds the events that surely came before from_cycle, high those that may have come by to_cycle
+  task automatic event_bounds(input int index, input longint from_cycle, input longint to_cycle,
+                              output longint low, output longint high);
+    longint last;
+    longint first_edge;
+    longint last_edge;
+    longint a;
+    longint b;
+    low = 0;
+    high = 0;
+    case (index)
+      0: foreach (accept_cycles[i]) begin
+           if (accept_cycles[i] + 8 < from_cycle) low++;
+           if (accept_cycles[i] <= to_cycle) high++;
+         end
+      1: foreach (cut_cycles[i]) begin
+           if (cut_cycles[i] + 8 < from_cycle) low++;
+           if (cut_cycles[i] <= to_cycle) high++;
+         end
+      2: foreach (ignored_cycles[i]) begin
+           if (ignored_cycles[i] + 8 < from_cycle) low++;
+           if (ignored_cycles[i] <= to_cycle) high++;
+         end
+      default: begin
+        for (int i = 0; i < expect_count; i++) begin
+          last = record_last(expect_main[i]);
+          if (last - FRAME_BEATS + 1 < core_release)
+            continue;
+          case (index)
+            3: begin a = expect_main[i][443:440]; b = expect_alt[i][443:440]; first_edge = last + 11; last_edge = last + 90; end
+            4: begin a = expect_main[i][447:444]; b = expect_alt[i][447:444]; first_edge = last + 11; last_edge = last + 90; end
+            5: begin a = expect_main[i][459:448]; b = expect_alt[i][459:448]; first_edge = last + 93; last_edge = last + 242; end
+            6: begin
+              a = (record_flags(expect_main[i]) & 1) != 0;
+              b = a;
+              first_edge = last + RELEASE_DELAY - 2;
+              last_edge = last + RELEASE_DELAY + 4;
+            end
+            default: begin
+              a = record_transfer[i] >= 0;
+              b = a;
+              first_edge = record_transfer[i];
+              last_edge = record_transfer[i] + 8;
+            end
+          endcase
+          if (record_choice(expect_main[i]) == 1)
+            a = b;
+          else if (record_choice(expect_main[i]) == 0)
+            b = a;
+          if (last_edge < from_cycle) low += smaller(a, b);
+          if (first_edge <= to_cycle) high += larger(a, b);
+        end
+      end
+    endcase
+  endtask
+
+  // cycles in which the copy of a SNAPSHOT write can fall: the core takes it at least two clk cycles
+  // after the request toggle, and the acknowledge comes back through a two-flop synchronizer
+  function automatic longint copy_from(input int slot);
+    return core_cycle_at(clear_first[slot]) + 2;
+  endfunction
+
+  function automatic longint copy_to(input int slot);
+    return core_cycle_at(clear_done[slot] - reg_period);
+  endfunction
+
+  task automatic clear_miss(input string message);
+    section_wrong[section]++;
+    if (section_first[section] == "")
+      section_first[section] = message;
+  endtask
+
+  // a quiet round has no counter event near its copy, so the bounds give one value
+  task automatic quiet_check(input longint from_cycle, input longint to_cycle, input string what);
+    longint low;
+    longint high;
+    for (int k = 0; k < 8; k++) begin
+      event_bounds(k, from_cycle, to_cycle, low, high);
+      if (low != high)
+        report_error($sformatf("%s: %s may count %0d..%0d at a quiet round, the case puts an event near the copy",
+                               what, counter_name(k), low, high));
+    end
+  endtask
+
+  // one counter read of a snapshot with or without clear
+  task automatic account_read(input int index, input bit clear, input logic [31:0] data,
+                              input longint from_cycle, input longint to_cycle, input string what);
+    longint low;
+    longint high;
+    event_bounds(index, from_cycle, to_cycle, low, high);
+    account_value(index, clear, data, low, high, from_cycle, to_cycle, what);
+  endtask
+
+  task automatic account_value(input int index, input bit clear, input logic [31:0] data, input longint low,
+                               input longint high, input longint from_cycle, input longint to_cycle, input string what);
+    longint least;
+    longint most;
+    longint value;
+    least = saturate(low - known_high[index]);
+    most = saturate(high - known_low[index]);
+    value = longint'(data[15:0]);
+    section_reads[section]++;
+    if (data[31:16] != 16'h0000 || value < least || value > most) begin
+      if (least == most)
+        clear_miss($sformatf("%s (copy in cycles %0d..%0d): %s read %0d, expected %0d",
+                             what, from_cycle, to_cycle, counter_name(index), data, least));
+      else
+        clear_miss($sformatf("%s (copy in cycles %0d..%0d): %s read %0d, expected %0d..%0d",
+                             what, from_cycle, to_cycle, counter_name(index), data, least, most));
+      // go on as if the counter had done what was asked, so the next rounds are judged on their own
+      if (clear) begin
+        known_low[index] = low;
+        known_high[index] = high;
+        noclear_last[index] = -1;
+      end
+      return;
+    end
+    if (clear && least == SATURATED)
+      saturated_clears++;
+    if (!clear && noclear_last[index] > value)
+      clear_miss($sformatf("%s: %s read %0d after %0d with no clear between", what, counter_name(index), value,
+                           noclear_last[index]));
+    if (clear) begin
+      known_low[index] = larger(known_low[index] + value, low);
+      known_high[index] = (value == SATURATED) ? high : smaller(known_high[index] + value, high);
+      noclear_last[index] = -1;
+    end else begin
+      if (value != SATURATED)
+        known_low[index] = larger(known_low[index], low - value);
+      known_high[index] = smaller(known_high[index], high - value);
+      noclear_last[index] = value;
+    end
+  endtask
+
+  // the first write of a pair takes a copy with clear that is never read
+  task automatic account_unread(input int index, input longint from_cycle, input longint to_cycle);
+    longint low;
+    longint high;
+    event_bounds(index, from_cycle, to_cycle, low, high);
+    known_low[index] = larger(known_low[index], low);
+    known_high[index] = larger(known_low[index], high);
+    noclear_last[index] = -1;
+  endtask
+
+  task automatic clear_wait_bus(input string what);
+    int limit;
+    limit = 0;
+    do begin
+      @(negedge reg_clk);
+      limit++;
+    end while ((bus_busy || case_jobs.size() != 0) && limit < 400);
+    if (limit >= 400)
+      report_error($sformatf("%s: register requests still pending after 400 cycles", what));
+  endtask
+
+  function automatic longint edge_from(input real t);
+    longint e;
+    e = longint'($ceil((t - reg_phase) / reg_period));
+    if (reg_edge_time(e) < t)
+      e++;
+    return e;
+  endfunction
+
+  task automatic queue_write(input logic [7:0] kind, input bit clear, input int slot);
+    clear_acked[slot] = 1'b0;
+    case_jobs.push_back(make_job(kind, 1'b1, 6'h04, snapshot_data(clear), slot));
+  endtask
+
+  task automatic queue_reads(input bit valid);
+    for (int k = 0; k < 8; k++)
+      case_jobs.push_back(make_job(JOB_CLEAR_READ, 1'b0, 6'(8 + k), $urandom, k));
+    if (valid)
+      case_jobs.push_back(make_job(JOB_CLEAR_VALID, 1'b0, 6'h04, $urandom, 0));
+  endtask
+
+  task automatic check_valid(input logic [31:0] expected, input string what);
+    if (clear_valid != expected)
+      clear_miss($sformatf("%s: SNAPSHOT read %08h, expected %08h", what, clear_valid, expected));
+  endtask
+
+  // frame phase of a copy: cycles from the last accepted sof to the write's first edge
+  task automatic note_phase(input longint from_cycle, input longint to_cycle);
+    longint sof;
+    longint low;
+    longint high;
+    sof = -1;
+    foreach (accept_cycles[i])
+      if (accept_cycles[i] <= from_cycle)
+        sof = accept_cycles[i];
+    section_copies[section]++;
+    if (sof >= 0 && from_cycle - sof < MIN_SPACING && !phase_seen[section][from_cycle - sof]) begin
+      phase_seen[section][from_cycle - sof] = 1'b1;
+      section_phases[section]++;
+    end
+    for (int k = 0; k < 8; k++) begin
+      event_bounds(k, from_cycle, to_cycle, low, high);
+      if (low != high)
+        near_copy[section][k]++;
+    end
+  endtask
+
+  // a register reset during a SNAPSHOT write with clear: the copy was taken before the core saw the
+  // reset, or not at all, and the counts read afterwards show which
+  task automatic register_outcome(input longint copy_first, input longint copy_last, input int slot,
+                                  input bit later_clear, input string what);
+    longint low_copy;
+    longint high_copy;
+    longint low;
+    longint high;
+    longint taken [0:7];
+    longint earlier [0:7];
+    bit match_before;
+    bit match_taken;
+    bit differ;
+    match_before = 1'b1;
+    match_taken = 1'b1;
+    differ = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      event_bounds(k, copy_first, copy_last, low_copy, high_copy);
+      event_bounds(k, copy_from(slot), copy_to(slot), low, high);
+      if (low_copy != high_copy || low != high || known_low[k] != known_high[k])
+        report_error($sformatf("%s: %s is not exact around the interrupted write, the case puts an event near it", what, counter_name(k)));
+      taken[k] = low_copy;
+      earlier[k] = known_low[k];
+      section_reads[section]++;
+      if (longint'(clear_reads[k]) != saturate(low - earlier[k]))
+        match_before = 1'b0;
+      if (longint'(clear_reads[k]) != saturate(low - taken[k]))
+        match_taken = 1'b0;
+      if (saturate(low - earlier[k]) != saturate(low - taken[k]))
+        differ = 1'b1;
+    end
+    if (!differ)
+      report_error($sformatf("%s: no counter counted before the interrupted write, so its two outcomes read the same", what));
+    if (!match_before && !match_taken) begin
+      string reads;
+      string expected_before;
+      string expected_taken;
+      reads = "";
+      expected_before = "";
+      expected_taken = "";
+      for (int k = 0; k < 8; k++) begin
+        event_bounds(k, copy_from(slot), copy_to(slot), low, high);
+        reads = {reads, $sformatf(" %0d", clear_reads[k][15:0])};
+        expected_before = {expected_before, $sformatf(" %0d", saturate(low - earlier[k]))};
+        expected_taken = {expected_taken, $sformatf(" %0d", saturate(low - taken[k]))};
+      end
+      for (int k = 0; k < 8; k++)
+        clear_miss($sformatf("%s: counters read%s, expected%s (no copy before the reset) or%s (copy with clear before it)",
+                             what, reads, expected_before, expected_taken));
+    end else begin
+      register_outcomes[match_taken ? 1 : 0]++;
+      $display("note: %s: %s", what, match_taken ? "the copy with clear was taken before the core saw the reset"
+                                                 : "no copy was taken before the core saw the reset");
+    end
+    for (int k = 0; k < 8; k++) begin
+      event_bounds(k, copy_from(slot), copy_to(slot), low, high);
+      if (later_clear) begin
+        known_low[k] = low;
+        known_high[k] = low;
+      end else if (match_taken || (!match_before && !match_taken)) begin
+        known_low[k] = taken[k];
+        known_high[k] = taken[k];
+      end
+      noclear_last[k] = -1;
+    end
+  endtask
+
+  function automatic bit epoch_record(input int i);
+    return record_last(expect_main[i]) - FRAME_BEATS + 1 >= core_release;
+  endfunction
+
+  function automatic int record_class(input int i);
+    return record_index(expect_main[i]) % 2;
+  endfunction
+
+  // first reg_clk edge from the given one whose core cycle is an offset after the last beat of a
+  // codeword: for a probe the middle of the wider class's range or one more, for the aligned clear
+  // an offset that the probes fixed
+  task automatic aligned_edge(input longint from_edge, input bit aligned, output longint e, output int record,
+                              output int class_index, output longint offset);
+    longint c;
+    longint candidate [0:3];
+    int candidate_class [0:3];
+    int candidates;
+    int wider;
+    wider = (edge_offset_high[1] - edge_offset_low[1] > edge_offset_high[0] - edge_offset_low[0]) ? 1 : 0;
+    candidates = 0;
+    for (int k = 0; k < 2; k++) begin
+      if (aligned && edge_offset_low[k] == edge_offset_high[k]) begin
+        candidate[candidates] = edge_offset_low[k];
+        candidate_class[candidates] = k;
+        candidates++;
+      end
+      if (!aligned && k == wider)
+        for (int step = 0; step < 2; step++)
+          if ((edge_offset_low[k] + edge_offset_high[k] + 1) / 2 + step <= edge_offset_high[k]) begin
+            candidate[candidates] = (edge_offset_low[k] + edge_offset_high[k] + 1) / 2 + step;
+            candidate_class[candidates] = k;
+            candidates++;
+          end
+    end
+    e = from_edge;
+    record = -1;
+    class_index = 0;
+    offset = 0;
+    for (int tries = 0; tries < 400 && record < 0; tries++) begin
+      c = core_cycle_at(reg_edge_time(e));
+      for (int i = 0; i < expect_count && record < 0; i++)
+        for (int n = 0; n < candidates && record < 0; n++)
+          if (epoch_record(i) && record_class(i) == candidate_class[n] && record_last(expect_main[i]) + candidate[n] == c) begin
+            record = i;
+            class_index = candidate_class[n];
+            offset = candidate[n];
+          end
+      if (record < 0)
+        e++;
+    end
+  endtask
+
+  // LDPC count since the core reset of the codewords whose increment comes before a copy whose
+  // write has its first edge in the given cycle
+  task automatic counted_before(input longint first_cycle, output longint total, output bit exact);
+    longint last;
+    int class_index;
+    total = 0;
+    exact = 1'b1;
+    for (int i = 0; i < expect_count; i++) begin
+      if (!epoch_record(i))
+        continue;
+      last = record_last(expect_main[i]);
+      class_index = record_class(i);
+      if (last + edge_offset_high[class_index] < first_cycle)
+        total += longint'(expect_main[i][459:448]);
+      else if (last + edge_offset_low[class_index] < first_cycle)
+        exact = 1'b0;
+    end
+  endtask
+
+  // a read without clear shows which codewords' LDPC increments came before the copy
+  task automatic narrow_offset(input longint first_cycle, input logic [31:0] data, input string what);
+    longint target;
+    longint sum;
+    longint bound;
+    int prefix_first;
+    int prefix_last;
+    int position;
+    int counted;
+    int uncounted;
+    int index [$];
+    if (data[15:0] == 16'hFFFF || known_low[5] != known_high[5])
+      return;
+    target = longint'(data[15:0]) + known_low[5];
+    for (int i = 0; i < expect_count; i++)
+      if (epoch_record(i))
+        index.push_back(i);
+    sum = 0;
+    prefix_first = -1;
+    prefix_last = -1;
+    for (position = 0; position <= index.size(); position++) begin
+      if (sum == target) begin
+        if (prefix_first < 0)
+          prefix_first = position;
+        prefix_last = position;
+      end
+      if (position < index.size())
+        sum += longint'(expect_main[index[position]][459:448]);
+    end
+    if (prefix_first < 0) begin
+      report_error($sformatf("%s: LDPC_CORRECTED read %0d matches no set of finished codewords", what, data[15:0]));
+      return;
+    end
+    probes++;
+
+    // codewords finish in arrival order, so the counted ones are the first of the epoch; the last
+    // counted and the first uncounted codeword of each class bound that class's offset
+    for (int k = 0; k < 2; k++) begin
+      counted = -1;
+      uncounted = -1;
+      for (position = 0; position < index.size(); position++)
+        if (record_class(index[position]) == k) begin
+          if (position < prefix_first)
+            counted = index[position];
+          else if (position >= prefix_last && uncounted < 0)
+            uncounted = index[position];
+        end
+      if (counted >= 0) begin
+        bound = first_cycle - 1 - record_last(expect_main[counted]);
+        if (bound < edge_offset_high[k])
+          edge_offset_high[k] = bound;
+      end
+      if (uncounted >= 0) begin
+        bound = first_cycle - record_last(expect_main[uncounted]);
+        if (bound > edge_offset_low[k])
+          edge_offset_low[k] = bound;
+      end
+    end
+    $display("note: %s: LDPC increment at %0d..%0d cycles after the last beat of even codewords and %0d..%0d of odd ones, less the copy delay",
+             what, edge_offset_low[0], edge_offset_high[0], edge_offset_low[1], edge_offset_high[1]);
+    for (int k = 0; k < 2; k++)
+      if (edge_offset_low[k] > edge_offset_high[k]) begin
+        report_error($sformatf("%s: LDPC increments of %s codewords keep no single offset from the last beat", what,
+                               k ? "odd" : "even"));
+        edge_offset_low[k] = OFFSET_FIRST;
+        edge_offset_high[k] = OFFSET_LAST;
+      end
+  endtask
+
+  task automatic clear_round(input longint cycle, input logic [31:0] data);
+    int kind;
+    bit clear;
+    bit second;
+    int offset;
+    bit sweep;
+    bit quiet;
+    longint e;
+    longint reset_start;
+    longint release_cycle;
+    longint low;
+    longint high;
+    longint offset_cycles;
+    int class_index;
+    bit exact;
+    int record;
+    logic [31:0] word;
+    string what;
+    kind = int'(data[3:0]);
+    clear = data[4];
+    second = data[5];
+    offset = int'(data[11:8]);
+    section = int'(data[23:16]) % SECTIONS;
+    sweep = data[24];
+    quiet = data[25];
+
+    // each round starts on the first reg_clk edge at or after its cycle
+    while (bus_busy || case_jobs.size() != 0)
+      @(negedge reg_clk);
+    e = edge_from(core_edge_time(cycle));
+    if (e <= reg_edge) begin
+      if (kind != ROUND_PROBE)
+        $display("note: counter clear round of cycle %0d starts late, at core cycle %0d", cycle,
+                 core_cycle_at(reg_edge_time(reg_edge + 1)));
+      e = reg_edge + 1;
+    end
+    // a probe splits the wider offset range, the aligned clear uses an offset the probes fixed
+    if (kind == ROUND_PROBE || kind == ROUND_ALIGNED) begin
+      aligned_edge(e, kind == ROUND_ALIGNED, e, record, class_index, offset_cycles);
+      if (record < 0) begin
+        report_error($sformatf("counter clear round of cycle %0d: no reg_clk edge at the LDPC increment offset (even %0d..%0d, odd %0d..%0d)",
+                               cycle, edge_offset_low[0], edge_offset_high[0], edge_offset_low[1], edge_offset_high[1]));
+        e = reg_edge + 1;
+      end
+    end
+    while (reg_edge < e - 1)
+      @(negedge reg_clk);
+    present_not_before = e;
+    what = $sformatf("%s, round at cycle %0d", section_name(section), core_cycle_at(reg_edge_time(e)));
+
+    case (kind)
+      ROUND_SNAPSHOT: begin
+        queue_write(JOB_CLEAR_WRITE, clear, 0);
+        queue_reads(!sweep);
+        clear_wait_bus(what);
+        if (quiet)
+          quiet_check(copy_from(0), copy_to(0), what);
+        if (sweep && clear)
+          note_phase(copy_from(0), copy_to(0));
+        for (int k = 0; k < 8; k++)
+          account_read(k, clear, clear_reads[k], copy_from(0), copy_to(0), what);
+        if (!sweep)
+          check_valid(32'h1, what);
+      end
+
+      ROUND_PAIR: begin
+        queue_write(JOB_CLEAR_WRITE, clear, 0);
+        queue_write(JOB_CLEAR_WRITE, second, 1);
+        queue_reads(1'b1);
+        clear_wait_bus(what);
+        if (clear_first_edge[1] != clear_done_edge[0] + 1)
+          report_error($sformatf("%s: second write presented at reg edge %0d, the first was acknowledged at %0d",
+                                 what, clear_first_edge[1], clear_done_edge[0]));
+        pair_rounds[{clear, second}]++;
+        if (clear) begin
+          bit between;
+          between = 1'b0;
+          for (int k = 0; k < 8; k++) begin
+            event_bounds(k, copy_from(1), copy_to(0), low, high);
+            if (low > high)
+              between = 1'b1;
+          end
+          if (between)
+            pair_between[{clear, second}]++;
+          for (int k = 0; k < 8; k++)
+            account_unread(k, copy_from(0), copy_to(0));
+        end
+        for (int k = 0; k < 8; k++)
+          account_read(k, second, clear_reads[k], copy_from(1), copy_to(1), what);
+        check_valid(32'h1, what);
+      end
+
+      ROUND_REGISTER_HELD: begin
+        what = $sformatf("%s, request held, reset %0d cycles after it", what, offset);
+        sweep_reg_reset_edge = e + offset;
+        sweep_reg_reset_length = REG_RESET_MIN;
+        queue_write(JOB_CLEAR_WRITE, 1'b1, 0);
+        clear_wait_bus(what);
+        if (clear_first_edge[0] != reg_release_edge || clear_done_edge[0] <= reg_release_edge)
+          report_error($sformatf("%s: the held write was acknowledged at reg edge %0d, not served as a new transfer from the release at %0d",
+                                 what, clear_done_edge[0], reg_release_edge));
+        queue_reads(1'b1);
+        clear_wait_bus(what);
+        register_outcome(core_cycle_at(reg_edge_time(e)) + 2, core_cycle_at(reg_edge_time(e + offset + REG_RESET_MIN)),
+                         0, 1'b1, what);
+        check_valid(32'h1, what);
+      end
+
+      ROUND_REGISTER_DROPPED: begin
+        what = $sformatf("%s, request dropped, reset %0d cycles after it", what, offset);
+        sweep_reg_reset_edge = e + offset;
+        sweep_reg_reset_length = REG_RESET_MIN;
+        queue_write(JOB_CLEAR_DROP, 1'b1, 0);
+        clear_wait_bus(what);
+        if (clear_acked[0])
+          report_error($sformatf("%s: the write was acknowledged at reg edge %0d, before the register reset ended the transfer",
+                                 what, clear_done_edge[0]));
+        present_not_before = e + offset + REG_RESET_MIN;
+        queue_write(JOB_CLEAR_WRITE, 1'b0, 1);
+        queue_reads(1'b1);
+        clear_wait_bus(what);
+        if (clear_first_edge[1] != reg_release_edge)
+          report_error($sformatf("%s: the write after the reset was first sampled at reg edge %0d, the reset ended at %0d",
+                                 what, clear_first_edge[1], reg_release_edge));
+        register_outcome(core_cycle_at(reg_edge_time(e)) + 2, core_cycle_at(reg_edge_time(e + offset + REG_RESET_MIN)),
+                         1, 1'b0, what);
+        check_valid(32'h1, what);
+      end
+
+      ROUND_REGISTER_IDLE: begin
+        what = {what, ", bus idle"};
+        sweep_reg_reset_edge = e;
+        sweep_reg_reset_length = REG_RESET_MIN;
+        present_not_before = e + REG_RESET_MIN;
+        queue_write(JOB_CLEAR_WRITE, 1'b0, 0);
+        queue_reads(1'b1);
+        clear_wait_bus(what);
+        if (clear_first_edge[0] != reg_release_edge)
+          report_error($sformatf("%s: the write after the reset was first sampled at reg edge %0d, the reset ended at %0d",
+                                 what, clear_first_edge[0], reg_release_edge));
+        quiet_check(copy_from(0), copy_to(0), what);
+        for (int k = 0; k < 8; k++)
+          account_read(k, 1'b0, clear_reads[k], copy_from(0), copy_to(0), what);
+        check_valid(32'h1, what);
+      end
+
+      ROUND_CORE: begin
+        queue_write(JOB_CLEAR_WRITE, 1'b1, 0);
+        reset_start = cycle;
+        word = stim_at(reset_start);
+        while (reset_start < stim_count && word[31]) begin
+          reset_start++;
+          word = stim_at(reset_start);
+        end
+        release_cycle = reset_start;
+        while (release_cycle < stim_count && !word[31]) begin
+          release_cycle++;
+          word = stim_at(release_cycle);
+        end
+        e = edge_from(core_edge_time(release_cycle) + 0.001);
+
+        // the next write waits in the queue, so it goes out in the first cycle after rst_n rises
+        // even if the first is acknowledged only just before
+        while (!bus_busy)
+          @(negedge reg_clk);
+        present_not_before = e;
+        queue_write(JOB_CLEAR_WRITE, 1'b1, 1);
+        queue_reads(1'b1);
+        clear_wait_bus(what);
+        $display("note: %s: rst_n low from cycle %0d, %0d cycles after the write's first edge, write acknowledged at cycle %0d",
+                 what, reset_start, reset_start - core_cycle_at(clear_first[0]), core_cycle_at(clear_done[0]));
+        if (clear_first_edge[1] != e)
+          report_error($sformatf("%s: the write after the core reset was first sampled at reg edge %0d, not at %0d, the first after rst_n rose",
+                                 what, clear_first_edge[1], e));
+        for (int k = 0; k < 8; k++) begin
+          section_reads[section]++;
+          if (clear_reads[k] != 32'h0)
+            clear_miss($sformatf("%s: %s read %0d after the core reset, expected 0", what, counter_name(k), clear_reads[k]));
+          known_low[k] = 0;
+          known_high[k] = 0;
+          noclear_last[k] = -1;
+        end
+        check_valid(32'h0, what);
+      end
+
+      ROUND_PROBE: begin
+        queue_write(JOB_CLEAR_WRITE, 1'b0, 0);
+        queue_reads(1'b0);
+        clear_wait_bus(what);
+        for (int k = 0; k < 8; k++)
+          account_read(k, 1'b0, clear_reads[k], copy_from(0), copy_to(0), what);
+        narrow_offset(core_cycle_at(clear_first[0]), clear_reads[5], what);
+      end
+
+      // the copy edge falls on the LDPC increment of a codeword while the counter is at 0xFFFF, so
+      // that increment must go into the cleared counter
+      ROUND_ALIGNED: begin
+        if (record < 0)
+          report_error($sformatf("%s: %0d probes did not fix the LDPC increment edge, so the clear is not on it", what, probes));
+        queue_write(JOB_CLEAR_WRITE, 1'b1, 0);
+        queue_reads(1'b0);
+        clear_wait_bus(what);
+        if (record >= 0)
+          $display("note: %s: copy on the LDPC increment of the codeword with its last beat at cycle %0d (%0d corrections)",
+                   what, record_last(expect_main[record]), expect_main[record][459:448]);
+        counted_before(core_cycle_at(clear_first[0]), low, exact);
+        if (!exact)
+          report_error($sformatf("%s: the probes leave open which LDPC increments came before the copy", what));
+        if (saturate(low - known_high[5]) != SATURATED)
+          report_error($sformatf("%s: LDPC_CORRECTED holds %0d, not 0xFFFF, at the clear", what, low - known_high[5]));
+        for (int k = 0; k < 8; k++)
+          if (k == 5)
+            account_value(k, 1'b1, clear_reads[k], low, low, copy_from(0), copy_to(0), what);
+          else
+            account_read(k, 1'b1, clear_reads[k], copy_from(0), copy_to(0), what);
+      end
+
+      default:
+        report_error($sformatf("regs.hex: counter clear round of cycle %0d has kind %0d", cycle, kind));
+    endcase
+    present_not_before = -1;
+  endtask
+
+  task automatic run_clear_plan();
+    for (int k = 0; k < 8; k++) begin
+      known_low[k] = 0;
+      known_high[k] = 0;
+      noclear_last[k] = -1;
+    end
+    for (int i = 0; i < regs_count; i++)
+      if (regs[i][79:72] == OP_CLEAR)
+        clear_round(longint'(regs[i][111:80]), regs[i][63:32]);
+    clear_plan_done = 1'b1;
+  endtask
+
+  task automatic clear_final_checks();
+    section = 0;
+    for (int k = 0; k < 8; k++)
+      account_read(k, 1'b0, final_reads[k], core_cycle_at(final_write_first) + 2,
+                   core_cycle_at(final_write_done - reg_period), "final snapshot");
+
+    for (int s = 0; s < SECTIONS; s++) begin
+      if (section_reads[s] == 0)
+        continue;
+      $display("clear section %0d, %s: %0d counter reads, %0d outside the expected range", s, section_name(s),
+               section_reads[s], section_wrong[s]);
+      if (section_wrong[s] != 0)
+        report_error($sformatf("%s: %0d of %0d counter reads outside the expected range, first: %s", section_name(s),
+                               section_wrong[s], section_reads[s], section_first[s]));
+    end
+
+    // every phase of the frame had a copy with clear, so each counter's increment met a clear edge
+    for (int s = 1; s <= 2; s++) begin
+      string counts;
+      counts = "";
+      for (int k = 0; k < 8; k++)
+        counts = {counts, $sformatf(" %0d", near_copy[s][k])};
+      $display("clear section %0d: %0d copies with clear at %0d of %0d frame phases, copies with an event of each counter possible inside:%s",
+               s, section_copies[s], section_phases[s], MIN_SPACING, counts);
+      if (section_phases[s] != MIN_SPACING)
+        report_error($sformatf("%s: copies with clear at only %0d of %0d frame phases", section_name(s), section_phases[s], MIN_SPACING));
+    end
+
+    // the clear bit of the second write shows only if an event falls between the two copies
+    for (int order = 0; order < 4; order++) begin
+      $display("clear pairs %s: %0d rounds, %0d with an event surely between the copies", pair_name(order),
+               pair_rounds[order], pair_between[order]);
+      if (pair_rounds[order] == 0 || (order >= 2 && pair_between[order] == 0))
+        report_error($sformatf("pairs %s: %0d rounds, %0d with an event between the copies", pair_name(order),
+                               pair_rounds[order], pair_between[order]));
+    end
+    $display("clear register resets: %0d without a copy before the core saw the reset, %0d with one",
+             register_outcomes[0], register_outcomes[1]);
+    $display("clear at saturation: %0d counter reads of 0xFFFF with clear, LDPC increment edge found by %0d probes", saturated_clears, probes);
+    if (saturated_clears == 0)
+      report_error("no counter was cleared at 0xFFFF");
+  endtask
+
   // main
   initial begin
     int wait_limit;
@@ -1870,8 +2692,10 @@ module fec_slice_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    case_dir = {"tests/cases/", test_name};
+    case_dir = {source_root(), "/tests/cases/", test_name};
     protocol_exercise = (test_name == "registers");
+    if (test_name == "counter_clear")
+      own_traffic = 1'b0;
 
     // reset_both starts from whatever state random traffic leaves; 1000 cycles keep the reg_clk phase
     if (test_name == "reset_both")
@@ -1894,9 +2718,13 @@ module fec_slice_tb;
         finish_run();
       end
     join_none
+    if (test_name == "counter_clear")
+      fork
+        run_clear_plan();
+      join_none
 
     // a polled loop, because Verilator splits a wait on this function's value into code it cannot compile
-    while (case_cycle() < end_cycle)
+    while (case_cycle() < end_cycle || (test_name == "counter_clear" && !clear_plan_done))
       @(negedge clk);
 
     // wait for the case operations, then read the final counters
@@ -1909,7 +2737,7 @@ module fec_slice_tb;
       report_error("register operations still pending at the end of the run");
     own_jobs.delete();
     final_requested = 1'b1;
-    case_jobs.push_back(make_job(JOB_FINAL_WRITE, 1'b1, 6'h04, $urandom, 0));
+    case_jobs.push_back(make_job(JOB_FINAL_WRITE, 1'b1, 6'h04, snapshot_data(1'b0), 0));
     for (int i = 0; i < 8; i++)
       case_jobs.push_back(make_job(JOB_FINAL_READ, 1'b0, 6'(8 + i), $urandom, i));
     case_jobs.push_back(make_job(JOB_CHECK_READ, 1'b0, 6'h04, $urandom, 0));
