@@ -298,7 +298,8 @@ data on a SNAPSHOT write must write bit 0 as 0, or it clears the counters at eve
 A bring-up asserts both resets for at least their minimum lengths, releases them, writes the
 thresholds if the defaults do not suit the channel, and then starts frames. The first 32 codewords
 released after a core reset carry startup. A core reset while a frame is on the payload port ends it
-without pay_last.
+without pay_last, unless the frame finishes in the first clk cycles of the reset (fec_slice
+interface specification, section Resets at the ports).
 
 
 Scan

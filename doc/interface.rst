@@ -3,10 +3,11 @@ fec_slice interface specification
 ==================================
 
 fec_slice has three interfaces besides its clocks and scan: the symbol input from the equalizer and
-the payload output to the deframer, both on clk, and the register port on reg_clk. Each input is
-registered in a flop near its pin and each output comes from a flop near its pin, with only buffers
-between. The scan ports are the exception, since the flow connects them to the chains. The decoding
-itself and the timing inside the block are given in the fec_slice specification.
+the payload output to the deframer, both on clk, and the register port on reg_clk. Each input other
+than pay_ready is registered in a flop near its pin. Each output comes from a flop near its pin,
+with only buffers between. The scan ports are the exception, since the flow connects them to the
+chains. The decoding itself and the timing inside the block are given in the fec_slice
+specification.
 
 
 Ports
@@ -92,16 +93,17 @@ up to 15 in a row.
 
 A word transfers on a rising edge where pay_valid and pay_ready are both high. Once pay_valid is
 high, pay_valid, pay_data, pay_last and pay_status hold until the word transfers. The words of a
-frame leave in order, and while pay_ready stays high pay_valid does not drop inside a frame. A
-two-entry skid buffer registers pay_ready and the outputs. With pay_ready held high and the output
+frame leave in order, and while pay_ready stays high pay_valid does not drop inside a frame. The
+outputs come from a two-entry skid buffer. pay_ready drives the load enables of the output and skid
+registers beside the payload pins through a few gates. With pay_ready held high and the output
 buffer empty, the last word of a codeword leaves at the frame latency given in the fec_slice
 specification, section Frame schedule and latency.
 
 The output buffer holds two frames. A codeword is released into it at its release time (fec_slice
-specification, section Frame schedule and latency). It is
-dropped, FRAMES_DROPPED counts it and seq still advances, if at that edge two earlier frames are
-held whose last words were not transferred on an earlier edge. Held frames leave in order, one word
-in each cycle that pay_ready allows.
+specification, section Frame schedule and latency). The drop rule is applied at the edge that ends
+cycle T + 254 of the releasing frame. The codeword is dropped, FRAMES_DROPPED counts it and seq
+still advances, if at that edge two earlier frames are held whose last words were not transferred
+on an earlier edge. Held frames leave in order, one word in each cycle that pay_ready allows.
 
 
 Register port
@@ -117,8 +119,9 @@ register domain.
 
 A read of an unmapped address returns 0, and a write to an unmapped address, to ID or to a counter
 is acknowledged and ignored. Unused bits of the RW registers read 0 and ignore writes. While the
-register domain is in reset, reg_ack stays low and requests wait. A request held from the first
-cycle after reg_rst_n rises is served.
+register domain is in reset, requests wait and reg_ack stays low, apart from the first cycles of
+the reset (see `Resets at the ports`_). A request held from the first cycle after reg_rst_n rises is
+served.
 
 Register map
 ------------
@@ -180,11 +183,12 @@ clear bit at 0 the counters go on counting as before.
 At the ports, each counted event lands in exactly one of the snapshot and the counter after it. An
 event that reaches its counter before the reg_clk edge that samples the SNAPSHOT write's reg_req is
 in the snapshot, one that reaches it after reg_ack is in the counter, and one in between is in
-either. An event reaches its counter a few clk cycles after the port transfer or the decode that
-shows it, the same number of cycles for every event of a counter. Over a run of snapshots with
-clear, with no reset in between and no counter at 0xFFFF, the snapshots and the final counter values
-add up to exactly the events counted. The first snapshot with clear after a core reset holds the
-events since the reset.
+either. An event reaches its counter at most three clk cycles after the edge that samples the port
+transfer that shows it (for FRAMES_DROPPED, the edge at which the drop rule applies). The BCH counts
+of a codeword reach their counters by cycle T + 87 of its releasing frame and its LDPC count by
+T + 243. Over a run of snapshots with clear, with no reset in between and no counter at 0xFFFF, the
+snapshots and the final counter values add up to exactly the events counted. The first snapshot
+with clear after a core reset holds the events since the reset.
 
 The ID register is the same in every release, so software cannot tell from the block whether the
 clear bit exists (releases 1.0 to 1.3 ignore it). A driver that sets it must know the release from
@@ -208,9 +212,13 @@ Resets at the ports
 The effects of each reset inside the block, and the minimum lengths, are given in the fec_slice
 specification, section Resets. At the ports they show as follows.
 
-* While the core is in reset, pay_valid is low, the symbol input is ignored and pay_ready is not
-  used.
-* While the register domain is in reset, reg_ack is low and reg_rdata is 0, and requests wait.
+* pay_valid is low from the fifth clk edge after the edge that first samples rst_n low. Until then
+  the port runs as usual, so a frame can still end with pay_last. From that edge until the core
+  leaves reset, pay_ready is not used.
+* While the core is in reset, the symbol input is ignored.
+* reg_ack can still be high in the two reg_clk cycles after the edge that first samples reg_rst_n
+  low. After them, while the register domain is in reset, reg_ack is low and reg_rdata is 0, and
+  requests wait.
 * The register domain sees a core reset no later than the end of the minimum rst_n length, and
   treats the core as in reset until it sees rst_n released, a few reg_clk cycles after the
   release. The core sees a register reset no later than the end of the minimum reg_rst_n length.
@@ -274,8 +282,8 @@ Requests that meet
    * - A register reset during a SNAPSHOT write with clear
      - Snapshot valid returns to 0. The copy with clear is either taken, and the counts up to it are
        lost with the snapshot, or not taken, and the counters are not cleared. As for any transfer,
-       reg_ack can still come in the first two reg_clk cycles of the reset. A register reset never
-       clears the counters by itself.
+       reg_ack can still be high in the two reg_clk cycles after the edge that first samples
+       reg_rst_n low. A register reset never clears the counters by itself.
    * - A SNAPSHOT write while the core is in reset
      - The write is acknowledged at once and snapshot valid stays 0. With clear, the counters are
        not cleared.
@@ -300,13 +308,14 @@ Requests that meet
      - The first sym_sof that can be accepted is given in the fec_slice specification, section
        Input rules. An earlier one is ignored and not counted.
    * - A core reset while a frame is on the payload port
-     - pay_valid falls and the frame ends without pay_last. The held frames are discarded. After
-       the reset, seq starts again at 0, and the first codewords carry startup as described in the
-       fec_slice specification, section Deinterleaver.
+     - The port runs as usual until pay_valid falls (`Resets at the ports`_), and a frame not
+       finished by then ends without pay_last. The held frames are discarded. After the reset, seq
+       starts again at 0, and the first codewords carry startup as described in the fec_slice
+       specification, section Deinterleaver.
    * - pay_ready low inside a frame
      - The words wait and the frame continues when pay_ready returns. Nothing is dropped until the
        output buffer is full.
    * - Back-pressure filling the output buffer
      - A codeword released while two earlier frames are held is dropped, FRAMES_DROPPED counts it
-       and seq advances. A last word transferred on the same edge as the release still counts as
-       held.
+       and seq advances. A last word transferred on the edge that ends cycle T + 254 still counts
+       as held, and one transferred on the edge that starts it does not.

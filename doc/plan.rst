@@ -338,9 +338,10 @@ Input rules
 
 A frame is 64 beats with sym_valid high on consecutive cycles and sym_sof on beat 0 only.
 
-* A sym_sof with sym_valid outside a frame is accepted if no frame has been accepted since the core
-  reset, or if it comes at least 67 cycles after the last accepted sym_sof. Otherwise it is ignored
-  with its frame, FRAMES_IGNORED counts it, and nothing enters.
+* A sym_sof with sym_valid outside an accepted frame (an ignored frame has no inside) is accepted if
+  no frame has been accepted since the core reset, or if it comes at least 67 cycles after the last
+  accepted sym_sof. Otherwise it is ignored with its frame, FRAMES_IGNORED counts it, and nothing
+  enters.
 * Inside an accepted frame (beats 1 to 63), sym_valid low or sym_sof high cuts the frame, and
   FRAMES_CUT counts it. That beat and the later beats of the frame are replaced by erasures (all
   four symbols 0) at one beat a cycle. The frame thus keeps 64 beats on consecutive cycles, and each
