@@ -178,8 +178,9 @@ scan-shift-fails:
 	! $(PYTHON_EXE) scripts/scan_shift $(SCAN_WORK)_bad/netlist.v $(SCAN_CHAINS) --work $(SCAN_WORK)_bad
 	grep -q '^chain .* FAIL' $(SCAN_WORK)_bad/scan_shift.rpt
 
-# proofs of the mutants that no bench case can catch, and a differential simulation of each
-# against the RTL (runs/mutant_survivors.rst); a negative job must fail on its counterexample
+# proofs of the counter clear and of the mutants that no bench case can catch, and a differential
+# simulation of each mutant against the RTL (runs/mutant_survivors.rst); a negative job must fail
+# on its counterexample
 FORMAL_JOBS ?= 3
 
 .PHONY: formal formal-fails differential differential-fails hold-split
@@ -286,11 +287,10 @@ views-readback:
 pin-order:
 	$(OPENROAD) -exit -no_splash scripts/pin_order.tcl
 
-# doc/layout.png from the ECO's final database, its new cells drawn over the release's
+# doc/layout.png from the final database
 layout-picture:
-	FEC_BUILD=$(ECO_BUILD) FEC_CHECK_DB=6_final FEC_PICTURE_START=$(BUILD)/6_final.odb \
-	  FEC_PICTURE_DATA=$(ECO_BUILD)/picture.tsv $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_BUILD)/picture.tsv doc/layout.png
+	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/picture.tsv doc/layout.png
 
 # a LEF with pay_valid moved to the west edge, a slow Liberty whose time unit reads 10 ps,
 # a slow SPEF whose capacitance unit reads 2 pF and the view writer's own slow Liberty
@@ -332,27 +332,22 @@ lockstep:
 lockstep-fails:
 	$(PYTHON_EXE) tests/lockstep/run $(LOCKSTEP_NETLIST) --work $(LOCKSTEP_WORK) --bad
 
-# the mutant proofs read only the RTL, so they start first and run beside the layout stages;
-# the ECO stage's detailed route takes about 28 GB, so it runs alone once the release's final
-# database is written; the full sign-off runs in the background once the views are written, with
-# the other project checks and the rest of the ECO beside it; the view read-back compares with
-# the sign-off's slack, so it comes after it, and the ECO's sign-off comes last; every check
-# runs, and the target fails if any of them failed
+# the proofs read only the RTL, so they start first and run beside the layout stages; the full
+# sign-off runs in the background once the views are written, with the other project checks beside
+# it; the view read-back compares with the sign-off's slack, so it comes last; every check runs,
+# and the target fails if any of them failed
 signoff:
 	status=0; \
 	mkdir -p build; \
 	rm -f build/formal.log build/formal.status; \
 	{ $(MAKE) --no-print-directory formal > build/formal.log 2>&1; echo $$? > build/formal.status; } & \
 	formal_job=$$!; \
-	$(MAKE) --no-print-directory $(BUILD)/6_final.odb && $(MAKE) --no-print-directory $(ECO_BUILD)/5_2_eco.odb && \
-	  $(MAKE) --no-print-directory -j3 views || \
-	  { echo "make signoff: the layout, the ECO stage or the views failed"; wait $$formal_job; cat build/formal.log; exit 1; }; \
-	rm -f build/signoff-full.log build/signoff-full.status build/eco-checks.log build/eco-checks.status; \
+	$(MAKE) --no-print-directory $(BUILD)/6_final.odb && $(MAKE) --no-print-directory -j3 views || \
+	  { echo "make signoff: the layout or the views failed"; wait $$formal_job; cat build/formal.log; exit 1; }; \
+	rm -f build/signoff-full.log build/signoff-full.status; \
 	{ signoff run $(SIGNOFF_CONFIG) --out build/signoff-full -j $(THREADS) --record > build/signoff-full.log 2>&1; \
 	  echo $$? > build/signoff-full.status; } & \
 	signoff_job=$$!; \
-	{ $(MAKE) --no-print-directory eco-checks > build/eco-checks.log 2>&1; echo $$? > build/eco-checks.status; } & \
-	eco_job=$$!; \
 	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory lockstep || status=1; \
@@ -369,147 +364,15 @@ signoff:
 	cat build/signoff-full.log; \
 	test "$$(cat build/signoff-full.status 2>/dev/null)" = 0 || { echo "make signoff: the sign-off run failed or left no status"; status=1; }; \
 	$(MAKE) --no-print-directory views-readback || status=1; \
-	wait $$eco_job; \
-	cat build/eco-checks.log; \
-	test "$$(cat build/eco-checks.status 2>/dev/null)" = 0 || { echo "make signoff: the ECO or its checks failed"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
 	exit $$status
 
-# functional change after release on the release's final database (doc/release.rst, release
-# 1.4); the patched sources are a copy under build/, so the release's own files and stages stay
-# as they are and still rebuild the release
-ECO_NAME := counter_clear
-ECO_BUILD := build/$(ECO_NAME)
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_SYNTH_WORK := $(CURDIR)/$(ECO_BUILD)/synth
-ECO_SYNTH_RESULTS := $(ECO_SYNTH_WORK)/results/asap7/fec_slice/base
-ECO_VIEWS := $(ECO_BUILD)/views
-
-.PHONY: eco-source eco-synth eco eco-final eco-views
-
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_BUILD)/stamps/source.stamp: FORCE
-	$(call write_stamp,$(ECO_PATCHES) eco/source_design.py design.json $(sort $(wildcard rtl/*.v tb/*.sv model/*.py)) $(sort $(shell find tests -type f)),)
-
-$(ECO_SOURCE)/design.json: $(ECO_BUILD)/stamps/source.stamp
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -a rtl tb model tests design.json $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	$(PYTHON_EXE) eco/source_design.py $(ECO_SOURCE)
-
-# synthesis of the patched RTL with the release's settings
-ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-            PLATFORM_DIR=$(PLATFORM_DIR) \
-            WORK_HOME=$(ECO_SYNTH_WORK) \
-            FLOW_VARIANT=base \
-            NUM_CORES=$(THREADS) \
-            DONT_USE_CELLS='$(DONT_USE_CELLS)' \
-            VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCE)/rtl/*.v | sort | tr '\n' ' ')"
-
-eco-synth: $(ECO_BUILD)/1_synth.v
-
-# the patched RTL's content, so that a change of the bench alone leaves the synthesis standing
-$(ECO_BUILD)/stamps/rtl.stamp: $(ECO_SOURCE)/design.json FORCE
-	$(call write_stamp,$(ECO_SOURCE)/rtl/*.v,)
-
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/rtl.stamp $(SYNTH_WORK)/inputs.stamp $(PLATFORM_DIGEST)
-	mkdir -p $(ECO_SYNTH_WORK)
-	$(ORFS_ECO) clean_synth > $(ECO_SYNTH_WORK)/orfs.log 2>&1
-	$(ORFS_ECO) synth >> $(ECO_SYNTH_WORK)/orfs.log 2>&1 || { tail -30 $(ECO_SYNTH_WORK)/orfs.log; exit 1; }
-	$(PYTHON_EXE) scripts/check_no_256x64 $(ECO_SYNTH_RESULTS)/1_2_yosys.v
-	cp $(ECO_SYNTH_RESULTS)/1_synth.odb $(ECO_BUILD)/1_synth.odb
-	cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $@
-
-# the cones that differ from the release's netlist, and the ECO stage that copies them into the
-# release's final database
-$(ECO_BUILD)/cones.tcl: $(BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v eco/cones.py
-	mkdir -p $(ECO_BUILD)/reports
-	$(PYTHON_EXE) eco/cones.py $(BUILD)/6_final.v $(ECO_BUILD)/1_synth.v $(LIB_DIR) $@ $(ECO_BUILD)/reports/cones.rpt
-
-$(ECO_BUILD)/stamps/eco.stamp: $(ECO_BUILD)/cones.tcl FORCE
-	$(call write_stamp,$(ECO_BUILD)/cones.tcl eco/functional_eco.tcl flow/common.tcl $(CONSTRAINTS),threads $(ECO_THREADS))
-
-# the ECO stage runs beside the release's own sign-off, so it takes fewer threads
-ECO_THREADS := 6
-
-eco: $(ECO_BUILD)/5_2_eco.odb
-
-$(ECO_BUILD)/5_2_eco.odb: $(BUILD)/6_final.odb $(ECO_BUILD)/stamps/eco.stamp
-	cp $(BUILD)/6_final.odb $(ECO_BUILD)/6_0_start.odb
-	FEC_BUILD=$(ECO_BUILD) FEC_ECO_NAME=$(ECO_NAME) FEC_ECO_START_BUILD=$(BUILD) FEC_THREADS=$(ECO_THREADS) \
-	  $(OPENROAD) -exit -no_splash -threads $(ECO_THREADS) eco/functional_eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log
-
-eco-final: $(ECO_BUILD)/6_final.odb
-
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_eco.odb $(BUILD)/stamps/final.stamp
-	FEC_BUILD=$(ECO_BUILD) FEC_FINAL_INPUT=5_2_eco $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/final.tcl 2>&1 | tee $(ECO_BUILD)/final.log
-
-eco-views: $(ECO_VIEWS)/fec_slice_slow.lib $(ECO_VIEWS)/fec_slice_fast.lib $(ECO_VIEWS)/fec_slice_typical.lib
-
-$(ECO_VIEWS)/fec_slice_%.lib: $(ECO_BUILD)/6_final.odb flow/views.tcl
-	FEC_BUILD=$(ECO_BUILD) FEC_CORNERS=$* FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(ECO_BUILD)/views_$*.log
-	FEC_BUILD=$(ECO_BUILD) FEC_CORNERS=$* FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(ECO_BUILD)/views_shift_$*.log
-
-# proofs of the counter clear on the patched RTL (eco/counter_clear/formal); a negative job must
-# fail on its counterexample
-.PHONY: formal-eco
-
-formal-eco: $(ECO_SOURCE)/design.json
-	FORMAL_BUILD=build/formal_$(ECO_NAME) FORMAL_JOBS=$(FORMAL_JOBS) tests/formal/run eco/$(ECO_NAME)/formal/*.sby
-
-# the ECO's layout and views with the project's checks on its layout, and its sign-off; it starts
-# from the release's final database, which make signoff builds first
-ECO_SIGNOFF_CONFIG := signoff/fec_slice_$(ECO_NAME).toml
-
-.PHONY: eco-checks signoff-eco signoff-eco-run
-
-eco-checks:
-	status=0; \
-	mkdir -p build; \
-	$(MAKE) --no-print-directory $(ECO_BUILD)/6_final.odb && $(MAKE) --no-print-directory eco-views || \
-	  { echo "make eco-checks: the ECO layout or its views failed"; exit 1; }; \
-	FEC_BUILD=$(ECO_BUILD) FEC_CHECK_DB=6_final FEC_SCAN_DB=$(BUILD)/3_1_scan.odb \
-	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
-	$(PYTHON_EXE) scripts/scan_shift $(ECO_BUILD)/6_final.v $(ECO_BUILD)/reports/scan_chains.rpt --work $(SCAN_WORK)_$(ECO_NAME) || status=1; \
-	$(PYTHON_EXE) tests/lockstep/run $(ECO_BUILD)/6_final.v --design $(ECO_SOURCE)/design.json --work $(LOCKSTEP_WORK)_$(ECO_NAME) || status=1; \
-	FEC_BUILD=$(ECO_BUILD) FEC_CHECK_DB=6_final FEC_SPEF=$(ECO_BUILD)/6_final_%corner%.spef \
-	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_insertion.tcl || status=1; \
-	$(PYTHON_EXE) scripts/check_no_256x64 $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds || status=1; \
-	$(PYTHON_EXE) scripts/check_slvt $(ECO_BUILD)/6_final.v || status=1; \
-	scripts/check_reset_x $(ECO_SOURCE)/rtl $(XCHECK_WORK)_$(ECO_NAME) || status=1; \
-	$(MAKE) --no-print-directory formal-eco || status=1; \
-	exit $$status
-
-# the sign-off writes runs/signoff.csv, so make signoff starts it only once the release's own
-# sign-off has ended
-signoff-eco-run:
-	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff-eco -j $(THREADS) --record > build/signoff-eco.log 2>&1; \
-	status=$$?; cat build/signoff-eco.log; \
-	FEC_SIGNOFF_REPORT=build/signoff-eco/report.json \
-	  scripts/read_views --views $(ECO_VIEWS) --work $(VIEWS_READBACK)/$(ECO_NAME) || status=1; \
-	exit $$status
-
-signoff-eco:
-	status=0; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-run || status=1; \
-	exit $$status
-
-# continuous integration: function checks, the design and bench checks of the ECO's patched
-# copy, the flow through global placement with its own checks, the floorplan and scan targets,
-# and the early sign-off on the placed database
+# continuous integration: function checks, the flow through global placement with its own
+# checks, the floorplan and scan targets, and the early sign-off on the placed database
 
 SIGNOFF_CONFIG := signoff/fec_slice.toml
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-	$(MAKE) --no-print-directory eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench --out build/signoff/ci-$(ECO_NAME)
-	$(MAKE) --no-print-directory formal-eco
 	$(MAKE) --no-print-directory setup
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory check-floorplan

@@ -31,7 +31,7 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement; scan_en is low in functional mode"
+reason = "the flow swaps every flop for a scan flop, stitches all chains after global placement and stitches them again by clock tree leaf after clock tree synthesis; scan_en is low in functional mode"
 
 [[allow]]
 what = "constant_output"
@@ -46,7 +46,7 @@ reason = "no register of the register map has a bit 24 that can be 1 (ID 0xFEC50
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[31]", "reg_wdata[30]", "reg_wdata[29]", "reg_wdata[28]", "reg_wdata[27]", "reg_wdata[26]", "reg_wdata[25]", "reg_wdata[24]", "reg_wdata[23]", "reg_wdata[22]", "reg_wdata[15]", "reg_wdata[14]", "reg_wdata[7]", "reg_wdata[6]"]
-reason = "no writable register has these bits: SLICE uses [5:0], INNER and OUTER [5:0], [13:8] and [21:16], and SNAPSHOT ignores its write data"
+reason = "no writable register has these bits: SLICE uses [5:0], INNER and OUTER [5:0], [13:8] and [21:16], and SNAPSHOT only [0], its clear bit"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,10 +62,16 @@ reason = "each domain sees the other domain's reset through a two-flop synchroni
 scheme = "qualified"
 from = ["counters.snapshot"]
 to = ["registers.read_data"]
-reason = "the snapshot register is written once per request and then held; the register domain reads it only after the acknowledge toggle has come through its synchronizer"
+reason = "the snapshot register is written once per request, one core cycle after the acknowledge toggle leaves the core, and then held; the register domain reads it only after that toggle has come through its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["registers.register_slice", "registers.register_inner", "registers.register_outer"]
 to = ["crossing.threshold_slice", "crossing.threshold_inner", "crossing.threshold_outer"]
 reason = "the register values hold while a threshold transfer is in flight; the core copies them only when the request toggle has come through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["crossing.snapshot_clear"]
+to = ["crossing.clear_request"]
+reason = "the clear bit is written with the snapshot request toggle and holds while the request is in flight; the core copies it only when the request toggle has come through its synchronizer, as it does the thresholds"
