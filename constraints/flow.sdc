@@ -14,5 +14,6 @@ source constraints/func/scan.sdc
 source constraints/common/crossings.sdc
 
 # scan_en is held low by case analysis in the functional mode and only switches in shift mode,
-# whose period is 10 ns, so its setup is bounded by that period instead of the 1 ns core clock
-set_max_delay 9000 -from [get_ports scan_en]
+# whose 10 ns period less its 4.0 ns input delay there leaves 6 ns; this SDC adds the functional
+# 400 ps input delay, hence 5.6 ns instead of the 1 ns core clock
+set_max_delay 5600 -from [get_ports scan_en]

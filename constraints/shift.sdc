@@ -1,8 +1,5 @@
 source constraints/shift/clocks.sdc
 
-# shift mode holds the scan enable high
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/common/derates.sdc
 source constraints/common/environment.sdc
 
