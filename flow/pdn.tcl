@@ -15,7 +15,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.555 -pitch 1.35 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4 -offset 1.300
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.100 -pitch 5.4 -offset 1.970
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.100 -pitch 5.4 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
