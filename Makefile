@@ -264,6 +264,41 @@ check-floorplan: $(BUILD)/3_2_global_place.odb
 check-insertion: $(BUILD)/4_cts.odb
 	FEC_CHECK_DB=4_cts $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_insertion.tcl
 
+# feed points of the sign-off's IR analysis under the chip's bump pads, from the built grid into
+# signoff/fec_slice.bumps.toml, and a check that the committed file is that of the built grid
+.PHONY: bump-sources check-bump-sources check-bump-sources-fails ir-split ir-split-fails scan-enable-timing
+
+bump-sources: $(BUILD)/2_4_pdn.odb
+	$(OPENROAD) -exit -no_splash scripts/bump_sources.tcl
+
+BUMP_SOURCES ?= signoff/fec_slice.bumps.toml
+
+check-bump-sources: $(BUILD)/2_4_pdn.odb
+	FEC_BUMP_OUT=build/bump_sources.toml $(OPENROAD) -exit -no_splash scripts/bump_sources.tcl
+	cmp build/bump_sources.toml $(BUMP_SOURCES) || \
+	  { echo "check-bump-sources: $(BUMP_SOURCES) is not that of the built grid; run make bump-sources"; exit 1; }
+
+# a copy with one feed point moved by 100 um must fail
+check-bump-sources-fails: $(BUILD)/2_4_pdn.odb
+	sed '0,/\["M9", /s//["M9", 1/' signoff/fec_slice.bumps.toml > build/bump_sources_moved.toml
+	! $(MAKE) --no-print-directory check-bump-sources BUMP_SOURCES=build/bump_sources_moved.toml
+
+# split of the static drop between the bump feed and the grid below M8, at the sign-off's
+# workload power (fec_slice specification, Power grid and IR drop)
+IR_POWER := build/signoff-full/power/instances.tsv
+
+ir-split:
+	$(PYTHON_EXE) scripts/ir_split --odb $(BUILD)/6_final.odb --power $(IR_POWER) --work build/ir_split
+
+# twice the workload's power must break the split
+ir-split-fails:
+	! $(PYTHON_EXE) scripts/ir_split --odb $(BUILD)/6_final.odb --power $(IR_POWER) --work build/ir_split_bad --scale 2
+
+# setup at SS and hold at FF from scan_en in shift mode, with the extracted wires
+scan-enable-timing:
+	FEC_CHECK_DB=6_final FEC_SPEF=$(BUILD)/6_final_%corner%.spef \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/scan_enable_timing.tcl
+
 # hand-off views: abstract, timing view per corner (one corner a session, so the fast view
 # keeps its own delays), netlist, GDS, SPEF and the flattened constraints of each mode; the
 # corners are sessions of their own and can run side by side (make -j3 views)
@@ -349,6 +384,8 @@ signoff:
 	  echo $$? > build/signoff-full.status; } & \
 	signoff_job=$$!; \
 	FEC_CHECK_DB=6_final $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory check-bump-sources || status=1; \
+	$(MAKE) --no-print-directory scan-enable-timing || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory lockstep || status=1; \
 	FEC_CHECK_DB=6_final FEC_SPEF=$(BUILD)/6_final_%corner%.spef \
@@ -364,6 +401,7 @@ signoff:
 	cat build/signoff-full.log; \
 	test "$$(cat build/signoff-full.status 2>/dev/null)" = 0 || { echo "make signoff: the sign-off run failed or left no status"; status=1; }; \
 	$(MAKE) --no-print-directory views-readback || status=1; \
+	$(MAKE) --no-print-directory ir-split || status=1; \
 	exit $$status
 
 # continuous integration: function checks, the flow through global placement with its own
@@ -371,11 +409,16 @@ signoff:
 
 SIGNOFF_CONFIG := signoff/fec_slice.toml
 
+# the counter clear's proofs, which take seconds
+CLEAR_PROOFS := $(sort $(wildcard tests/formal/*clear*.sby))
+
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	FORMAL_BUILD=build/formal_ci FORMAL_JOBS=$(FORMAL_JOBS) tests/formal/run $(CLEAR_PROOFS)
 	$(MAKE) --no-print-directory setup
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-bump-sources
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_global_place.odb --out build/signoff/ci-early
 
 FORCE:

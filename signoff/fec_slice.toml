@@ -1,4 +1,4 @@
-include = "signoff/fec_slice.limits.toml"
+include = ["signoff/fec_slice.limits.toml", "signoff/fec_slice.bumps.toml"]
 design = "design.json"
 patience = 4
 
