@@ -266,7 +266,8 @@ check-insertion: $(BUILD)/4_cts.odb
 
 # feed points of the sign-off's IR analysis under the chip's bump pads, from the built grid into
 # signoff/fec_slice.bumps.toml, and a check that the committed file is that of the built grid
-.PHONY: bump-sources check-bump-sources check-bump-sources-fails ir-split ir-split-fails scan-enable-timing
+.PHONY: bump-sources check-bump-sources check-bump-sources-fails ir-split ir-split-fails scan-enable-timing \
+        scan-enable-timing-fails
 
 bump-sources: $(BUILD)/2_4_pdn.odb
 	$(OPENROAD) -exit -no_splash scripts/bump_sources.tcl
@@ -297,6 +298,12 @@ ir-split-fails:
 # setup at SS and hold at FF from scan_en in shift mode, with the extracted wires
 scan-enable-timing:
 	FEC_CHECK_DB=6_final FEC_SPEF=$(BUILD)/6_final_%corner%.spef \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/scan_enable_timing.tcl
+
+# scan_en arriving 9.9 ns after the mean clk arrival must miss setup
+scan-enable-timing-fails:
+	{ cat constraints/shift.sdc; echo 'set_input_delay {*}[at_mean_arrival clk] -max 9900 [get_ports scan_en]'; } > build/scan_enable_late.sdc
+	! FEC_CHECK_DB=6_final FEC_SPEF=$(BUILD)/6_final_%corner%.spef FEC_SDC=build/scan_enable_late.sdc \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/scan_enable_timing.tcl
 
 # hand-off views: abstract, timing view per corner (one corner a session, so the fast view

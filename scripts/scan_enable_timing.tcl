@@ -1,5 +1,7 @@
 set ::clock_tree_built 1
-set ::env(FEC_SDC) constraints/shift.sdc
+if {![info exists ::env(FEC_SDC)]} {
+  set ::env(FEC_SDC) constraints/shift.sdc
+}
 source flow/common.tcl
 set stage 6_final
 if {[info exists ::env(FEC_CHECK_DB)]} {
