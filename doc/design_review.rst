@@ -56,9 +56,9 @@ the plan. Test names are those of the testbench.
    +test=spacing72, for each frame"
    R10, "16 mW of 128x64 macros in the 62 x 110 um strip (about 2.3 W/mm2) fed at one point per
    bump concentrates the current enough to exceed the 2.5% IR limit.", medium, "The bumps are fed
-   over their pad footprint on the M9 straps, the M8 and M9 straps over the macro columns are
-   sized for the strip, and the 2.5% is split between feed and grid.", "signoff ir at the
-   workload power"
+   over their pad footprint on the M9 straps, the M8 and M9 mesh is sized for the strip, and the
+   2.5% is split between feed and grid.", "signoff ir at the workload power with the feed points
+   under the bump pads (signoff/fec_slice.bumps.toml), and make ir-split for the split"
    R11, "A stock tree from the west pin is estimated at 370 ps against the 350 ps cap, and an SLVT
    tree would break the 28% SLVT cap because flops are about 30% of the cells.", medium, "LVT
    flops and tree, the clock wire RC of the trunk layers, and clock gates as the leaf

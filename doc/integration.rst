@@ -325,6 +325,9 @@ shift. In functional mode scan_en must be held at 0, and the views time it as a 
 runs both clocks at 10 ns. There scan_en and scan_in[0] to scan_in[14] must arrive within 4.0 ns of
 the mean clk arrival and scan_in[15] within 4.0 ns of the mean reg_clk arrival, with a minimum
 delay of 0, and the scan outputs have 5.0 ns. No capture at the functional clock rate was timed.
+On the release 1.4 layout scan_en is untimed: both of its sign-off SDCs held scan_en constant, so
+no setup or hold check from scan_en to a scan enable or a clock gate's test enable was made in
+either mode. The shift SDC of main times it with the delays above.
 
 
 Power and IR drop
@@ -343,10 +346,12 @@ VSS    86.9        124            15.5 mV, 2.21%      64x28 macro symbols.macros
 Of the 86.9 mW, the SRAM macros take 57.6 mW, the clock network 10.1 mW, the registers 11.1 mW and
 the combinational cells 8.2 mW. Leakage is 1.7 mW of the total. The limit is 2.5% per rail.
 
-The IR analysis fed each supply from all 22 of its M9 straps as ideal sources, not from bumps. The
-feed from the chip's bump pads, at the pitch, pad size and alignment given in the fec_slice
-specification, section Power grid and IR drop, was not analysed, so the 1.0% share of the feed is
-not measured. The drop in the package, the bumps and the chip's own grid adds to the block's
+The IR analysis of release 1.4 fed each supply from all 22 of its M9 straps as ideal sources, not
+from bumps. The feed from the chip's bump pads, at the pitch, pad size and alignment given in the
+fec_slice specification, section Power grid and IR drop, was not analysed on this layout, so
+neither the 1.0% share of the feed nor the 1.5% share of the grid is shown, and the 2.24% does not
+show the 2.5% met under the bump feed. The grid that main builds is denser and is analysed at the
+bump pads. The drop in the package, the bumps and the chip's own grid adds to the block's
 figure, and the chip must share the 2.5% between its levels.
 
 

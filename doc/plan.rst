@@ -543,32 +543,35 @@ macros' supply pins are on M4 and are reached by the M5 straps.
 Layer  Width      Pitch of a VDD/VSS pair     Connection
 =====  =========  ==========================  ===========================================
 M1/M2  18 nm      0.54 um (rows)              rails, to M5
-M5     0.120 um   2.7 um, vertical            to M6, and to M8 by stacks of four cut rows
+M5     0.120 um   1.35 um, vertical           to M6, and to M8 by stacks of four cut rows
 M6     0.288 um   5.4 um, horizontal          to M5
-M8     1.6 um     10.8 um, horizontal         to M9
-M9     1.6 um     10.8 um, vertical           supply pins
+M8     1.6 um     5.4 um, horizontal          to M9
+M9     1.6 um     5.4 um, vertical            supply pins
 =====  =========  ==========================  ===========================================
 
 The stacks from M5 to M8 have four rows of cuts, because an M6 pad as tall as the M8 strap breaks
-the 640 nm limit on M6 width. The M8 straps lie midway between the M6 pairs, so that no stack pad
-touches an M6 strap.
+the 640 nm limit on M6 width. The middle of each M8 strap, where the stacks' M6 pads sit, lies at
+least 0.7 um from the M6 pairs. M8 and M9 are at most 2.0 um wide by the design rules, and wide
+straps need 1.0 um of spacing, so the mesh gains metal by pitch rather than width.
 
 IR drop must stay within 2.5% per rail. It is analysed with the supplies fed over the footprint of
 the chip's bump pads on the M9 straps, with a bump pitch of 50 um and a square pad of 25 um. VDD and
-VSS pads alternate on that grid, and the analysis places the first VDD pad at (25, 25) um from the
-core's lower left corner. The M9 straps of each net repeat at 12.5 um or less. Any pad then covers
-at least two straps of its net at any alignment. This alignment puts four pads of each net over the
-core.
+VSS pads alternate along both axes, and the analysis centres the first VDD pad at (25, 25) um from
+the core's lower left corner. Four pads of each net then lie wholly over the core, and the pads on
+the north and east edges cover part of it. Each pad feeds the M9 straps of its net under its
+footprint, including those it covers only in part (make bump-sources writes these feed points from
+the grid). The M9 straps of each net repeat at 5.4 um, so any pad covers at least four straps of
+its net at any alignment.
 
 The 2.5% is split into 1.0% for the feed (from the pad footprints through the M9 and M8 mesh) and
-1.5% for the block grid (M6 and M5 straps, the macro pins and the M2 and M1 rails). At the typical
-supply of 0.7 V these are 7.0 mV and 10.5 mV. The rails carry the current furthest on the narrowest
-wires and get the larger share. The deinterleaver strip is the load that sizes the mesh. Its 16 mW
-over 62 x 110 um is about 2.3 W/mm2, or 23 mA on each rail. The feed into the strip must therefore
-stay below 7.0 mV / 23 mA = 0.30 ohm.
-
-The sign-off analysis feeds each net over all of its M9 straps as ideal supplies. The feed over
-the bump footprints above was not run, so the 1.0% share of the feed is not measured.
+1.5% for the block grid (the stacks to M8, the M6 and M5 straps, the macro pins and the M2 and M1
+rails). At the typical supply of 0.7 V these are 7.0 mV and 10.5 mV. The grid's drop is that with
+every M8 strap held at the supply, and the feed's drop is the most that the bump feed adds to the
+drop of any one instance. The deinterleaver strip is the load that sizes the mesh. Its 16 mW over
+62 x 110 um is about 2.3 W/mm2, or 23 mA on each rail, drawn mostly from the column of pads over
+the strip's middle. The M5 pitch of 1.35 um doubles the straps and cuts that take a macro's current
+from its M4 pins, the M8 pitch of 5.4 um halves their way to the nearest M8 strap, and the M9 pitch
+of 5.4 um doubles the metal of the feed.
 
 
 Clock plan

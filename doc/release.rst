@@ -105,7 +105,8 @@ Hold at FF, extracted               no violation            +7.4 ps (SRAM addres
 Clock-pin slew at TT                at most 60 ps           32.1 ps (release 1.3: 30.7)
 Port-register insertion             300 to 350 ps at SS     304.6 to 311.1 ps at SS, 187.3 to
                                                             193.8 ps at FF (window 182 to 213 ps)
-Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS
+Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS, every M9 strap
+                                                            an ideal source (not the bump feed)
 Power at TT, workload               estimate                86.9 mW (86.948 against 86.931)
 Die                                 28,680 to 28,700 um2    238.25 x 120.42 um, 28,690 um2
 Cells after synthesis               about 50,000            62,415 (patched synthesis, sign-off
@@ -144,6 +145,42 @@ The weaknesses of release 1.3 below stand for the ECO layout, with these added:
   register counts as added).
 * The ECO's detailed route lifts the tree's double-spacing rule from the routed clock nets, as the
   release's ECO stage does.
+* The IR drop was analysed with every M9 strap as an ideal source. The feed from the bump pads and
+  its split between feed (1.0%) and grid (1.5%), which the fec_slice specification asks for, were
+  not analysed, and design review row R10 named a run that does not reach its case.
+* scan_en is untimed. Both sign-off SDCs held it constant, so neither mode checked setup or hold
+  from scan_en to a scan enable or a clock gate's test enable, and the hold figure of the results
+  does not include those paths.
+
+After release 1.4
+=================
+
+Main builds a new layout, which is not yet signed off:
+
+* The counter clear is in the RTL, bench, model and cases (the patches of eco/counter_clear applied
+  at the root), and its seven proofs run with the others under ``make formal``, and in CI. The ECO
+  machinery stays in eco/ and runs at cc6b84a.
+* The grid has M5 straps at a 1.35 um pair pitch and M8 and M9 straps at 5.4 um, all else as
+  before (fec_slice specification, Power grid and IR drop). The sign-off feeds the IR analysis at
+  the footprints of the bump pads (signoff/fec_slice.bumps.toml, from ``make bump-sources``,
+  checked against the built grid in CI and ``make signoff``), and ``make ir-split`` measures the
+  drop with every M8 strap held at the supply (the grid's share, at most 10.5 mV) and what the bump
+  feed adds to it (the feed's share, at most 7.0 mV).
+* The shift SDC no longer holds scan_en by case analysis, so scan_en is timed with its 4.0 ns input
+  delay and minimum 0 at the 10 ns shift period, and ``make scan-enable-timing`` reports its worst
+  setup at SS and hold at FF.
+* The interface specification, the specification and the integration notes state the drop rule's
+  edge, reg_ack and pay_valid in the first cycles of each reset, that an ignored frame has no
+  inside, the counters' lag, and that pay_ready reaches the output and skid register enables
+  through gates. The RTL was not changed for these.
+
+The first layout of main was in detailed routing, with 2,098 router violations after the third
+pass, when this work ended, and has not been signed off (runs/bump_feed.rst). Grid trials on the
+placed database put the feed's share at the deinterleaver strip at about 11 mV in a power model of
+our own, above the 7.0 mV of the specification, with the grid's share well inside its 10.5 mV, so
+the split is expected to miss on the feed even where the total meets 2.5%. On main's RTL ``make
+formal`` passed 59 of 59 jobs and ``make differential`` 9 of 9.
+
 
 Release 1.3
 ===========
@@ -211,7 +248,8 @@ Hold at FF, extracted               no violation            +7.4 ps (SRAM addres
 Clock-pin slew at TT                at most 60 ps           30.7 ps
 Port-register insertion             300 to 350 ps at SS     304.6 to 311.1 ps at SS, 187.3 to
                                                             193.8 ps at FF (window 182 to 213 ps)
-Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS
+Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS, every M9 strap
+                                                            an ideal source (not the bump feed)
 Power at TT, workload               estimate                86.9 mW
 Die                                 28,680 to 28,700 um2    238.25 x 120.42 um, 28,690 um2
 Cells after synthesis               about 50,000            62,948 (sign-off count), 12 macros
@@ -304,7 +342,8 @@ Hold at FF, extracted               no violation            +7.4 ps (SRAM addres
 Clock-pin slew at TT                at most 60 ps           30.6 ps
 Port-register insertion             300 to 350 ps at SS     304.4 to 310.7 ps at SS, 187.3 to
                                                             193.3 ps at FF (window 182 to 213 ps)
-Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS
+Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS, every M9 strap
+                                                            an ideal source (not the bump feed)
 Power at TT, workload               estimate                86.9 mW
 Die                                 28,680 to 28,700 um2    238.25 x 120.42 um, 28,690 um2
 Cells after synthesis               about 50,000            62,948 (sign-off count), 12 macros
@@ -484,7 +523,8 @@ Hold at FF, extracted               no violation            +7.4 ps (SRAM addres
 Clock-pin slew at TT                at most 60 ps           30.6 ps
 Port-register insertion             300 to 350 ps at SS     304.4 to 310.7 ps at SS, 187.3 to
                                                             193.3 ps at FF (window 182 to 213 ps)
-Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS
+Static IR drop                      at most 2.5% a rail     2.24% VDD, 2.21% VSS, every M9 strap
+                                                            an ideal source (not the bump feed)
 Power at TT, workload               estimate                86.9 mW
 Die                                 28,680 to 28,700 um2    238.25 x 120.42 um, 28,690 um2
 Cells after synthesis               about 50,000            62,948 (sign-off count), 12 macros

@@ -17,7 +17,9 @@ everything seen at the ports, are in doc/.
 Figures of the release 1.4 run, `make signoff` on a clean clone of 7246bb2 and both release
 sign-offs on its build (runs/release_1_4.rst). Release 1.4 is release 1.3's layout with the
 counter clear added by an ECO, and the figures are those of the ECO layout unless a row names
-release 1.3.
+release 1.3. They describe release 1.4's layout, which `make signoff` builds at cc6b84a, and not
+the layout that main builds now (see Status): its IR figures were measured with every M9 strap
+as an ideal source, and its shift mode held scan_en constant.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -29,10 +31,10 @@ release 1.3.
 | Cells | plan about 50,000, locked ceiling 100,000 | 62,415 by the sign-off's count of the patched synthesis (62,948 in release 1.3), 69,334 placed, 16,422 registers and 12 macros (see Status) |
 | Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.0%, and 54.3% after routing (release 1.3; the ECO keeps the outline) |
 | Setup, slow corner, extracted | no violation | +25.1 ps |
-| Hold, fast corner, extracted | no violation | +7.4 ps (func and shift, an SRAM address pin, estimate), +12.0 ps at the ports |
+| Hold, fast corner, extracted | no violation | +7.4 ps (func and shift, an SRAM address pin, estimate), +12.0 ps at the ports; scan_en was held constant in both modes, so its paths are not in this figure |
 | Clock-pin slew at typical | at most 60 ps | 32.1 ps (30.7 ps in release 1.3) |
 | Slew limit of the cells | 320 ps | pass, worst 313.9 ps at FF |
-| Static IR drop | at most 2.5% per rail | 2.24% VDD, 2.21% VSS |
+| Static IR drop | at most 2.5% per rail, fed at the bump pads, 1.0% feed and 1.5% grid | 2.24% VDD, 2.21% VSS with every M9 strap as an ideal source; the bump feed and the split were not analysed on this layout (see Status) |
 | Power, workload at TT | estimate | 86.9 mW (SRAMs 57.6 mW; 86.948 against 86.931 mW in release 1.3) |
 | Routing, DRC, LVS | clean | 0 router markers, deck and LVS pass |
 | Equivalence with the synthesized netlist | proved | pass |
@@ -49,22 +51,40 @@ release 1.3.
 
 ## Status
 
-**The block is signed off.** Release 1.4 (7246bb2) is release 1.3's layout with the counter clear
-(bit 0 of a SNAPSHOT write clears the counters at the copy) added by an ECO on release 1.3's final
-database: 256 cells added, 68 removed, no release cell moved, 571 nets routed again in a 27-minute
-detailed route. One `make signoff` from a clean checkout rebuilt release 1.3 byte for byte and gave
-SIGNOFF PASS for release 1.3 (28 passed) and for the ECO (29 passed, [frozen] among them), and
-under the release bars SIGNOFF PASS for both (29 and 30 passed), with every project check
-passing on both layouts (runs/release_1_4.rst). The release's RTL is frozen at 13f30da, and the
-outline with it; the change is a patch in eco/counter_clear that make applies to a copy.
-signoff/pending is empty.
+**Release 1.4 is signed off; main is not.** Release 1.4 (7246bb2) is release 1.3's layout with
+the counter clear (bit 0 of a SNAPSHOT write clears the counters at the copy) added by an ECO, and
+one `make signoff` from a clean checkout gave SIGNOFF PASS for release 1.3 (28 passed) and for the
+ECO (29 passed), and under the release bars for both (29 and 30 passed), with every project check
+passing on both layouts (runs/release_1_4.rst). The ECO's patches, stage script, cone tool and
+sign-off configuration stay in eco/ and run at cc6b84a; they are not part of the build or CI.
 
-The one open item is the cell count, about 26% above the 50,000 of the requirements, because the
-plan's estimate was wrong (no function was cut, runs/synthesis_size.rst). The main weaknesses are
-thin margins in IR drop (0.26%, M9 straps as ideal sources), hold at FF (+7.4 ps, typical-only
-SRAM view) and the port registers (4.6 ps above the floor at SS), and the counter clear's bench
-cannot reach saturation of seven of the eight counters. doc/release.rst lists them all, with the
-history of the releases.
+Two checks that the documents described were made by no run of release 1.4: the IR drop fed at
+the chip's bump pads with its split between feed and grid, and the timing of scan_en in shift
+mode. Main therefore builds a new layout:
+
+* the counter clear is in the RTL, bench and model, so the layout is built with it;
+* the grid is denser (M5 straps at a 1.35 um pair pitch, M8 and M9 at 5.4 um), the sign-off feeds
+  the IR analysis at the bump pads (signoff/fec_slice.bumps.toml, written by `make bump-sources`
+  and checked against the built grid), and `make ir-split` measures the feed's share (7.0 mV) and
+  the grid's (10.5 mV);
+* the shift mode times scan_en with its 4.0 ns input delay, and `make scan-enable-timing` reports
+  its worst setup and hold.
+
+The first layout of main (flow and RTL of 862dece) was started in the working checkout and was
+in detailed routing when this session ended its work: no overflow in global route, slow setup
++3.5 ps and fast hold +15.0 ps after the global-route repair, and 2,098 router violations left
+after the third of its passes, each about three times as long as on the release grid
+(runs/bump_feed.rst). It was not signed off, and none of its figures stands in the table. On
+main's RTL, `make formal` passed 59 of 59 jobs (the counter clear's seven among them), `make
+differential` 9 of 9, the four-state reset check passed, and CI passed at 5b17c19.
+
+Open items: the new layout's sign-off and project checks; the feed share of the IR drop, which
+the grid trials put above its 7.0 mV at the deinterleaver strip (runs/bump_feed.rst); and the cell
+count, about 26% above the 50,000 of the requirements, because the plan's estimate was wrong (no
+function was cut, runs/synthesis_size.rst). The main weaknesses of release 1.4 are thin margins in
+IR drop (0.26% with the ideal feed), hold at FF (+7.4 ps, typical-only SRAM view) and the port
+registers (4.6 ps above the floor at SS), and the counter clear's bench cannot reach saturation of
+seven of the eight counters. doc/release.rst lists them all, with the history of the releases.
 
 ## Use
 
@@ -75,15 +95,15 @@ off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command (.ci/run): bench, coverage and mutants, the design and bench checks and proofs of the counter clear's patched copy, synthesis, the flow through global placement with its checks, the floorplan and scan check, and the early sign-off |
+| `make ci` | the test command (.ci/run): bench, coverage and mutants, the counter clear's proofs, synthesis, the flow through global placement with its checks, the floorplan and scan check, the check of the bump feed points against the built grid, and the early sign-off |
 | `make setup`, `make synth` | the setup script flow/setup_platform.py, which makes a copy of the installed ASAP7 platform without fakeram_256x64 (the installed kit is not touched), then ORFS synthesis on that copy |
-| `make place`, `make cts`, `make route`, `make eco`, `make final` | detailed placement with scan stitching, the clock tree with its repair and the chains stitched again in tree-leaf order, routing, the ECO on the routed database, and the final GDS. `FINAL_INPUT=5_route` leaves the ECO out, and `SHIFT_UNITS=1` keeps shift chains on one clock-gate copy (not adopted, runs/hold_buffers.rst) |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | detailed placement with scan stitching, the clock tree with its repair and the chains stitched again in tree-leaf order, routing, the timing ECO on the routed database, and the final GDS. `FINAL_INPUT=5_route` leaves the ECO out, and `SHIFT_UNITS=1` keeps shift chains on one clock-gate copy (not adopted, runs/hold_buffers.rst) |
 | `make views`, `make views-readback`, `make pin-order` | the hand-off views (LEF, Liberty per corner, netlist, GDS, SPEF, SDC per mode and corner), every view read back by a tool, and the pin order file from the final database |
-| `make signoff` | the release's layout and the ECO stage of the counter clear, the views, then the full sign-off (`signoff run` with --record) beside the project's checks (view read-back, floorplan and scan targets, scan shift, RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the mutant proofs and the differential simulation) and the ECO's checks, then the ECO's sign-off |
-| `signoff run signoff/fec_slice.toml --release`, `signoff run signoff/fec_slice_counter_clear.toml --release` | after `make signoff`, the sign-offs of release 1.3 and of the ECO with the release bars, under which an open item fails |
-| `make layout-picture` | doc/layout.png from the ECO's final database, with the cells that release 1.3's final database lacks in green |
-| `make eco-source`, `make eco`, `make eco-checks`, `make signoff-eco` | the counter clear of release 1.4 (eco/counter_clear): the patched copy of RTL, bench and model, its synthesis and ECO stage on the release's final database, its final stage, views and project checks, and its sign-off (signoff/fec_slice_counter_clear.toml) |
-| `make formal`, `make differential` | proofs that the survivors of the default draw (18, 92, 98, 101) and of the second draw (12, 91, 104) cannot show at the ports, and a differential simulation of each against the RTL |
+| `make signoff` | the layout, the views, then the full sign-off (`signoff run` with --record) beside the project's checks (view read-back, floorplan and scan targets, bump feed points, scan_en timing in shift mode, scan shift, RTL and netlist lockstep, insertion at both corners, withdrawn macro, SLVT share, four-state reset, the proofs and the differential simulation), then the split of the IR drop between bump feed and grid |
+| `signoff run signoff/fec_slice.toml --release` | after `make signoff`, the sign-off with the release bars, under which an open item fails |
+| `make layout-picture` | doc/layout.png from the final database |
+| `make bump-sources`, `make ir-split`, `make scan-enable-timing` | the feed points under the bump pads from the built grid (signoff/fec_slice.bumps.toml, generated), the split of the static drop into bump feed and grid below M8 at the sign-off's workload power, and scan_en setup at SS and hold at FF in shift mode. Their `-fails` twins (`check-bump-sources-fails`, `ir-split-fails`, `scan-enable-timing-fails`) must fail on a bad input |
+| `make formal`, `make differential` | proofs of the counter clear, proofs that the survivors of the default draw (18, 92, 98, 101) and of the second draw (12, 91, 104) cannot show at the ports, and a differential simulation of each against the RTL |
 | `make scan-shift`, `make check-insertion`, `make hold-split` | scan shift simulation of every chain of the final netlist, insertion at every clock sink of the tree, and the hold buffers of a database by class, unit and pair of tree leaves |
 | `make lockstep`, `make lockstep-fails` | the RTL and the final netlist side by side, every output compared on every cycle, and the same with one gate of the netlist swapped, which must fail |
 | `make -C model check cases` | reference model self-check and the bench cases |
