@@ -174,11 +174,13 @@ Main builds a new layout, which is not yet signed off:
   inside, the counters' lag, and that pay_ready reaches the output and skid register enables
   through gates. The RTL was not changed for these.
 
-The first layout of main was in detailed routing, with 2,098 router violations after the third
-pass, when this work ended, and has not been signed off (runs/bump_feed.rst). Grid trials on the
-placed database put the feed's share at the deinterleaver strip at about 11 mV in a power model of
-our own, above the 7.0 mV of the specification, with the grid's share well inside its 10.5 mV, so
-the split is expected to miss on the feed even where the total meets 2.5%. On main's RTL ``make
+The first layout of main routed with 0 router markers and stopped in the flow's ECO stage, which
+found no buffer chain that brings the port registers of one tree branch (301.8 ps at SS) into its
+305.0 to 314.8 ps target, so it has no final database and was not signed off
+(runs/bump_feed.rst). On its routed database, at the workload's 87.2 mW, the drop fed at the bump
+pads is 13.06 mV (1.87%) on VDD and 10.83 mV (1.55%) on VSS. The grid below M8 takes 6.78 and
+6.53 mV of its 10.5 mV, and the feed 7.03 and 8.78 mV against its 7.0 mV, so the split misses on
+the feed, at the deinterleaver strip (VDD) and at the west edge (VSS). On main's RTL ``make
 formal`` passed 59 of 59 jobs and ``make differential`` 9 of 9.
 
 

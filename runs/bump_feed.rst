@@ -69,7 +69,11 @@ global route                19:44      no overflow; M2 56.1%, M3 41.3%, M4 40.5%
 detailed route, pass 1      20:44      26,294 violations (release grid: 23,072 in 22.5 minutes)
 detailed route, pass 2      21:50      3,227 (release grid: 2,840 in 5 minutes)
 detailed route, pass 3      22:29      2,098
-detailed route, pass 4      running    1,444 at 40% of the pass (22:39)
+detailed route, passes 4-6  23:00      79, 8, 8 and 0 violations
+route stage                 23:07      0 markers; extracted slow setup -3.87 ps (TNS -26.3 ps), fast
+                                       hold +8.77 ps
+ECO stage                   23:12      stopped: no buffer chain brings the port registers on
+                                       clknet_port_2 (301.8 ps at SS) into 305.0 to 314.8 ps
 ==========================  =========  ================================================================
 
 The detailed route ran about three times as long per pass as on the release grid. Its first pass
@@ -84,10 +88,35 @@ databases equal by MD5 to the 2-thread ones, so the stamps were written back at 
 databases' dates put in stage order. The logs of those stages in build/fec_slice are the 2-thread
 run's; the placement figures above are from the place log read at 19:21.
 
-Not reached in this session: the rest of the detailed route, the flow's ECO and final stages,
-the views, the sign-off with the bump feed, ``make ir-split``, ``make scan-enable-timing`` and the
-project checks on the layout. The IR split and the scan_en figures of this grid are therefore not
-measured; the trials above are the only figures of the bump feed, and they are estimates.
+The ECO stage's own search printed the candidates: no buffer 301.8 ps, one BUFx6f_ASAP7_75t_L
+316.5 ps, one BUFx3_ASAP7_75t_L 320.6 ps, so the smallest step overshoots the 314.8 ps top. Not
+reached in this session: a fix of that stage, the final stage, the views, the full sign-off,
+``make scan-enable-timing`` and the project checks on the layout.
+
+IR drop on the routed database
+------------------------------
+
+``signoff run`` of a copy of the sign-off configuration whose database is 5_route.odb, with
+``--only power,ir`` (build/trial_route.toml, not committed), gave the workload's power, 87.223 mW,
+and stopped its ir check because 148 buffers that the route stage's repair added (wire9536 and
+others) have their supply pins on no net until the final stage's global connect. scripts/ir_split
+on the same database with that power table gave the figures below; it does not check supply pins,
+so the current of those 148 buffers is left out of them:
+
+=====  ==================  ==================  ==================
+Net    Grid below M8       Feed from bumps     Total, bump feed
+=====  ==================  ==================  ==================
+VDD    6.78 mV, pass       7.03 mV, FAIL       13.06 mV (1.87%)
+VSS    6.53 mV, pass       8.78 mV, FAIL       10.83 mV (1.55%)
+=====  ==================  ==================  ==================
+
+The grid's worst point is the 64x28 macro symbols.macros[1], the total's the same macro on VDD and
+the 128x64 macro deinterleave.bank_0.memory_even on VSS, and the feed's worst is the 128x64 macro
+deinterleave.bank_2.memory_even at (9.4, 71.4) um on VDD and an end cap at (1.1, 14.0) um on the
+west edge on VSS, the points farthest from a pad of their net. The total meets 2.5% with room, but
+the feed misses its 1.0% by 0.03 mV on VDD and 1.78 mV on VSS. The mesh is at its densest for
+2.0 um straps, so a further cut needs M7 straps or a share of the 2.5% set by the chip's bump map;
+neither was tried on the layout.
 
 On main's RTL, apart from the layout: ``make formal`` passed 59 of 59 jobs (22:00 to 22:28, three
 jobs at a time beside the route, the seven counter clear proofs among them), ``make differential``

@@ -59,6 +59,6 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "counter clear ECO on release 1.3's database", "13f30da with eco/counter_clear, flow 8adb812", "GDS, sign-off", "+25.1", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS (29; 30 under the release bars), frozen passing; 256 cells added, 68 removed, 571 nets rerouted, route 31 minutes", "eco_counter_clear.rst"
    "release 1.4: make signoff on a clean clone (release 1.3 and the counter clear ECO), then both release sign-offs", "13f30da with eco/counter_clear, flow 7246bb2", "GDS, sign-off, both levels", "+25.1", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS for release 1.3 (28; 29 under the release bars) and the ECO (29; 30 under the release bars); every project check passes on both layouts; release 1.3 rebuilt byte for byte; 4 h 5 min", "release_1_4.rst"
    "grid trials for the bump feed", "13f30da with the counter clear, release grid placed at cc6b84a", "detailed placement, PDNSim", "", "", "", "", "", "feed share at the strip about 11 mV in our power model against 7.0 mV; grid share inside 10.5 mV", "bump_feed.rst"
-   "layout of main, denser grid", "main, flow 862dece", "detailed route, stopped at the end of the session", "+3.5 (global route)", "0", "+15.0 (fast, global route)", "0", "2,098 after pass 3", "4,510 hold buffers at the tree", "bump_feed.rst"
+   "layout of main, denser grid", "main, flow 862dece", "detailed route; ECO stage stopped on the port window", "-3.9 (extracted)", "-26", "+8.8 (fast, extracted)", "0", "0", "IR with bump feed 1.87% VDD, 1.55% VSS; feed share 7.03 and 8.78 mV against 7.0", "bump_feed.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

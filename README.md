@@ -70,17 +70,21 @@ mode. Main therefore builds a new layout:
 * the shift mode times scan_en with its 4.0 ns input delay, and `make scan-enable-timing` reports
   its worst setup and hold.
 
-The first layout of main (flow and RTL of 862dece) was started in the working checkout and was
-in detailed routing when this session ended its work: no overflow in global route, slow setup
-+3.5 ps and fast hold +15.0 ps after the global-route repair, and 2,098 router violations left
-after the third of its passes, each about three times as long as on the release grid
-(runs/bump_feed.rst). It was not signed off, and none of its figures stands in the table. On
-main's RTL, `make formal` passed 59 of 59 jobs (the counter clear's seven among them), `make
-differential` 9 of 9, the four-state reset check passed, and CI passed at 5b17c19.
+The first layout of main (flow and RTL of 862dece, working checkout) routed with 0 router markers
+after six passes of about three times the release grid's length, and stopped in the flow's ECO
+stage: the port registers on one tree branch arrive at 301.8 ps at SS, below the stage's 305.0 to
+314.8 ps target, and no buffer chain it tries lands inside it (runs/bump_feed.rst). On that routed
+database, before the ECO stage (slow setup -3.9 ps and fast hold +8.8 ps, extracted), the workload
+power is 87.2 mW and the drop fed at the bump pads is 13.06 mV (1.87%) on VDD and 10.83 mV (1.55%)
+on VSS, within 2.5%. Of it the grid below M8 takes 6.78 and 6.53 mV, within 10.5 mV, and the feed
+7.03 and 8.78 mV, over its 7.0 mV (make ir-split, FAIL). The layout was not signed off, and none
+of its figures stands in the table. On main's RTL, `make formal` passed 59 of 59 jobs (the counter
+clear's seven among them), `make differential` 9 of 9, the four-state reset check passed, and CI
+passed at 5b17c19.
 
-Open items: the new layout's sign-off and project checks; the feed share of the IR drop, which
-the grid trials put above its 7.0 mV at the deinterleaver strip (runs/bump_feed.rst); and the cell
-count, about 26% above the 50,000 of the requirements, because the plan's estimate was wrong (no
+Open items: the port window in the new layout's ECO stage, then its sign-off and project checks;
+the feed share of the IR drop, 7.03 mV on VDD and 8.78 mV on VSS against 7.0 mV, at the
+deinterleaver strip and the west edge (runs/bump_feed.rst); and the cell count, about 26% above the 50,000 of the requirements, because the plan's estimate was wrong (no
 function was cut, runs/synthesis_size.rst). The main weaknesses of release 1.4 are thin margins in
 IR drop (0.26% with the ideal feed), hold at FF (+7.4 ps, typical-only SRAM view) and the port
 registers (4.6 ps above the floor at SS), and the counter clear's bench cannot reach saturation of
