@@ -16,7 +16,7 @@ PLATFORM_DIGEST := $(PLATFORM_DIR)/.source_digest
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 .PHONY: all layout-picture setup synth synth-report check-constraints check-constraints-fails check-256x64-fails \
-        floorplan macros pins pdn scan place cts route eco final global-place check-floorplan check-insertion \
+        floorplan macros pins pdn scan place cts route eco reroute final global-place check-floorplan check-insertion \
         views signoff ci clean-synth FORCE
 
 all: synth
@@ -218,6 +218,7 @@ hold-split:
 # THREADS; a run repeats exactly only at the same count, so the count is part of the stamp
 STAGE_THREADS_route := 12
 STAGE_THREADS_eco := 12
+STAGE_THREADS_reroute := 12
 stage_threads = $(or $(STAGE_THREADS_$(1)),$(THREADS))
 
 # shift chains of one clock gate kept on one gate copy (runs/hold_buffers.rst), off by default
@@ -245,8 +246,9 @@ $(eval $(call stage,place,3_1_scan.odb,3_3_detail_place,flow/stitch.tcl))
 $(eval $(call stage,cts,3_3_detail_place.odb,4_cts,flow/restitch.tcl))
 $(eval $(call stage,route,4_cts.odb,5_route))
 $(eval $(call stage,eco,5_route.odb,5_2_eco))
-# FINAL_INPUT=5_route leaves the ECO stage out
-FINAL_INPUT ?= 5_2_eco
+$(eval $(call stage,reroute,5_2_eco.odb,5_3_reroute))
+# FINAL_INPUT=5_route leaves the ECO stages out
+FINAL_INPUT ?= 5_3_reroute
 export FEC_FINAL_INPUT := $(FINAL_INPUT)
 $(eval $(call stage,final,$(FINAL_INPUT).odb,6_final))
 

@@ -115,10 +115,13 @@ set port_ceiling [expr {min(345.0, [mean_clock_arrival clk slow] + 45.0)}]
 set port_target [expr {($port_floor + $port_ceiling) / 2}]
 note [format "port register window at the slow corner: %.1f to %.1f ps" $port_floor $port_ceiling]
 set port_slew_limit 50.0
+# one buffer of every size and threshold flavour, or two equal ones; a buffer adds 11 to 35 ps
+# here, and on one leaf net of a tree only the SLVT buffers' smaller steps landed inside the window
 set port_chains {}
-foreach master {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-                BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
-  lappend port_chains [list $master]
+foreach vt {L R SL} {
+  foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24} {
+    lappend port_chains [list BUF${size}_ASAP7_75t_$vt]
+  }
 }
 foreach master {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
   lappend port_chains [list $master $master]

@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
-# the ECO database, or the routed one where the ECO stage is left out
-set previous 5_2_eco
+# the ECO database, or the routed one where the ECO stages are left out
+set previous 5_3_reroute
 if {[info exists ::env(FEC_FINAL_INPUT)]} {
   set previous $::env(FEC_FINAL_INPUT)
 }
