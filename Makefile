@@ -83,6 +83,8 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
              $(LIB_DIR)/fakeram7_64x28.lib \
              $(LIB_DIR)/fakeregfile_64x64.lib
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*/*.sdc))
+# the physical stages read the flow SDC, which takes the functional mode's files
+FLOW_CONSTRAINTS := constraints/flow.sdc $(sort $(wildcard constraints/common/*.sdc constraints/func/*.sdc))
 
 # $(1) database, $(2) SDC
 define check_sdc
@@ -231,7 +233,7 @@ define stage
 $(1): $(BUILD)/$(3).odb
 
 $(BUILD)/stamps/$(1).stamp: FORCE
-	$$(call write_stamp,flow/$(1).tcl flow/common.tcl $(4) $(CONSTRAINTS),$$(strip threads $$(call stage_threads,$(1)) $$(STAGE_OPTIONS_$(1))))
+	$$(call write_stamp,flow/$(1).tcl flow/common.tcl $(4) $(FLOW_CONSTRAINTS),$$(strip threads $$(call stage_threads,$(1)) $$(STAGE_OPTIONS_$(1))))
 
 $(BUILD)/$(3).odb: $(BUILD)/$(2) $(BUILD)/stamps/$(1).stamp
 	FEC_THREADS=$$(call stage_threads,$(1)) $(OPENROAD) -exit -no_splash -threads $$(call stage_threads,$(1)) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1).log
@@ -315,7 +317,7 @@ VIEWS := $(BUILD)/views
 
 views: $(VIEWS)/fec_slice_slow.lib $(VIEWS)/fec_slice_fast.lib $(VIEWS)/fec_slice_typical.lib
 
-$(VIEWS)/fec_slice_%.lib: $(BUILD)/6_final.odb flow/views.tcl
+$(VIEWS)/fec_slice_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(CONSTRAINTS)
 	FEC_CORNERS=$* FEC_SDC=constraints/func.sdc $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_$*.log
 	FEC_CORNERS=$* FEC_SDC=constraints/shift.sdc FEC_VIEW_SDC_ONLY=1 $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/views.tcl 2>&1 | tee $(BUILD)/views_shift_$*.log
 

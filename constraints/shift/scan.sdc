@@ -8,6 +8,14 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
+# scan_en also shifts chain 15, so it has the same delays from the mean reg_clk arrival; each
+# reference times only its own clock's scan enables, because the bound between the clocks is
+# meant for the functional crossings and would take the 4.0 ns input delay as part of the crossing
+set_input_delay {*}$register_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 set_input_delay {*}$core_outside -max 4000 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 5000 $core_scan_out
