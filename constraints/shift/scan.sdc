@@ -8,13 +8,15 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
-# scan_en also shifts chain 15, so it has the same delays from the mean reg_clk arrival; each
-# reference times only its own clock's scan enables, because the bound between the clocks is
-# meant for the functional crossings and would take the 4.0 ns input delay as part of the crossing
+# scan_en also shifts chain 15, so it has the same delays from the mean reg_clk arrival
 set_input_delay {*}$register_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# scan_en timed from one clock and captured by the other crosses, and the 1000 ps crossing bound
+# would take its 4.0 ns input delay inside; these paths are bounded by one shift period instead,
+# since each clock's own reference above already times its scan enables exactly
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 set_input_delay {*}$core_outside -max 4000 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
