@@ -58,7 +58,8 @@ the plan. Test names are those of the testbench.
    bump concentrates the current enough to exceed the 2.5% IR limit.", medium, "The bumps are fed
    over their pad footprint on the M9 straps, the M8 and M9 mesh is sized for the strip, and the
    2.5% is split between feed and grid.", "signoff ir at the workload power with the feed points
-   under the bump pads (signoff/fec_slice.bumps.toml), and make ir-split for the split"
+   under the bump pads (signoff/fec_slice.bumps.toml), which passes, and make ir-split for the
+   split, whose feed share misses its 1.0% on main's layout (README, open items)"
    R11, "A stock tree from the west pin is estimated at 370 ps against the 350 ps cap, and an SLVT
    tree would break the 28% SLVT cap because flops are about 30% of the cells.", medium, "LVT
    flops and tree, the clock wire RC of the trunk layers, and clock gates as the leaf

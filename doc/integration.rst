@@ -9,13 +9,13 @@ on reg_clk and holds 12 SRAM macros. Signals use M1 to M7, and M8 and M9 carry p
 straps as the supply pins. The outline, floorplan and clock plan are given in the fec_slice
 specification, and the ports and registers in the fec_slice interface specification.
 
-Release 1.4 is the layout of release 1.3 (RTL 13f30da, die 238.248 x 120.42 um) with the counter
-clear added by an ECO: 256 cells added and 68 removed around the counters and the register port,
-no other cell moved, and 571 nets routed again. Every figure below that comes from a layout is from
-the release 1.4 run, ``make signoff`` on a clean clone of 7246bb2 (runs/release_1_4.rst), and
-belongs to the ECO layout unless it names release 1.3. Both layouts gave SIGNOFF PASS; the README
-lists what is still open outside the sign-off. The hand-off views of release 1.4 are those of the
-ECO layout (``make eco-views``, under build/counter_clear/views).
+Main's layout (die 238.248 x 120.42 um) is built from RTL that holds the counter clear, with the
+power grid of the fec_slice specification, section Power grid and IR drop. Every figure below that
+comes from a layout is from main's layout run (runs/bump_feed.rst, section Sign-off of the layout),
+a ``make signoff`` in the working checkout at commit 4eb9c25 that reused the layout stages built
+from the same committed inputs. It is neither a release nor a clean-clone run. The hand-off views
+are those of ``make views``, under build/fec_slice/views. The README gives the sign-off status and
+what is still open.
 
 
 Hand-off views
@@ -58,16 +58,17 @@ netlist or the GDS, and scripts/check_no_256x64 checks both in ``make signoff``.
 scripts/read_views reads every view except the GDS and the shift SDC back with a tool. It places
 the LEF on the technology LEF in OpenROAD, times the netlist with the SPEF and the functional SDC in
 OpenSTA one corner at a time against the sign-off figures, and times each Liberty view in OpenSTA
-inside a top that holds the block as one cell, against the port budgets below. The read-back of the
-release views gave:
+inside a top that holds the block as one cell, against the port budgets below. The read-back of
+main's layout run gave:
 
-* The LEF places every signal pin on its edge in the order of doc/pin_order.csv, obstructs M1 to M7
-  only, and gives VDD and VSS as pins on M8 (11 each) and M9 (22 each).
+* The LEF places all 167 signal pins on their edges in the order of doc/pin_order.csv, obstructs
+  M1 to M7 only, and gives VDD and VSS as pins on M8 (22 each) and M9 (43 VDD and 44 VSS).
 * The netlist with its SPEF and the functional SDC view of the same corner gives the sign-off's
-  worst setup and hold at SS and FF within 0.01 ps (SS setup +25.15 ps, FF hold +7.40 ps, FF setup
-  +316.94 ps).
+  worst setup and hold at SS and FF within 1 ps, the read-back's limit (SS setup +16.73 ps and FF
+  hold +10.48 ps as in the sign-off, SS hold +21.78 ps against +22.04 ps, FF setup +322.69 ps
+  against +321.95 ps).
 * The Liberty views, timed as described in Timing with the Liberty views below, give every
-  interface the netlist's slack within 1.5 ps of optimism at SS, TT and FF, in setup and in hold.
+  interface the netlist's slack within 1.7 ps of optimism at SS, TT and FF, in setup and in hold.
   The read-back fails where a view is more than 2 ps optimistic.
 
 The run record of the view read-back gives the figures and the failing inputs that each check was
@@ -111,8 +112,8 @@ deframer's pins. The register port and the scan ports leave on the south edge, a
 which has no pins, can face any neighbour.
 
 No signal of the chip may cross the block on M1 to M7, which the block uses, or on M8, which holds
-the block's horizontal supply straps. On M9 the block's 22 VDD and 22 VSS straps (1.6 um wide, a
-VDD and VSS pair every 10.8 um, vertical over the full core height) are the supply pins, and the
+the block's horizontal supply straps. On M9 the block's 43 VDD and 44 VSS straps (1.6 um wide, a
+VDD and VSS pair every 5.4 um, vertical over the full core height) are the supply pins, and the
 chip's supply must land on them. Inside the block every macro has a 2 um keep-out for rows and
 cells.
 
@@ -148,22 +149,22 @@ at least 20 ps, so new payload data must not reach our pins until 50 + 10 - 20 =
 mean arrival. On the input side the same window means that the equalizer's symbol data must not
 change until our mean arrival, which the minimum input delay of 0 expresses.
 
-The worst port slack on the release 1.4 netlist with its SPEF and the committed constraints, as the
-view read-back measured it (its netlist timing, with the kit's BUFx4 at every input and 10 fF at
-every output), is:
+The worst port slack on the netlist with its SPEF and the committed constraints, as the view
+read-back of main's layout run measured it (its netlist timing, with the kit's BUFx4 at every input
+and 10 fF at every output), is:
 
 =================  ================  ===============
 Interface          Setup at SS (ps)  Hold at FF (ps)
 =================  ================  ===============
-Symbol input       372.5             12.0
-Payload            222.9             43.5
-Payload ready      124.5             15.6
-Register port in   5,628.5           17.4
-Register port out  4,558.2           50.3
-Scan in, clk       334.8             16.3
-Scan out, clk      272.5             56.1
-Scan in, reg_clk   5,642.9           31.7
-Scan out, reg_clk  4,641.7           60.7
+Symbol input       367.8             11.3
+Payload            227.4             47.2
+Payload ready      137.5             17.2
+Register port in   5,631.0           16.4
+Register port out  4,598.3           49.7
+Scan in, clk       356.6             13.1
+Scan out, clk      277.9             52.5
+Scan in, reg_clk   5,647.3           29.2
+Scan out, reg_clk  4,626.3           69.3
 =================  ================  ===============
 
 pay_status[3] and reg_rdata[24] are constant 0, and reg_wdata[31:22], [15:14] and [7:6] are not read,
@@ -194,17 +195,15 @@ nearest the mean arrival, which each SDC view names. The block's sign-off takes 
 late arrival for every setup check and its early arrival for every hold check, at the inputs and at
 the outputs alike. A chip-level check that reproduces the block's budgets gives the outside clocks
 these arrivals as source latency, with early and late swapped on the clock that captures at the
-outputs, since a capture clock takes its early latency for setup. The figures are those of the
-release 1.4 layout (release 1.4 run). The reg_clk figures are 1.4 to 2.1 ps later than release
-1.3's (69.2 and 83.2 ps at SS), after the ECO added the clear bit's flop to the reg_clk tree, and
-the clk figures moved by at most 0.2 ps.
+outputs, since a capture clock takes its early latency for setup. The figures below come from the
+view read-back of main's layout run, and the clk mean is the mean arrival at the port registers.
 
 =======  ===============  ==============  ===================  ==================  ===============
 Corner   clk early (ps)   clk late (ps)   reg_clk early (ps)   reg_clk late (ps)   clk mean (ps)
 =======  ===============  ==============  ===================  ==================  ===============
-SS       246.9            286.7           71.2                 85.3                266.8
-TT       189.5            218.9           53.7                 63.7                204.2
-FF       155.9            179.9           44.0                 52.0                167.9
+SS       249.8            289.4           66.3                 79.8                269.6
+TT       191.9            218.3           49.8                 59.2                205.1
+FF       156.8            178.6           40.7                 47.9                167.7
 =======  ===============  ==============  ===================  ==================  ===============
 
 Once the equalizer and the deframer are placed, their own registers' clocks take the place of
@@ -213,30 +212,30 @@ these figures.
 Timed so, in OpenSTA with the kit's BUFx4 at every input and 10 fF at every output, each view gives
 each interface the slack of the netlist with its SPEF and the SDC view of the same corner to within
 the figures below (view slack minus netlist slack in ps, a positive figure being optimistic), from
-the read-back of the ECO layout's views in the release 1.4 run (runs/release_1_4.rst):
+the view read-back of main's layout run:
 
 ===================  =========  ========  =========  ========  =========  ========
 Interface            SS setup   SS hold   TT setup   TT hold   FF setup   FF hold
 ===================  =========  ========  =========  ========  =========  ========
-Symbol input         +1.2       +0.2      +0.8       +0.2      +0.5       -0.1
-Payload ready        +1.4       +0.1      +0.8       +0.1      +0.8       -0.1
-Payload              +0.2       -0.9      +0.5       -4.2      +0.7       -5.9
-Register port in     +0.9       +0.1      +0.7       +0.1      +0.5       -0.1
-Register port out    +0.0       -0.1      +1.0       -0.5      +1.5       -0.8
-Scan in, clk         +1.5       +0.1      +0.9       +0.1      +0.8       -0.1
-Scan out, clk        -0.3       +0.8      +0.5       +0.1      +1.0       -0.5
-Scan in, reg_clk     +0.7       +0.1      +0.3       +0.1      +0.4       -0.1
-Scan out, reg_clk    -0.1       +0.3      +0.7       -0.3      +1.0       -0.7
+Symbol input         +1.3       +0.1      +0.7       +0.1      +0.5       -0.2
+Payload ready        +0.5       +0.8      +0.1       +0.7      +0.0       +0.4
+Payload              +0.1       -5.4      +0.4       -8.7      +0.6       -10.0
+Register port in     +0.8       +0.2      +0.6       +0.2      +0.4       +0.0
+Register port out    +0.4       +0.2      +1.4       -0.2      +0.6       -0.5
+Scan in, clk         +1.7       -0.1      +1.1       -0.1      +0.8       -0.2
+Scan out, clk        -0.3       +1.1      +0.2       +0.3      +0.6       +0.0
+Scan in, reg_clk     +0.7       +0.2      +0.3       +0.2      +0.3       +0.0
+Scan out, reg_clk    +0.5       -0.2      +1.2       -0.8      +1.7       -1.3
 ===================  =========  ========  =========  ========  =========  ========
 
 The views are fit for timing the chip's paths into and out of the block at the block's corners,
 with the chip's own drivers, loads, clocks and a 5% on-chip variation. They were read back in
 OpenSTA only. A tool that cannot read a separate library for min analysis must take the min file
 for hold and the max file for setup in runs of their own. At the inputs the view holds a pin
-capacitance where the netlist has the port's wire, and in a trial on the tree database the kit's
-driver took 1.2 ps longer into that wire than into the pin, about the optimism of the inputs'
-setup. They carry no power, noise or internal timing, and the chip's
-timing sign-off of the block's own paths rests on the netlist with its SPEF.
+capacitance where the netlist has the port's wire, and in a trial on a clock-tree database the
+kit's driver took 1.2 ps longer into that wire than into the pin, about the optimism of the inputs'
+setup. They carry no power, noise or internal timing, and the chip's timing sign-off of the
+block's own paths rests on the netlist with its SPEF.
 
 
 Clocks and insertion
@@ -247,25 +246,25 @@ the chip level. The insertion of clk is capped at 350 ps at the slow corner at e
 clock pin, and the port registers on clk must lie within the window of 300 to 350 ps at the slow
 corner. The equalizer and the deframer must be built to the same window.
 
-The specification leaves the fast-corner window to integration. This block's tree gives a fast to
-slow ratio of 0.607 at the port registers, so the window at FF is 182 to 213 ps, and the project's
-insertion check holds the port registers to both windows. The table holds the figures of the release
-1.4 run, remeasured by that check on every new layout; they equal release 1.3's.
+The specification leaves the fast-corner window to integration. It takes the fast to slow ratio of
+this block's tree at the port registers as 0.607, which puts the window at FF at 182 to 213 ps, and
+the project's insertion check holds the port registers to both windows. The table holds that
+check's figures from main's layout run, with the extracted parasitics of each corner.
 
 =====================================  ==========================  ==================
-Sinks (release run)                    Mean insertion (ps)         Target (ps)
+Sinks                                  Mean insertion (ps)         Target (ps)
 =====================================  ==========================  ==================
-Every flop and SRAM clock pin on clk   222.0 to 312.5 at SS        at most 350
-Port registers on clk, SS              304.6 to 311.1              300 to 350
-Port registers on clk, FF              187.3 to 193.8              182 to 213
+16,320 flop and SRAM clock pins, clk   243.5 to 313.2 at SS        at most 350
+Port registers on clk, SS              306.8 to 313.2              300 to 350
+Port registers on clk, FF              187.8 to 193.2              182 to 213
 =====================================  ==========================  ==================
 
-The tree was balanced on placement estimates that lie 20 to 40 ps above the extracted figures, so
-the port registers came out of routing at 292.0 to 299.8 ps. The ECO stage gives each port-register
-group one or two delay buffers, chosen on the extracted tree for the middle of the slow-corner
-window, which brought them into it, 4.6 ps above its floor, and also into the fast-corner window
-(5.3 ps above its floor, read with the extracted parasitics loaded for each corner). The port skew
-that the sign-off measures from the clock mean is 44.4 ps at SS, against its limit of 50 ps.
+The late arrival at any clk sink is at most 334.0 ps at SS. The tree is balanced on placement
+estimates, which read 20 to 40 ps above the extracted tree, so the ECO stage gives the port
+registers on each leaf net one or two delay buffers of their own, chosen on the extracted tree for
+305.0 to 314.8 ps at SS. The port registers lie 6.8 ps above the floor of the slow-corner window
+and 5.8 ps above that of the fast-corner window. The port skew that the sign-off measures from the
+clock mean is 43.6 ps at SS, against its limit of 50 ps.
 
 
 Resets
@@ -291,9 +290,9 @@ and they land within 12 reg_clk cycles after the later release, so thresholds wr
 reset take effect without a second write. The counters read 0 until a SNAPSHOT write after the core
 has left reset.
 
-From release 1.4, bit 0 of the SNAPSHOT write data clears the counters at the copy (fec_slice
-interface specification, section Counters). A driver written for releases 1.0 to 1.3 that puts other
-data on a SNAPSHOT write must write bit 0 as 0, or it clears the counters at every snapshot.
+Bit 0 of the SNAPSHOT write data clears the counters at the copy (fec_slice interface
+specification, section Counters). A driver written for releases 1.0 to 1.3 that puts other data on
+a SNAPSHOT write must write bit 0 as 0, or it clears the counters at every snapshot.
 
 A bring-up asserts both resets for at least their minimum lengths, releases them, writes the
 thresholds if the defaults do not suit the channel, and then starts frames. The first 32 codewords
@@ -311,48 +310,77 @@ in tree-leaf order once the clock tree stands, with both ends near the south pin
 =========  =======  ====================================  ====================================
 Chains     Clock    Flops                                 Ports
 =========  =======  ====================================  ====================================
-0 to 14    clk      1,087 each, 1,088 in chain 7 and      scan_in[0:14], scan_out[0:14]
-                    1,089 in chain 3
+0 to 14    clk      1,087 each, 1,088 in chains 2, 7      scan_in[0:14], scan_out[0:14]
+                    and 12
 15         reg_clk  114                                   scan_in[15], scan_out[15]
 =========  =======  ====================================  ====================================
 
 The scan flops have only an inverted output, so a chain of odd length delivers its pattern
-inverted: every chain but chains 7 and 15. The counter clear's ECO put two flops into chain 3 and
-one into chain 15, so chain 15 no longer inverts as it did in releases 1.0 to 1.3.
+inverted: every chain but chains 2, 7, 12 and 15.
 
 scan_en drives the scan enable of every flop and clock gate, and all gated clocks run in
 shift. In functional mode scan_en must be held at 0, and the views time it as a constant. Shift
-runs both clocks at 10 ns. There scan_en and scan_in[0] to scan_in[14] must arrive within 4.0 ns of
-the mean clk arrival and scan_in[15] within 4.0 ns of the mean reg_clk arrival, with a minimum
-delay of 0, and the scan outputs have 5.0 ns. No capture at the functional clock rate was timed.
-On the release 1.4 layout scan_en is untimed: both of its sign-off SDCs held scan_en constant, so
-no setup or hold check from scan_en to a scan enable or a clock gate's test enable was made in
-either mode. The shift SDC of main times it with the delays above.
+runs both clocks at 10 ns. There scan_en must arrive within 4.0 ns of the mean clk arrival and
+within 4.0 ns of the mean reg_clk arrival, scan_in[0] to scan_in[14] within 4.0 ns of the mean clk
+arrival and scan_in[15] within 4.0 ns of the mean reg_clk arrival, all with a minimum delay of 0,
+and the scan outputs have 5.0 ns. The delays from each clock's mean arrival apply to the scan
+enables and clock gates of that clock. The paths from one clock's reference register through
+scan_en to the other clock's scan enables are bounded by one shift period (10 ns, set_max_delay
+-ignore_clock_latency), because the crossing bound of 1 ns would take the 4.0 ns input delay
+inside it. These crossing paths have no hold check. In shift mode, on the final database with its
+SPEF, scan_en has these worst slacks:
+
+================  ==============================================  =======================================
+Paths             Setup at SS                                     Hold at FF
+================  ==============================================  =======================================
+clk               +3,496.4 ps, test enable of the clock gate      +32.2 ps,
+                  payload.lsb_slot[0].gate.icg_31                 counters.counter[2].value[15]
+reg_clk           +5,439.7 ps, registers.read_data[6]             +59.7 ps, reg_wdata_pin[3]
+Crossing, 10 ns   +3,488.9 ps, from the reg_clk reference to      none
+                  payload.lsb_slot[0].bits[2] on clk
+================  ==============================================  =======================================
+
+No capture at the functional clock rate was timed.
 
 
 Power and IR drop
 =================
 
 The power comes from the workload run of the testbench (functional mode, typical corner, 0.70 V)
-on the release 1.4 layout. Both rails carry the same current.
+in main's layout run. Both rails carry the same current. The IR drop is static, with each supply
+fed at the footprints of the chip's bump pads, at the pitch, pad size and alignment given in the
+fec_slice specification, section Power grid and IR drop. That places 443 feed points on the M9
+straps of each net, under 8 VDD pads and 7 VSS pads.
 
-=====  ==========  =============  ==================  ===========================================
+=====  ==========  =============  ==================  ====================================================
 Rail   Power (mW)  Current (mA)   Static IR drop      Worst point
-=====  ==========  =============  ==================  ===========================================
-VDD    86.9        124            15.7 mV, 2.24%      64x28 macro symbols.macros[1], (111.8, 60.5) um
-VSS    86.9        124            15.5 mV, 2.21%      64x28 macro symbols.macros[0], (111.8, 53.5) um
-=====  ==========  =============  ==================  ===========================================
+=====  ==========  =============  ==================  ====================================================
+VDD    87.3        125            13.06 mV, 1.87%     64x28 macro symbols.macros[1], (111.8, 60.5) um
+VSS    87.3        125            10.83 mV, 1.55%     128x64 macro deinterleave.bank_0.memory_even,
+                                                      (9.4, 26.6) um
+=====  ==========  =============  ==================  ====================================================
 
-Of the 86.9 mW, the SRAM macros take 57.6 mW, the clock network 10.1 mW, the registers 11.1 mW and
-the combinational cells 8.2 mW. Leakage is 1.7 mW of the total. The limit is 2.5% per rail.
+Of the 87.3 mW, the SRAM macros take 57.6 mW, the clock network 10.3 mW, the registers 11.1 mW and
+the combinational cells 8.3 mW. Leakage is 1.7 mW of the total. The limit is 2.5% per rail.
 
-The IR analysis of release 1.4 fed each supply from all 22 of its M9 straps as ideal sources, not
-from bumps. The feed from the chip's bump pads, at the pitch, pad size and alignment given in the
-fec_slice specification, section Power grid and IR drop, was not analysed on this layout, so
-neither the 1.0% share of the feed nor the 1.5% share of the grid is shown, and the 2.24% does not
-show the 2.5% met under the bump feed. The grid that main builds is denser and is analysed at the
-bump pads. The drop in the package, the bumps and the chip's own grid adds to the block's
-figure, and the chip must share the 2.5% between its levels.
+The specification gives 1.0% of it (7.0 mV) to the feed from the pad footprints through the M9
+and M8 mesh and 1.5% (10.5 mV) to the block grid below M8. ``make ir-split`` measures the grid's
+share with every M8 strap held at the supply, and the feed's share as the most that the bump feed
+adds to the drop of any one instance:
+
+=====  =======================  ============================  ================================================
+Net    Grid below M8 (10.5 mV)  Feed from the bumps (7.0 mV)  Worst point of the feed
+=====  =======================  ============================  ================================================
+VDD    6.78 mV, pass            7.04 mV, FAIL                 128x64 macro deinterleave.bank_2.memory_even,
+                                                              (9.4, 71.4) um
+VSS    6.53 mV, pass            8.77 mV, FAIL                 filler cell on the west edge, (1.5, 14.0) um
+=====  =======================  ============================  ================================================
+
+The feed's share is over its 1.0% on both rails (1.01% on VDD and 1.25% on VSS), while the total
+drop is within 2.5%. This is an open item of the block, and the chip must take the block's feed
+share at these figures when it plans its bump map and its own grid. The drop in the package, the
+bumps and the chip's own grid adds to the block's figure, and the chip must share the 2.5% between
+its levels.
 
 
 Deframer obligations
@@ -387,18 +415,18 @@ Estimates and checks not run
 These figures are estimates:
 
 * Timing through the SRAMs, whose views are typical only and carry a 10% derate at every corner.
-  The worst hold at FF of the second run (+9.5 ps, flow 98795c3) ended on the data pin of a 64x28
-  macro and was such an estimate, and so is the release 1.4 run's worst hold (+7.4 ps, from
-  deinterleave.bank_3.address[0] to the address pin of a 128x64 macro). Its worst hold at a port
-  (+12.0 ps, the symbol input, from the view read-back's netlist timing) touches no macro.
+  The worst setup at SS (+16.73 ps, from ldpc.boundary_b to the enable of a clock gate in
+  ldpc.unit[3]) and the worst hold at FF (+10.48 ps, from payload.out_slot[0].bits[14] to
+  payload.pay_data[14], register to register) touch no macro, and neither does the worst hold at
+  a port (+11.3 ps, the symbol input, from the view read-back's netlist timing).
 * SRAM power, and with it the total power and the IR drop. The macros have no characterized power,
   and the 57.6 mW is their kit model's figure plus the 21.0 mW that the fec_slice specification,
   section Memories, states.
 * Insertion at the fast corner, whose window is set from the three blocks' measured trees.
 
-These were not run: the IR analysis fed from bump pads, any chip-level timing or IR analysis with the
-real neighbours, timing of a scan capture at the functional clock rate, and a read-back of the GDS
-and of the shift SDC by the view checks (sign-off reads the GDS for DRC and LVS).
+These were not run: any chip-level timing or IR analysis with the real neighbours, timing of a
+scan capture at the functional clock rate, and a read-back of the GDS and of the shift SDC by the
+view checks (sign-off reads the GDS for DRC and LVS).
 
 
 Sign-off status

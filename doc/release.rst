@@ -152,37 +152,116 @@ The weaknesses of release 1.3 below stand for the ECO layout, with these added:
   from scan_en to a scan enable or a clock gate's test enable, and the hold figure of the results
   does not include those paths.
 
-After release 1.4
-=================
+Main after release 1.4
+======================
 
-Main builds a new layout, which is not yet signed off:
+Main builds a new layout, judged by ``make signoff`` in the working checkout at 4eb9c25 and then
+by ``signoff run signoff/fec_slice.toml`` at 128d01d, with and without ``--release``, on its build
+(main's layout run, runs/bump_feed.rst). The layout stages of that run were built from the same
+committed inputs in earlier make runs of the checkout, and ``make signoff`` redid the views, the
+sign-off and the checks. It is not a release, which needs a clean-clone run of about seven hours.
+The layout is not signed off: the sign-off is open on one limit, and the IR drop's feed share
+misses. Against release 1.4, main changes:
 
 * The counter clear is in the RTL, bench, model and cases (the patches of eco/counter_clear applied
-  at the root), and its seven proofs run with the others under ``make formal``, and in CI. The ECO
+  at the root), and its seven proofs run with the others under ``make formal`` and in CI. The ECO
   machinery stays in eco/ and runs at cc6b84a.
-* The grid has M5 straps at a 1.35 um pair pitch and M8 and M9 straps at 5.4 um, all else as
-  before (fec_slice specification, Power grid and IR drop). The sign-off feeds the IR analysis at
+* The grid has M5 straps at a 1.35 um pair pitch and M8 and M9 straps at 5.4 um, with M9 1.6 um
+  wide (fec_slice specification, Power grid and IR drop). The sign-off feeds the IR analysis at
   the footprints of the bump pads (signoff/fec_slice.bumps.toml, from ``make bump-sources``,
   checked against the built grid in CI and ``make signoff``), and ``make ir-split`` measures the
-  drop with every M8 strap held at the supply (the grid's share, at most 10.5 mV) and what the bump
-  feed adds to it (the feed's share, at most 7.0 mV).
-* The shift SDC no longer holds scan_en by case analysis, so scan_en is timed with its 4.0 ns input
-  delay and minimum 0 at the 10 ns shift period, and ``make scan-enable-timing`` reports its worst
-  setup at SS and hold at FF.
+  drop with every M8 strap held at the supply (the grid's share, at most 10.5 mV) and what the
+  bump feed adds to it (the feed's share, at most 7.0 mV).
+* The shift mode times scan_en with its 4.0 ns input delay and minimum 0 from the mean arrival of
+  each clock at the 10 ns shift period. scan_en timed from one clock and captured by the other is
+  bounded by one shift period. ``make scan-enable-timing`` reports its worst setup at SS and hold
+  at FF.
+* The flow's ECO stage tries one port buffer of every size in the L, R and SL flavours for each
+  tree leaf of the port registers, and a reroute stage (flow/reroute.tcl) routes again the nets
+  named in the ECO route's leftover markers.
 * The interface specification, the specification and the integration notes state the drop rule's
   edge, reg_ack and pay_valid in the first cycles of each reset, that an ignored frame has no
   inside, the counters' lag, and that pay_ready reaches the output and skid register enables
   through gates. The RTL was not changed for these.
 
-The first layout of main routed with 0 router markers and stopped in the flow's ECO stage, which
-found no buffer chain that brings the port registers of one tree branch (301.8 ps at SS) into its
-305.0 to 314.8 ps target, so it has no final database and was not signed off
-(runs/bump_feed.rst). On its routed database, at the workload's 87.2 mW, the drop fed at the bump
-pads is 13.06 mV (1.87%) on VDD and 10.83 mV (1.55%) on VSS. The grid below M8 takes 6.78 and
-6.53 mV of its 10.5 mV, and the feed 7.03 and 8.78 mV against its 7.0 mV, so the split misses on
-the feed, at the deinterleaver strip (VDD) and at the west edge (VSS). On main's RTL ``make
-formal`` passed 59 of 59 jobs and ``make differential`` 9 of 9.
+=========================================  ==================================================
+Run                                        Verdict
+=========================================  ==================================================
+sign-off in ``make signoff`` (4eb9c25)     SIGNOFF FAIL, 27 passed, failed sdc (limits/shift)
+sign-off at 128d01d, pending row           SIGNOFF OPEN, 27 passed, sdc open
+sign-off at 128d01d, release bars          SIGNOFF FAIL, 28 passed, failed sdc (open item)
+project checks in ``make signoff``         every check passes but the IR split (feed share
+                                           FAIL), formal 59 of 59, differential 9 of 9
+=========================================  ==================================================
 
+==========================================  ===============  ==================================
+Stage                                       Time             Note
+==========================================  ===============  ==================================
+floorplan to scan swap                      2 minutes        grid check passes for VDD and VSS
+placement                                   16 minutes
+clock tree and repair                       17 minutes       4,510 hold buffers
+global and detailed route                   3 hours 29 min   0 markers after six passes
+ECO stage                                   86 minutes       21 cells added, 49 markers left
+reroute stage                               46 minutes       33 nets, 0 markers
+final, GDS                                  8 minutes
+views, three corners side by side           19 minutes
+sign-off and checks, read-back, IR split    51 minutes       ``make signoff`` 70 minutes in all
+==========================================  ===============  ==================================
+
+==================================  ======================  ===================================
+Figure                              Specification           Main's layout run
+==================================  ======================  ===================================
+Frame interval, frame latency       67 cycles, 280 cycles   67, 280 on every frame
+Setup at SS, extracted              no violation            +16.7 ps
+Hold at FF, extracted               no violation            +10.5 ps, register to register in
+                                                            the payload unit
+scan_en in shift mode               no violation            setup +3,488.9 ps at SS, hold
+                                                            +32.2 ps at FF
+Clock-pin slew at TT                at most 60 ps           33.8 ps
+Port-register insertion             300 to 350 ps at SS     306.8 to 313.2 ps at SS, 187.8 to
+                                                            193.2 ps at FF (window 182 to 213 ps)
+Static IR drop, bump feed           at most 2.5% a rail     1.87% VDD, 1.55% VSS
+IR drop split                       feed 7.0 mV, grid       feed 7.04 mV VDD and 8.77 mV VSS,
+                                    10.5 mV                 missed; grid 6.78 and 6.53 mV
+Power at TT, workload               estimate                87.3 mW
+Die                                 28,680 to 28,700 um2    238.25 x 120.42 um, 28,690 um2
+Cells after synthesis               about 50,000            62,415, 68,709 placed, 12 macros
+DRC, LVS, routing                   clean                   pass, 0 router markers
+SLVT share                          at most 28%             10.5%
+Scan                                16 chains               16 of 16 shift
+Liberty views against the netlist   at most 2 ps optimism   1.7 ps at most, pessimism up to
+                                                            10.0 ps
+==================================  ======================  ===================================
+
+Open items of main:
+
+* The feed share of the IR drop misses its 7.0 mV by 0.04 mV on VDD (the 128x64 macro
+  deinterleave.bank_2.memory_even) and by 1.77 mV on VSS (the west edge at (1.5, 14.0) um). M8 and
+  M9 are at their densest for the 2.0 um width rule. M7 straps over every M5 strap met the share
+  by 0.17 mV in a trial on the routed database, below the accuracy of the power table, and need a
+  new layout from the pdn stage; they were not built (runs/bump_feed.rst).
+* The cell count is 26% above the 50,000 of the requirements (runs/synthesis_size.rst).
+* Pending in the sign-off: the limit on any set_max_delay (1.0 ns) binds the shift mode too, and
+  scan_en's paths from one clock's reference to the other clock's scan enables, bounded by one
+  shift period (10 ns), break it. A false path would leave those crossings unbounded, which the
+  sign-off fails as well. Each clock's own reference times its scan enables, and ``make
+  scan-enable-timing`` stands in.
+
+Weaknesses of main, besides those of releases 1.3 and 1.4 that still apply (thin hold and port
+margins, typical-only SRAM views, three sampled address bits, the counter clear's bench and
+crossing proof):
+
+* Setup at SS has 16.7 ps of margin, hold at FF 10.5 ps, and the port registers lie 6.8 ps above
+  the floor of the window at SS, with a port skew of 43.6 ps against 50 ps.
+* The slew limit of the cells has 23.5 ps of margin at FF, on a scan enable pin.
+* The ECO stage's detailed route stopped twice on pins without an access point (DRT-1231) at scan
+  enables it had not touched, and ended at 49 markers, which the reroute stage cleared; seven of
+  the ten port buffers are SLVT.
+* scripts/ir_split does not check that every powered instance has its supply pins on the net; the
+  sign-off's IR check does.
+* The scan_en check of ``make scan-enable-timing`` reports the worst path over both clocks, and the
+  reg_clk figures in the run record come from a timing report on the same database.
+* The liberty views leave scan_en untimed, since the functional mode holds it at 0.
 
 Release 1.3
 ===========

@@ -89,9 +89,32 @@ databases' dates put in stage order. The logs of those stages in build/fec_slice
 run's; the placement figures above are from the place log read at 19:21.
 
 The ECO stage's own search printed the candidates: no buffer 301.8 ps, one BUFx6f_ASAP7_75t_L
-316.5 ps, one BUFx3_ASAP7_75t_L 320.6 ps, so the smallest step overshoots the 314.8 ps top. Not
-reached in this session: a fix of that stage, the final stage, the views, the full sign-off,
-``make scan-enable-timing`` and the project checks on the layout.
+316.5 ps, one BUFx3_ASAP7_75t_L 320.6 ps, so the smallest step overshoots the 314.8 ps top.
+
+ECO, reroute and final stages
+-----------------------------
+
+The ECO stage now tries one buffer of every size from x2 to x24 in each of the L, R and SL
+flavours, besides the chains of two (ee0b62b). It ran on the routed database above with ``make
+eco`` from 02:00 to 03:26 the next morning, at the flow of ee0b62b:
+
+* Port buffers on the 10 leaf nets of the 82 port registers, 7 of them SLVT (BUFx6f_ASAP7_75t_SL
+  on clknet_port_2 gives 313.1 to 313.3 ps at SS), estimated 306.3 to 313.6 ps at SS and 187.1 to
+  192.9 ps at FF; 11 hold buffers; 21 cells added, none resized, 43 nets routed again.
+* The detailed route stopped twice on DRT-1231 at scan enable pins that the ECO did not touch
+  (ldpc.unit[2].circulant.rotated[33], payload.lsb_slot_write[0], ldpc.channel[1].value[254]),
+  and the stage took up 5 and then 10 more nets as the closing guide prescribes. The third attempt
+  ran 46 minutes and ended at 49 markers (24 shorts, 18 end-of-line keep-outs, 7 spacing), among
+  them the sym_sof M6 route from its west pin over the VDD stack pads to a new hold buffer at
+  (19.9, 75.6) um; it made no progress after its 60th iteration.
+* Extracted after the ECO: setup +17.26 ps at SS, hold +10.53 ps at FF; port registers 306.7 to
+  313.2 ps at SS (port skew 43.6 ps) and 187.8 to 193.3 ps at FF.
+
+The new reroute stage (flow/reroute.tcl, ``make reroute``, 12 threads, 03:28 to 04:15) takes up
+the signal nets named in the ECO's marker report, 33 nets here, routes them globally again on the
+ECO database and runs the detailed route with fresh guides. One round took the violations from 202
+to 22, 7 and 0, with 0 antenna nets. The final stage (04:20, GDS 04:23) extracted +16.73 ps setup
+at SS and +10.48 ps hold at FF.
 
 IR drop on the routed database
 ------------------------------
@@ -115,8 +138,51 @@ the 128x64 macro deinterleave.bank_0.memory_even on VSS, and the feed's worst is
 deinterleave.bank_2.memory_even at (9.4, 71.4) um on VDD and an end cap at (1.1, 14.0) um on the
 west edge on VSS, the points farthest from a pad of their net. The total meets 2.5% with room, but
 the feed misses its 1.0% by 0.03 mV on VDD and 1.78 mV on VSS. The mesh is at its densest for
-2.0 um straps, so a further cut needs M7 straps or a share of the 2.5% set by the chip's bump map;
-neither was tried on the layout.
+2.0 um straps, so a further cut needs M7 straps or a share of the 2.5% set by the chip's bump map.
+M7 straps were tried on a copy of the routed database (below).
+
+M7 straps, trial on the routed database
+---------------------------------------
+
+To find where the feed's drop arises, the two worst points were solved again with one layer's
+resistance raised by 10% at a time (scripts/ir_split copied to a scratch folder, 5_route.odb and
+the power table above). In a linear network these shares add up to the feed:
+
+=======================================  =====  =====  =====  =====  =============
+Worst feed point                         Feed   M9     M8     V8     Below M8
+=======================================  =====  =====  =====  =====  =============
+VDD, deinterleave.bank_2.memory_even     7.03   2.80   1.97   0.34   1.92
+VSS, end cap at (1.1, 14.0) um           8.78   2.63   3.34   0.40   2.41
+=======================================  =====  =====  =====  =====  =============
+
+The figures are in mV, and the last column is the remainder. The drop spreads in both directions
+from the pads, and on VSS the largest share runs along the horizontal M8 straps. Vertical M7
+straps work only on the M9 share and part of the remainder.
+
+Two grids with M7 straps were rebuilt by pdngen on a copy of 5_route.odb and solved the same way.
+The straps are 0.288 um wide, centred on the M5 straps of their own net, and joined to the M6
+pairs with -cut_pitch {0.34 0.08} and to M8 with -cut_pitch 0.078. The kit's deck limits M7 to
+0.640 um and wants each V6 cut as wide as its M7, and 0.288 um is the widest M7 with a bar via in
+the kit, so the 1.0 um straps of the grid trials above were not legal.
+
+==================================================  =============  =============  ===============
+M7 straps                                           VDD grid/feed  VSS grid/feed  M7 signal nets
+                                                    (mV)           (mV)           in the way
+==================================================  =============  =============  ===============
+over every M5 strap (1.35 um), no M5-to-M8 stacks   5.30 / 5.62    5.91 / 6.83    49 of 80, two
+                                                                                  clock nets
+over every other M5 strap (2.7 um), stacks kept     5.42 / 6.14    5.90 / 7.73    27 of 80
+==================================================  =============  =============  ===============
+
+Only the denser grid meets the 7.0 mV feed share, by 0.17 mV on VSS, at the same two points. It
+was not taken into the layout: the margin is below the accuracy of the power table (148 route
+repair buffers left out, macro power as the sign-off's table gives it), the two clock nets in the
+way would move the port registers' insertion, and a grid change to M7 means a new layout from the
+pdn stage. Small test layouts with pdngen's via shapes passed the deck's V6 and M7 width rules;
+the trial grids themselves were not run through the deck, and their routing was not tried.
+
+Other checks
+------------
 
 On main's RTL, apart from the layout: ``make formal`` passed 59 of 59 jobs (22:00 to 22:28, three
 jobs at a time beside the route, the seven counter clear proofs among them), ``make differential``
@@ -127,3 +193,91 @@ its check on a copy with one feed point moved, as it must; ``make ir-split-fails
 scan-enable-timing-fails`` need the final database and were not run. scripts/ir_split was run on
 the release grid's placed database with a power table of our own and gave its verdicts (grid
 8.7 mV, feed 17.2 mV and FAIL on VDD), so it runs end to end.
+
+Sign-off of the layout
+----------------------
+
+The first ``make signoff`` on this layout (04:15 to 05:29, working checkout at ee0b62b) failed in
+the sign-off on setup in shift mode only, -3.63 ns at SS on the 114 scan enables of reg_clk. The
+shift SDC gave scan_en its 4.0 ns input delay from the mean clk arrival only, so the paths to the
+reg_clk flops were crossings, and the 1000 ps crossing bound took the 4.0 ns input delay inside it.
+Every other check of the sign-off passed, and every project check except the feed share of ``make
+ir-split``.
+
+The shift SDC now gives scan_en the same delays from the mean reg_clk arrival. Cutting the paths
+from each reference to the other clock's scan enables by false paths (bdb32bd) failed the
+sign-off's constrained check in the next ``make signoff`` (14:37 to 15:44), since a crossing must
+keep a bound:
+
+::
+
+    FAIL  constrained  18 of 19 items passed, 1661 s
+            fail crossings/shift: clk to reg_clk: no bound on the paths to block_reset_n$_DFF_P_/SE,
+            crossing.core_reset_sync.q$_DFF_P_/SE and 112 more; reg_clk to clk: no bound on the
+            paths to _101828_/SE, _101829_/SE and 18227 more
+
+Those paths are now bounded by one shift period, set_max_delay 10000 -ignore_clock_latency
+(4eb9c25). On the final database with its SPEF, scan_en in shift mode gives:
+
+==================  ===================================================  ==============================
+Paths               Setup at SS                                          Hold at FF
+==================  ===================================================  ==============================
+clk                 +3,496.4 ps, payload.lsb_slot[0].gate.icg_31 (test   +32.2 ps,
+                    enable of a clock gate)                              counters.counter[2].value[15]
+reg_clk             +5,439.7 ps, registers.read_data[6]                  +59.7 ps, reg_wdata_pin[3]
+crossing, 10 ns     +3,488.9 ps, reg_clk reference to                    no hold check
+                    payload.lsb_slot[0].bits[2]
+==================  ===================================================  ==============================
+
+``make scan-enable-timing`` prints the worst over all of them (+3,488.9 ps and +32.2 ps). The
+rows per clock come from report_checks on the same database with the shift SDC, a script outside
+the repository.
+
+The stamps of the layout stages listed every SDC file, so the shift mode's change would have
+redone the layout from the floorplan. They now list only the flow SDC and the common and
+functional files that it reads (bdb32bd). The stamps were written again with ``make
+build/fec_slice/stamps/STAGE.stamp``, compared with the saved ones (only the lines of the top and
+shift mode files had gone), and the databases touched in stage order, so that make took the layout
+as built and redid only the views, the sign-off and the checks.
+
+The third ``make signoff`` (4eb9c25, 15:45 to 16:55) redid the views (19 minutes) and ran the
+sign-off beside the project checks. The sign-off passed 27 checks and failed one item:
+
+::
+
+    FAIL  sdc          22 of 23 items passed, 1319 s
+            fail limits/shift: set_max_delay: 10 (at most 1)
+
+The limits bound every set_max_delay by 1.0 ns, the core period, in the shift mode too, while
+scan_en's crossings there carry the 4.0 ns input delay. signoff/pending now holds that item, with
+its reason, under the full and the early sign-off (128d01d and the next commit). Every project
+check passed except the IR split:
+
+=====================================  ==========================================================
+Check                                  Result
+=====================================  ==========================================================
+floorplan and scan                     pass
+bump feed points against the grid      pass
+scan_en timing in shift                setup +3,488.9 ps at SS, hold +32.2 ps at FF, pass
+scan shift                             16 of 16 chains
+lockstep of RTL and final netlist      3 of 3 seeds of 200,000 cycles
+insertion                              clk sinks 243.5 to 313.2 ps at SS; port registers 306.8
+                                       to 313.2 ps at SS and 187.8 to 193.2 ps at FF
+no 256x64 instance                     pass
+SLVT share                             10.5% of 68,709 cells
+four-state reset                       pass
+differential simulation                9 of 9
+formal                                 59 of 59 jobs
+view read-back                         pass, views at most 1.7 ps optimistic
+IR split                               VDD grid 6.78 mV, feed 7.04 mV FAIL; VSS grid 6.53 mV,
+                                       feed 8.77 mV FAIL; totals 13.06 and 10.83 mV
+=====================================  ==========================================================
+
+``signoff run signoff/fec_slice.toml --record`` at 128d01d on the same build gave SIGNOFF OPEN (27
+passed, sdc open on the pending row), and with ``--release`` SIGNOFF FAIL (28 passed, sdc failed,
+since an open item fails under the release bars). ``make ir-split-fails`` (twice the workload's
+power: every share fails) and ``make scan-enable-timing-fails`` (scan_en 9.9 ns after the mean clk
+arrival: setup -530.1 ps at registers.read_data[6]) failed as they must. .ci/run on a clean clone
+of 4eb9c25 with an empty HOME failed in its early sign-off on the same limit after 1,767 seconds
+(beside the two sign-offs); the early sign-off of the next commit, with its pending row, ended
+SIGNOFF PARTIAL with sdc open.

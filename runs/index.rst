@@ -60,5 +60,8 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "release 1.4: make signoff on a clean clone (release 1.3 and the counter clear ECO), then both release sign-offs", "13f30da with eco/counter_clear, flow 7246bb2", "GDS, sign-off, both levels", "+25.1", "0", "+7.4 (fast)", "0", "0", "SIGNOFF PASS for release 1.3 (28; 29 under the release bars) and the ECO (29; 30 under the release bars); every project check passes on both layouts; release 1.3 rebuilt byte for byte; 4 h 5 min", "release_1_4.rst"
    "grid trials for the bump feed", "13f30da with the counter clear, release grid placed at cc6b84a", "detailed placement, PDNSim", "", "", "", "", "", "feed share at the strip about 11 mV in our power model against 7.0 mV; grid share inside 10.5 mV", "bump_feed.rst"
    "layout of main, denser grid", "main, flow 862dece", "detailed route; ECO stage stopped on the port window", "-3.9 (extracted)", "-26", "+8.8 (fast, extracted)", "0", "0", "IR with bump feed 1.87% VDD, 1.55% VSS; feed share 7.03 and 8.78 mV against 7.0", "bump_feed.rst"
+   "M7 straps on a copy of main's routed database", "main, flow 862dece", "pdngen and IR split", "", "", "", "", "", "feed share 5.62 mV VDD, 6.83 mV VSS with M7 over every M5 strap, 49 of 80 M7 signal nets in the way; not built", "bump_feed.rst"
+   "ECO and reroute stages on main's layout", "main, flow ee0b62b", "final", "+16.7 (extracted)", "0", "+10.5 (fast, extracted)", "0", "0", "21 cells added; ECO route 49 markers, reroute of 33 nets 0 markers", "bump_feed.rst"
+   "main's layout run: make signoff, then sign-off with the pending row and under the release bars", "main, 4eb9c25 and 128d01d", "GDS, sign-off", "+16.7", "0", "+10.5 (fast)", "0", "0", "SIGNOFF FAIL on the set_max_delay limit in shift, then SIGNOFF OPEN (27 passed) with the pending row and SIGNOFF FAIL (28 passed) under the release bars; IR split feed 7.04 and 8.77 mV against 7.0; 68,709 cells", "bump_feed.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.
