@@ -280,4 +280,5 @@ power: every share fails) and ``make scan-enable-timing-fails`` (scan_en 9.9 ns 
 arrival: setup -530.1 ps at registers.read_data[6]) failed as they must. .ci/run on a clean clone
 of 4eb9c25 with an empty HOME failed in its early sign-off on the same limit after 1,767 seconds
 (beside the two sign-offs); the early sign-off of the next commit, with its pending row, ended
-SIGNOFF PARTIAL with sdc open.
+SIGNOFF PARTIAL with sdc open. .ci/run on a clean clone of 7fb3670 with an empty
+HOME, alone on the machine, passed in 1,653 seconds.
