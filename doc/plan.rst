@@ -414,9 +414,11 @@ reg_clk  10 ns, asynchronous to clk  10 ns         200 ps             8 ps
 
 The modes are func and shift, each with a separate SDC. Setup is timed at SS, 0.63 V, 100 C and hold
 also at FF, with 5% derates on cells and nets and 10% on the SRAMs, whose views are typical only.
-Crossings between clk and reg_clk carry set_max_delay of at most 1.0 ns with -ignore_clock_latency
-and set_false_path -hold, because each ends at a synchronizer or at a register that a synchronized
-handshake holds. There is no multicycle path.
+In functional mode, crossings between clk and reg_clk carry set_max_delay of at most 1.0 ns
+with -ignore_clock_latency and set_false_path -hold, because each ends at a synchronizer or at a
+register that a synchronized handshake holds. In shift mode, the paths from one clock's reference
+through scan_en to the other clock's scan enables are bounded by one shift period (10 ns). There is
+no multicycle path.
 
 =========================  ============  ======================================================================
 Crossing                   Scheme        Held by
