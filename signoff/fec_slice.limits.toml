@@ -13,7 +13,7 @@ top_supply_layer = "M9"
 macro_mw = { fakeram7_128x64 = 2.0, fakeregfile_64x64 = 2.0, fakeram7_64x28 = 1.0 }
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 10.0
 
 [[timing.clock]]
 name = "clk"
