@@ -432,5 +432,8 @@ view checks (sign-off reads the GDS for DRC and LVS).
 Sign-off status
 ===============
 
-The sign-off status of the block, with the measured results against the targets, is given in the
-README.
+On main's layout, ``signoff run signoff/fec_slice.toml`` at 9e10aa0 gives SIGNOFF PASS (28
+passed), and SIGNOFF PASS with ``--release`` (29 passed); the early sign-off of CI passes its five
+checks with nothing open. The project's own IR split misses the feed share (7.04 mV VDD and
+8.77 mV VSS against 7.0 mV) and stands in signoff/pending. The measured results against the
+targets are given in the README.

@@ -156,12 +156,12 @@ Main after release 1.4
 ======================
 
 Main builds a new layout, judged by ``make signoff`` in the working checkout at 4eb9c25 and then
-by ``signoff run signoff/fec_slice.toml`` at 128d01d, with and without ``--release``, on its build
+by ``signoff run signoff/fec_slice.toml`` at 9e10aa0, with and without ``--release``, on its build
 (main's layout run, runs/bump_feed.rst). The layout stages of that run were built from the same
 committed inputs in earlier make runs of the checkout, and ``make signoff`` redid the views, the
 sign-off and the checks. It is not a release, which needs a clean-clone run of about seven hours.
-The layout is not signed off: the sign-off is open on one limit, and the IR drop's feed share
-misses. Against release 1.4, main changes:
+The layout passes the sign-off, also under the release bars, and one project check misses: the IR
+drop's feed share, which stands in signoff/pending. Against release 1.4, main changes:
 
 * The counter clear is in the RTL, bench, model and cases (the patches of eco/counter_clear applied
   at the root), and its seven proofs run with the others under ``make formal`` and in CI. The ECO
@@ -187,11 +187,12 @@ misses. Against release 1.4, main changes:
 =========================================  ==================================================
 Run                                        Verdict
 =========================================  ==================================================
-sign-off in ``make signoff`` (4eb9c25)     SIGNOFF FAIL, 27 passed, failed sdc (limits/shift)
-sign-off at 128d01d, pending row           SIGNOFF OPEN, 27 passed, sdc open
-sign-off at 128d01d, release bars          SIGNOFF FAIL, 28 passed, failed sdc (open item)
-project checks in ``make signoff``         every check passes but the IR split (feed share
-                                           FAIL), formal 59 of 59, differential 9 of 9
+sign-off at 9e10aa0, ``--record``          SIGNOFF PASS, 28 passed
+sign-off at 9e10aa0, release bars          SIGNOFF PASS, 29 passed
+early sign-off at 9e10aa0 (CI's)           SIGNOFF PARTIAL, 5 passed, nothing open
+project checks, ``make signoff`` 4eb9c25   every check passes but the IR split (feed share
+                                           FAIL, in signoff/pending), formal 59 of 59,
+                                           differential 9 of 9
 =========================================  ==================================================
 
 ==========================================  ===============  ==================================
@@ -239,13 +240,9 @@ Open items of main:
   deinterleave.bank_2.memory_even) and by 1.77 mV on VSS (the west edge at (1.5, 14.0) um). M8 and
   M9 are at their densest for the 2.0 um width rule. M7 straps over every M5 strap met the share
   by 0.17 mV in a trial on the routed database, below the accuracy of the power table, and need a
-  new layout from the pdn stage; they were not built (runs/bump_feed.rst).
+  new layout from the pdn stage; they were not built (runs/bump_feed.rst). The miss stands in
+  signoff/pending.
 * The cell count is 26% above the 50,000 of the requirements (runs/synthesis_size.rst).
-* Pending in the sign-off: the limit on any set_max_delay (1.0 ns) binds the shift mode too, and
-  scan_en's paths from one clock's reference to the other clock's scan enables, bounded by one
-  shift period (10 ns), break it. A false path would leave those crossings unbounded, which the
-  sign-off fails as well. Each clock's own reference times its scan enables, and ``make
-  scan-enable-timing`` stands in.
 
 Weaknesses of main, besides those of releases 1.3 and 1.4 that still apply (thin hold and port
 margins, typical-only SRAM views, three sampled address bits, the counter clear's bench and

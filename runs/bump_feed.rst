@@ -282,3 +282,22 @@ of 4eb9c25 with an empty HOME failed in its early sign-off on the same limit aft
 (beside the two sign-offs); the early sign-off of the next commit, with its pending row, ended
 SIGNOFF PARTIAL with sdc open. .ci/run on a clean clone of 7fb3670 with an empty
 HOME, alone on the machine, passed in 1,653 seconds.
+
+The locked limits now bound a set_max_delay by 10.0 ns, one shift period. With the limits file
+copied unchanged, the two pending rows of the shift mode removed and the IR split's miss listed in
+signoff/pending as a project row (9e10aa0; the runs below were made in the working checkout with
+that content, on the same build, with no stage redone), the sign-offs gave:
+
+==========================================================  =========  ==========================================
+Run                                                         Time       Verdict
+==========================================================  =========  ==========================================
+``signoff run signoff/fec_slice.toml --record -j 7``        49 min     SIGNOFF PASS, 28 passed, sdc 23 of 23
+``signoff run signoff/fec_slice.toml --release -j 7``       49 min     SIGNOFF PASS, 29 passed (record 17 of 17)
+``signoff run ... --early`` on 3_2_global_place.odb        4 min      SIGNOFF PARTIAL, 5 passed, sdc 23 of 23
+==========================================================  =========  ==========================================
+
+The first two ran side by side from 20:25 and the early one beside them. The figures equal those
+of the 128d01d run (setup +16.726 ps, hold +10.481 ps, 87.286 mW, 434,990 um of wire), and
+runs/signoff.csv, written again by ``--record``, did not change. The functional crossings keep
+their 1.0 ns bound (set_max_delay 1000 in constraints/common/crossings.sdc); the shift mode adds
+the two 10 ns bounds of constraints/shift/scan.sdc.

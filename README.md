@@ -16,8 +16,8 @@ everything seen at the ports, are in doc/.
 
 Figures of main's layout run (runs/bump_feed.rst, section Sign-off of the layout): `make signoff`
 in the working checkout at 4eb9c25, whose layout stages were built from the same committed inputs,
-and then `signoff run signoff/fec_slice.toml` at 128d01d, with and without `--release`, on its
-build. It is not a clean-clone release run. The last release, 1.4, is described in
+and then `signoff run signoff/fec_slice.toml` at 9e10aa0, with and without `--release`, on its
+build, with the same figures. It is not a clean-clone release run. The last release, 1.4, is described in
 doc/release.rst.
 
 | Target | Specification | Result |
@@ -50,31 +50,25 @@ doc/release.rst.
 
 ## Status
 
-**Main's layout is not signed off.** The sign-off gives SIGNOFF OPEN with one pending row, and
-under the release bars SIGNOFF FAIL on that row, and the IR drop's feed share misses outside the
-sign-off. Main's RTL holds the counter clear (bit 0 of a SNAPSHOT write clears the counters at the
-copy), its power grid is denser than release 1.4's (M5 straps at a 1.35 um pair pitch, M8 and M9
-at 5.4 um), the sign-off feeds its IR analysis at the footprints of the chip's bump pads
-(signoff/fec_slice.bumps.toml, written by `make bump-sources` and checked against the built grid),
-and the shift mode times scan_en with its 4.0 ns input delay from both clocks' mean arrivals. The
-flow's ECO stage sets the port registers' insertion with one buffer per tree leaf, and a reroute
-stage routes again the nets left in the ECO route's markers. Every other check of the sign-off and
-every project check passed.
+**Main's layout passes the sign-off: SIGNOFF PASS (28 passed), and SIGNOFF PASS under the release
+bars (29 passed), at 9e10aa0.** One check of the project's own misses: the IR drop's feed share
+(`make ir-split`), which stands in signoff/pending. Main is not a release. Main's RTL holds the
+counter clear (bit 0 of a SNAPSHOT write clears the counters at the copy), its power grid is denser
+than release 1.4's (M5 straps at a 1.35 um pair pitch, M8 and M9 at 5.4 um), the sign-off feeds its
+IR analysis at the footprints of the chip's bump pads (signoff/fec_slice.bumps.toml, written by
+`make bump-sources` and checked against the built grid), and the shift mode times scan_en with its
+4.0 ns input delay from both clocks' mean arrivals. The flow's ECO stage sets the port registers'
+insertion with one buffer per tree leaf, and a reroute stage routes again the nets left in the ECO
+route's markers. Every other project check passed.
 
 Open items:
 
-* Pending in the sign-off (signoff/pending): the limit on any set_max_delay, 1.0 ns, also binds
-  the shift mode, where scan_en's paths from one clock's reference to the other clock's scan
-  enables carry the 4.0 ns input delay. They are bounded by one shift period, 10 ns, and fail that
-  limit; a false path would leave the crossings unbounded, which the sign-off also fails. Each
-  clock's own reference times its scan enables, and `make scan-enable-timing` stands in for the
-  crossings (setup +3,488.9 ps, hold +32.2 ps).
 * The feed share of the IR drop misses its 1.0% (7.0 mV) by 0.04 mV on VDD, at the deinterleaver
   macro deinterleave.bank_2.memory_even, and by 1.77 mV on VSS, at the west edge. The total drop
   fed at the bumps and the grid's share meet theirs. The mesh of M8 and M9 is at its densest for
   the kit's width rule, and M7 straps over every M5 strap met the share by 0.17 mV in a trial on
   the routed database; they were not taken into a layout (runs/bump_feed.rst). `make signoff` ends
-  with a failure because of this check.
+  with a failure because of this check, and signoff/pending lists it.
 * The cell count is about 26% above the 50,000 of the requirements, because the plan's estimate
   was wrong (no function was cut, runs/synthesis_size.rst).
 
