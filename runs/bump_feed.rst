@@ -301,3 +301,6 @@ of the 128d01d run (setup +16.726 ps, hold +10.481 ps, 87.286 mW, 434,990 um of 
 runs/signoff.csv, written again by ``--record``, did not change. The functional crossings keep
 their 1.0 ns bound (set_max_delay 1000 in constraints/common/crossings.sdc); the shift mode adds
 the two 10 ns bounds of constraints/shift/scan.sdc.
+
+.ci/run on a clean clone of e22cc52 with an empty HOME, alone on the machine, passed in 1,834
+seconds; its early sign-off ended SIGNOFF PARTIAL with sdc passed and nothing open.
