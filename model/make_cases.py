@@ -327,7 +327,23 @@ def reset_core():
     release = reset + 48
     scenario.write(release, ADDRESS_OUTER, pack_pair((26, 33, 41)))
     scenario.snapshot(release + 100)
-    steady(scenario, release + 200, 42, SPACING)
+    end = steady(scenario, release + 200, 42, SPACING)
+
+    # core resets at beats 16 to 23 of an accepted frame, one beat of the eight that fill a
+    # deinterleaver word each, after the port has sent the frames before. Each reset is followed by
+    # 14 frames, the first cut by sym_valid low from beat 56 + phase, in its last word. Codeword 8 of
+    # the epoch takes lane 3 from that frame and so carries input_error, and codewords 0 to 7 carry
+    # startup with lane 3's words as erasures, which needs bank 3 filled anew from the reset.
+    host = end + 400
+    scenario.send(host)
+    for phase in range(8):
+        reset = quiet_reset([host], host + 16 + phase, host + 17 + phase)
+        scenario.reset_core(reset, 48)
+        sofs = [reset + 48 + 4 + SPACING * i for i in range(14)]
+        scenario.send(sofs[0], cut_beat=56 + phase, cut_kind=CUT_VALID)
+        for start in sofs[1:]:
+            scenario.send(start)
+        host = sofs[-1]
     return scenario
 
 
