@@ -243,6 +243,12 @@ Open items of main:
   new layout from the pdn stage; they were not built (runs/bump_feed.rst). The miss stands in
   signoff/pending.
 * The cell count is 26% above the 50,000 of the requirements (runs/synthesis_size.rst).
+* The bench case reset_core gained eight core resets, one at each beat of a deinterleaver word,
+  each followed by a frame cut in its last word (19fd107); it catches a deinterleaver bank whose
+  write flag keeps its value through a core reset. With it, the RTL passes bench, coverage and
+  mutants (96.7% and 85%) and the synthesized netlist passes gatesim; the final netlist's gatesim
+  and the full sign-off have not run with it (runs/mutant_survivors.rst, section A fault from
+  outside the draw).
 
 Weaknesses of main, besides those of releases 1.3 and 1.4 that still apply (thin hold and port
 margins, typical-only SRAM views, three sampled address bits, the counter clear's bench and

@@ -64,5 +64,6 @@ repair. The record named in the last column has the tool's lines, the diagnosis 
    "ECO and reroute stages on main's layout", "main, flow ee0b62b", "final", "+16.7 (extracted)", "0", "+10.5 (fast, extracted)", "0", "0", "21 cells added; ECO route 49 markers, reroute of 33 nets 0 markers", "bump_feed.rst"
    "main's layout run: make signoff, then sign-off with the pending row and under the release bars", "main, 4eb9c25 and 128d01d", "GDS, sign-off", "+16.7", "0", "+10.5 (fast)", "0", "0", "SIGNOFF FAIL on the set_max_delay limit in shift, then SIGNOFF OPEN (27 passed) with the pending row and SIGNOFF FAIL (28 passed) under the release bars; IR split feed 7.04 and 8.77 mV against 7.0; 68,709 cells", "bump_feed.rst"
    "sign-off of main's layout under the limits with the 10 ns shift bound", "main, 9e10aa0", "sign-off, full, release bars and early", "+16.7", "0", "+10.5 (fast)", "0", "0", "SIGNOFF PASS (28 passed), SIGNOFF PASS under the release bars (29 passed), early SIGNOFF PARTIAL with sdc passed; IR split feed miss in signoff/pending", "bump_feed.rst"
+   "reset_core with a core reset at each beat of a deinterleaver word, and the deinterleaver write-flag fault", "main, 19fd107", "bench, coverage, mutants; gatesim of the synthesized netlist", "", "", "", "", "", "fault caught by reset_core; 5 passed, mutants 96.7% and 85%, coverage 99.6% and 99.5%; gatesim 12 of 12 on the synthesized netlist, final netlist not built", "mutant_survivors.rst"
 
 The reference-model experiment on the LDPC posterior update is in ldpc_extrinsic_update.rst.

@@ -539,6 +539,56 @@ negative_92_slice kept only the decision check with ``chformal -remove``, which 
 of the wrapper's two assumptions. It now removes the other assertions alone (``chformal -assert
 -remove``) and still fails, on ``decision_copy`` at step 166 instead of 164 (21 s, run on its own).
 
+A fault from outside the draw
+-----------------------------
+
+The fault below is not in a draw of the sign-off. It was given as a one-line change and run with the
+bench of e8005cc, built by Verilator from a copy of the RTL with the change (the sign-off's bench
+command, with the copy's files in place of rtl/). All 12 runs passed.
+
+=====================  ===========================================================================
+Place                  Change
+=====================  ===========================================================================
+deint_bank.v:53        ``write_cycle <= 1'b0;`` removed from the reset branch, so the write-cycle
+                       flag of each deinterleaver bank keeps its value through a core reset
+=====================  ===========================================================================
+
+Read from the RTL: a core reset whose first cycle at the bank falls in the cycle between a word's
+read and its write keeps the write pending, and the first cycle after the reset advances the bank's
+pointer without a write. The bank then fills from word 1, so the fill counter marks the bank full
+one word early and the first wrap reads word 0, never written since the reset, as data and not as
+erasures. The frame-cut flag is also written at the seventh word of a frame instead of the eighth,
+so a cut in the last word of a frame (beats 56 to 63) no longer reaches input_error.
+
+reset_core now ends with eight more core resets, 48 cycles each, at beats 16 to 23 of an accepted
+frame, so that each of the eight beats of a deinterleaver word starts one reset. The resets fall
+where no codeword is on the payload port. After each reset come 14 frames at the minimum spacing.
+The first of them is cut by sym_valid low from beat 56 + k for the k-th reset, and codeword 8 of
+the epoch, whose lane 3 comes from that frame, must carry input_error. Codewords 0 to 7 must carry
+startup with every symbol an erasure. The run grew to 13,794 cycles (0.4 s). With the fault, the
+reset at beat 19 sets it off, and the run fails on both effects::
+
+    error: codeword 91 (release 7, T 9284, last word cycle 9564): word 14 expected 001f got 0017
+    error: codeword 92 (release 8, T 9351, last word cycle 9631): pay_status expected 87 got 85
+    error: codeword 92 (release 8): input_error bit 0, the input rules give 1
+    BENCH FAIL: 3 errors, first: codeword 91 (release 7, T 9284, last word cycle 9564): word 14 expected 001f got 0017
+
+The RTL passes the case. The other cases are unchanged, and so are the stimulus and the codeword
+records of reset_core up to its new part. Its final counters are now those of the last epoch.
+
+Runs at 19fd107, which adds the case:
+
+* ``signoff run signoff/fec_slice.toml --only lock,design,bench,coverage,mutants -j 6``: SIGNOFF
+  PARTIAL, 5 passed; bench 16 of 16, coverage 99.6% of lines and 99.5% of branches, mutants 96.7%
+  and 85% with survivors 18, 92, 98 and 101 as before.
+* ``signoff run signoff/fec_slice.toml --only gatesim -j 6`` on a clean clone whose ``make signoff``
+  was stopped after synthesis and scan insertion: all 12 runs pass on the synthesized netlist from
+  seeds 1 to 3 and all ones. The item of the final netlist fails, since no layout was built
+  (``files.odb: there is no file build/fec_slice/6_final.odb``).
+
+Not run with the grown case: the gatesim of the final netlist and the full sign-off. Main's layout
+takes about seven hours from a clean build, and the stopped ``make signoff`` was not taken further.
+
 Not checked
 -----------
 

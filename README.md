@@ -18,15 +18,16 @@ Figures of main's layout run (runs/bump_feed.rst, section Sign-off of the layout
 in the working checkout at 4eb9c25, whose layout stages were built from the same committed inputs,
 and then `signoff run signoff/fec_slice.toml` at 9e10aa0, with and without `--release`, on its
 build, with the same figures. It is not a clean-clone release run. The last release, 1.4, is described in
-doc/release.rst.
+doc/release.rst. The bench case reset_core grew after that run (19fd107, see Status); the rows of the
+bench, coverage and mutants give the figures with the grown case.
 
 | Target | Specification | Result |
 |---|---|---|
 | Throughput (mean frame interval at the output) | at most 67 cycles | 67 (sign-off bench) |
 | Frame latency, every frame | 280 cycles | 280 on every frame of every run (sign-off bench) |
-| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass, 12 cases with the counter clear, and gatesim of the synthesized and final netlists from three random starts and all ones |
-| Coverage, lines and branches | 90% | 99.6% lines, 99.5% branches |
-| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85%, survivors 18, 92, 98 and 101 proved equivalent at the ports, and survivors 12, 91 and 104 of the second draw (`--seed 2`) as well (`make formal`, 59 of 59 jobs) |
+| Bench against the reference model, RTL and netlists | every payload bit, status and counter | pass, 12 cases with the counter clear, and gatesim of the synthesized and final netlists from three random starts and all ones; with reset_core as grown at 19fd107, the RTL and the synthesized netlist pass, and the final netlist has not been run (see Status) |
+| Coverage, lines and branches | 90% | 99.6% lines, 99.5% branches (also at 19fd107) |
+| Mutants | 85% of 30, 70% of 20 control | 96.7% and 85% at 19fd107, survivors 18, 92, 98 and 101 proved equivalent at the ports, and survivors 12, 91 and 104 of the second draw (`--seed 2`) as well (`make formal`, 59 of 59 jobs); a fault from outside the draw, the deinterleaver bank's write flag kept through a core reset, is caught by reset_core (runs/mutant_survivors.rst) |
 | Cells | plan about 50,000, locked ceiling 100,000 | 62,415 after synthesis (sign-off count), 68,709 placed, 16,422 registers and 12 macros (see Status) |
 | Outline | about 2:1, 50% starting utilization | die 238.25 x 120.42 um, core 236.1 x 118.3 um, 50.0%, and 54.2% after routing |
 | Setup, slow corner, extracted | no violation | +16.7 ps |
@@ -61,6 +62,15 @@ IR analysis at the footprints of the chip's bump pads (signoff/fec_slice.bumps.t
 insertion with one buffer per tree leaf, and a reroute stage routes again the nets left in the ECO
 route's markers. Every other project check passed.
 
+The bench case reset_core now ends with eight more core resets, one at each beat of a deinterleaver
+word inside an accepted frame, each followed by a frame cut in its last word (19fd107). It catches
+a deinterleaver bank whose write flag keeps its value through a core reset. At 19fd107, `signoff run signoff/fec_slice.toml --only lock,design,bench,coverage,mutants`
+gave 5 passed (bench 16 of 16, coverage 99.6% and 99.5%, mutants 96.7% and 85% with the four
+survivors as before), and `--only gatesim` on a clean clone passed all 12 runs on the synthesized
+netlist from every start. The gatesim of the final netlist, and so the full sign-off, has not run
+with the grown case: main's layout was not built at 19fd107, and a clean build takes about seven
+hours (runs/mutant_survivors.rst, section A fault from outside the draw).
+
 Open items:
 
 * The feed share of the IR drop misses its 1.0% (7.0 mV) by 0.04 mV on VDD, at the deinterleaver
@@ -71,6 +81,8 @@ Open items:
   with a failure because of this check, and signoff/pending lists it.
 * The cell count is about 26% above the 50,000 of the requirements, because the plan's estimate
   was wrong (no function was cut, runs/synthesis_size.rst).
+* The gatesim of the final netlist has not run with reset_core as grown at 19fd107, so the
+  sign-off verdicts above are from the case before it grew.
 
 The main weaknesses are thin margins in setup at SS (+16.7 ps), hold at FF (+10.5 ps) and the port
 registers (6.8 ps above the floor at SS), and the counter clear's bench cannot reach saturation of
