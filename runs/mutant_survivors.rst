@@ -586,6 +586,9 @@ Runs at 19fd107, which adds the case:
   seeds 1 to 3 and all ones. The item of the final netlist fails, since no layout was built
   (``files.odb: there is no file build/fec_slice/6_final.odb``).
 
+* CI (``.ci/run`` with an empty HOME) on a clean clone of f8eb695: passed in 1,524 s, the function
+  checks with 5 passed and the early sign-off SIGNOFF PARTIAL with sdc passed.
+
 Not run with the grown case: the gatesim of the final netlist and the full sign-off. Main's layout
 takes about seven hours from a clean build, and the stopped ``make signoff`` was not taken further.
 
